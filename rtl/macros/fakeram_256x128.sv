@@ -1,0 +1,26 @@
+// Behavioural model of the kit's fakeram_256x128 with its pin names. A write replaces the word,
+// and the read data holds until the next read.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [127:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
