@@ -130,9 +130,11 @@ module pukeko_cce_tb;
   int control_list [$];
   int end_index;
   int reset_op_count;
+  int core_reset_count;
+  int reset_barrier [$];
 
   int expect_next [EXPECT_DEPTH];
-  int expect_epoch [EXPECT_DEPTH];
+  int expect_barrier [EXPECT_DEPTH];
   int expect_head [NUM_FLOWS];
   int expect_tail [NUM_FLOWS];
   int expect_total;
@@ -154,6 +156,7 @@ module pukeko_cce_tb;
   longint epoch_start [$];
   bit epoch_started = 1'b0;
   bit epoch_may_start = 1'b0;
+  longint epoch_first = 0;
   bit early_present = 1'b0;
   longint case_cycle_now = -1;
   bit all_released = 1'b0;
@@ -303,6 +306,7 @@ module pukeko_cce_tb;
   task automatic load_case(output string failure);
     int handle;
     int barrier_count;
+    bit all_barriers;
     int flow;
     string stim_file;
     string expect_file;
@@ -347,6 +351,7 @@ module pukeko_cce_tb;
     // Stimulus, split by kind
     end_index = -1;
     reset_op_count = 0;
+    core_reset_count = 0;
     epoch_cycle_max = 0;
     cycle_sum = 0;
     hold_sum = 0;
@@ -390,6 +395,9 @@ module pukeko_cce_tb;
           cycle_sum += epoch_cycle_max;
           epoch_cycle_max = 0;
           reset_op_count++;
+          if (stream == DOMAIN_CORE) begin
+            core_reset_count++;
+          end
           control_list.push_back(i);
         end
         OP_DRAIN: begin
@@ -437,7 +445,7 @@ module pukeko_cce_tb;
       end
       flow = int'(expect_word[i][31:21]);
       expect_next[i] = -1;
-      expect_epoch[i] = barrier_count;
+      expect_barrier[i] = barrier_count;
       if (expect_tail[flow] < 0) begin
         expect_head[flow] = i;
       end else begin
@@ -446,10 +454,23 @@ module pukeko_cce_tb;
       expect_tail[flow] = i;
       expect_total++;
     end
-    if (barrier_count != reset_op_count) begin
-      failure = $sformatf("%s has %0d reset ops but %s has %0d barriers", stim_file, reset_op_count,
-                          expect_file, barrier_count);
+    // Barriers stand for every reset op or for the core resets alone
+    if (barrier_count != reset_op_count && barrier_count != core_reset_count) begin
+      failure = $sformatf("%s has %0d reset ops (%0d core) but %s has %0d barriers", stim_file, reset_op_count,
+                          core_reset_count, expect_file, barrier_count);
       return;
+    end
+    all_barriers = barrier_count == reset_op_count;
+    barrier_count = 0;
+    foreach (control_list[k]) begin
+      if (stim[control_list[k]][95:88] == OP_RESET) begin
+        if (all_barriers || stim[control_list[k]][87:80] == DOMAIN_CORE) begin
+          barrier_count++;
+          reset_barrier.push_back(barrier_count);
+        end else begin
+          reset_barrier.push_back(0);
+        end
+      end
     end
     expect_remaining = expect_total;
     expect_dropped = 0;
@@ -511,14 +532,9 @@ module pukeko_cce_tb;
     return longint'(stim[index][127:96]);
   endfunction
 
+  // Items behind a control op in the file wait until it has acted, or for a reset or drain, finished
   function automatic void update_block_index();
-    block_index = end_index + 1;
-    for (int k = control_ptr; k < control_list.size(); k++) begin
-      if (stim[control_list[k]][95:88] != OP_HOLD) begin
-        block_index = control_list[k];
-        break;
-      end
-    end
+    block_index = (control_ptr < control_list.size()) ? control_list[control_ptr] : end_index + 1;
   endfunction
 
   // An item may go once its cycle has come. Before cycle 0 of a new epoch, cycle-0 items may already be
@@ -545,16 +561,12 @@ module pukeko_cce_tb;
     return 1'b1;
   endfunction
 
-  function automatic bit earlier_registers_done(int index);
-    return register_ptr >= register_list.size() || register_list[register_ptr] > index;
-  endfunction
-
   function automatic bit hold_active();
     return core_cycle < hold_until[0] || core_cycle < hold_until[1];
   endfunction
 
   function automatic void try_epoch_start();
-    if (!epoch_started && epoch_may_start && in_ready[RPL0] && in_ready[SND0]) begin
+    if (!epoch_started && epoch_may_start && core_cycle >= epoch_first && in_ready[RPL0] && in_ready[SND0]) begin
       epoch_started = 1'b1;
       epoch_start[epoch] = core_cycle;
     end
@@ -568,9 +580,9 @@ module pukeko_cce_tb;
   endfunction
 
   // Updates of replies accepted before a core reset that were not seen by its release are lost.
-  function automatic void drop_lost_updates();
+  function automatic void drop_lost_updates(int barrier);
     for (int f = 0; f < NUM_FLOWS; f++) begin
-      while (expect_head[f] >= 0 && expect_epoch[expect_head[f]] < epoch) begin
+      while (expect_head[f] >= 0 && expect_barrier[expect_head[f]] < barrier) begin
         expect_head[f] = expect_next[expect_head[f]];
         expect_remaining--;
         expect_dropped++;
@@ -595,6 +607,8 @@ module pukeko_cce_tb;
     early_present = 1'b0;
     case (domain)
       DOMAIN_CORE: begin
+        hold_until[0] = 0;
+        hold_until[1] = 0;
         core_rst_n = 1'b0;
         core_closed_from = core_cycle + 3;
         core_closed_to = NEVER;
@@ -637,8 +651,6 @@ module pukeko_cce_tb;
             break;
           end else begin
             control_state = CONTROL_DRAIN;
-            drain_quiet = 0;
-            break;
           end
         end
         CONTROL_CORE_RESET: begin
@@ -647,28 +659,23 @@ module pukeko_cce_tb;
           end
           core_rst_n = 1'b1;
           core_closed_to = core_cycle + 3;
-          drop_lost_updates();
+          drop_lost_updates(reset_barrier[epoch - 1]);
           clear_reply_times();
           epoch_may_start = 1'b1;
+          epoch_first = core_cycle;
           early_present = 1'b1;
           complete_control();
         end
-        CONTROL_BUS_RESET: begin
-          if (!bus_reset_done) begin
+        CONTROL_BUS_RESET, CONTROL_CSR_RESET: begin
+          if (!(control_state == CONTROL_BUS_RESET ? bus_reset_done : csr_reset_done)) begin
             break;
           end
           epoch_may_start = 1'b1;
-          complete_control();
-        end
-        CONTROL_CSR_RESET: begin
-          if (!csr_reset_done) begin
-            break;
-          end
-          epoch_may_start = 1'b1;
+          epoch_first = core_cycle + 1;
           complete_control();
         end
         CONTROL_DRAIN: begin
-          if (drain_quiet < DRAIN_QUIET_CYCLES || !earlier_registers_done(index)) begin
+          if (drain_quiet < DRAIN_QUIET_CYCLES) begin
             break;
           end
           clear_reply_times();
@@ -737,7 +744,8 @@ module pukeko_cce_tb;
   task automatic check_update(int port, logic [31:0] word, longint first_cycle);
     int flow;
     int index;
-    longint expected_cycle;
+    int seen_epoch;
+    longint seen_cycle;
     longint accepted;
     flow = int'(word[31:21]);
     index = expect_head[flow];
@@ -753,11 +761,15 @@ module pukeko_cce_tb;
                              core_when(core_cycle), port, flow, expect_word[index][20:0],
                              expect_word[index][62:32], word[20:0]));
     end else if (expect_word[index][63]) begin
-      expected_cycle = epoch_start[expect_epoch[index]] + longint'(expect_word[index][62:32]);
-      if (epoch_start[expect_epoch[index]] < 0 || expected_cycle != first_cycle) begin
-        report_error($sformatf("%s, wup%0d, %s: expected first valid in cycle %0d, seen in %s",
+      seen_epoch = epoch;
+      while (seen_epoch > 0 && (epoch_start[seen_epoch] < 0 || epoch_start[seen_epoch] > first_cycle)) begin
+        seen_epoch--;
+      end
+      seen_cycle = first_cycle - epoch_start[seen_epoch];
+      if (seen_cycle != longint'(expect_word[index][62:32])) begin
+        report_error($sformatf("%s, wup%0d, %s: expected first valid in cycle %0d, seen in cycle %0d",
                                core_when(core_cycle), port, update_text(word), expect_word[index][62:32],
-                               core_when(first_cycle)));
+                               seen_cycle));
       end
     end
     expect_head[flow] = expect_next[index];
@@ -846,9 +858,7 @@ module pukeko_cce_tb;
     end
 
     // Drain and end of case
-    if (control_state == CONTROL_DRAIN) begin
-      drain_quiet = (wup_valid == '0 && !hold_active()) ? drain_quiet + 1 : 0;
-    end
+    drain_quiet = (wup_valid == '0 && (in_valid & in_ready) == '0 && !hold_active()) ? drain_quiet + 1 : 0;
     if (final_phase) begin
       if (expect_remaining == 0) begin
         end_quiet++;
@@ -875,8 +885,8 @@ module pukeko_cce_tb;
     for (int f = 0; f < NUM_FLOWS && shown < 5; f++) begin
       index = expect_head[f];
       if (index >= 0) begin
-        report_error($sformatf("missing update: flow %0d window 0x%06x, model cycle %0d of epoch %0d",
-                               f, expect_word[index][20:0], expect_word[index][62:32], expect_epoch[index]));
+        report_error($sformatf("missing update: flow %0d window 0x%06x, model cycle %0d after %0d barrier(s)",
+                               f, expect_word[index][20:0], expect_word[index][62:32], expect_barrier[index]));
         shown++;
       end
     end
