@@ -201,6 +201,11 @@ module pukeko_cce_tb;
   bit bus_started = 1'b0;
   bit csr_started = 1'b0;
 
+  // Outputs as seen just after the edge, before the bench drives
+  logic [3:0] ready_early;
+  logic [1:0] wup_valid_early;
+  logic [31:0] wup_data_early [2];
+
   // Window-update ports
   bit wup_pending [2] = '{0, 0};
   logic [31:0] wup_held [2];
@@ -407,8 +412,10 @@ module pukeko_cce_tb;
           end_index = i;
         end
         default: begin
-          failure = $sformatf("%s line %0d: unknown op 0x%02x%s", stim_file, i + 1, op,
-                              (stim[i] == '0) ? " (the file ends without an end word)" : "");
+          failure = $sformatf("%s line %0d: unknown op 0x%02x", stim_file, i + 1, op);
+          if (stim[i] == '0) begin
+            failure = {failure, " (the file ends without an end word)"};
+          end
           return;
         end
       endcase
@@ -689,6 +696,10 @@ module pukeko_cce_tb;
   task automatic core_drive();
     int index;
 
+    ready_early = in_ready;
+    wup_valid_early = wup_valid;
+    wup_data_early = wup_data;
+
     if (!core_started && core_cycle >= START_RESET_CYCLES) begin
       core_rst_n = 1'b1;
       core_closed_to = core_cycle + 3;
@@ -791,6 +802,12 @@ module pukeko_cce_tb;
     if (core_cycle >= 3 && $isunknown({in_ready, wup_valid})) begin
       report_error($sformatf("core_clk %0d: unknown ready or valid (ready %b, wup valid %b)", core_cycle,
                              in_ready, wup_valid));
+    end
+    if (core_cycle >= 3 && (in_ready != ready_early || wup_valid != wup_valid_early
+        || (wup_valid[0] && wup_data[0] != wup_data_early[0]) || (wup_valid[1] && wup_data[1] != wup_data_early[1])))
+    begin
+      report_error($sformatf("core_clk %0d: ready or wup output changed within the cycle after the bench drove its inputs",
+                             core_cycle));
     end
     if (closed && (in_ready != '0 || wup_valid != '0)) begin
       report_error($sformatf("core_clk %0d: port open during core reset (ready %b for rpl1 rpl0 snd1 snd0, wup valid %b)",
