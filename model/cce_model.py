@@ -179,11 +179,13 @@ def process_reply(record, entry, delay, rx, eco=False):
 # Port words
 
 def send_word(flow, seq, time):
+    assert 0 <= flow < 2048
     return (flow << 37) | ((seq & 0x1FFF) << 24) | (time & TIME_MASK)
 
 
 def reply_word(flow, class_index, seq, rx, dwell):
-    return (flow << 53) | (class_index << 49) | ((seq & 0x1FFF) << 36) | ((rx & TIME_MASK) << 12) | (dwell & 0xFFF)
+    assert 0 <= flow < 2048 and 0 <= class_index < 16 and 0 <= dwell < 0x1000
+    return (flow << 53) | (class_index << 49) | ((seq & 0x1FFF) << 36) | ((rx & TIME_MASK) << 12) | dwell
 
 
 def update_word(flow, window):
@@ -680,7 +682,7 @@ class Runner:
                 self.result.accepted[position] = now - self.base
             self.result.transfers.append((now - self.base, tuple(sorted(taken))))
             self._collect()
-        self.result.cycles = self.now() - self.base
+        self.result.cycles = self.now()
         return self.result
 
     def _collect(self):
@@ -783,15 +785,14 @@ def run_case(items, num_slices=8, eco=False):
     return Runner(items, num_slices, eco).run()
 
 
-def throughput(result, first, last):
-    """Accepted replies and sends per cycle over cycles first to last - 1."""
-    replies = sends = 0
-    for cycle, streams in result.transfers:
-        if first <= cycle < last:
-            replies += sum(stream in (RPL0, RPL1) for stream in streams)
-            sends += sum(stream in (SND0, SND1) for stream in streams)
-    span = last - first
-    return replies / span, sends / span
+def throughput(result, first=200):
+    """Replies and sends per cycle, each from cycle first up to its own last transfer, as the testbench counts."""
+    figures = []
+    for kinds in ((RPL0, RPL1), (SND0, SND1)):
+        active = [cycle for cycle, streams in result.transfers if any(stream in kinds for stream in streams)]
+        count = sum(sum(stream in kinds for stream in streams) for cycle, streams in result.transfers if cycle >= first)
+        figures.append(count / (active[-1] - first + 1) if active and active[-1] >= first else 0.0)
+    return tuple(figures)
 
 
 def main(argv=None):
@@ -826,11 +827,9 @@ def main(argv=None):
             words = " ".join(f"{u.flow}:{u.window}" for u in valid.get(cycle, []))
             print(f"{cycle} {replies} {sends} {words}".rstrip())
 
-    active = [cycle for cycle, streams in result.transfers if streams]
-    last = active[-1] + 1 if active else arguments.first + 1
-    replies, sends = throughput(result, arguments.first, last)
+    replies, sends = throughput(result, arguments.first)
     updates = sum(update is not BARRIER for update in result.updates)
-    print(f"cycles {result.cycles}  window {arguments.first}..{last - 1}  updates {updates}")
+    print(f"cycles {result.cycles}  updates {updates}")
     print(f"replies_per_cycle {replies:.3f}")
     print(f"sends_per_cycle {sends:.3f}")
     for problem in result.problems:
