@@ -1,0 +1,753 @@
+"""Writes the testbench cases tests/cases/NAME.stim and NAME.exp from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cce_model import (BARRIER, LOCAL_FLOWS, OP_DRAIN, OP_END, OP_HOLD, OP_READ, OP_REPLY, OP_RESET, OP_SEND,
+                       OP_WRITE, RESET_BUS, RESET_CORE, RESET_CSR, TIME_MASK, ClassEntry, Stim, reply_word, run_case,
+                       send_word, write_exp, write_stim)
+
+CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+# Traffic starts after the first credits of every slice are certainly back at the top
+FIRST_CYCLE = 32
+
+# Cycles between the end of a drain and the next item
+DRAIN_MARGIN = 40
+
+# Register map
+ID, CONFIG, STATUS = 0x000, 0x001, 0x002
+
+
+def class_address(class_index, word):
+    return 0x040 + 4 * class_index + word
+
+
+def slice_counter_address(slice_index, counter):
+    return 0x100 + 8 * slice_index + counter
+
+
+def stream_counter_address(stream, kind):
+    return 0x180 + 2 * stream + kind
+
+
+def flow_of(slice_index, local, num_slices=8):
+    return slice_index + num_slices * local
+
+
+class Case:
+    """Stimulus under construction, with the flows' sequence numbers and the send times of their probes."""
+
+    def __init__(self, name, seed=1, num_slices=8, clock_origin=0x200000):
+        self.name = name
+        self.num_slices = num_slices
+        self.random = random.Random(seed)
+        self.clock_origin = clock_origin
+        self.items = []
+        self.next_seq = {}
+        self.send_times = {}
+        self.exact_replies = set()
+        self.result = None
+
+    def timestamp(self, cycle):
+        return (self.clock_origin + cycle) & TIME_MASK
+
+    def _add(self, item):
+        self.items.append(item)
+        return len(self.items) - 1
+
+    def send(self, cycle, flow, stream=0, seq=None, time=None):
+        if seq is None:
+            seq = self.next_seq.get(flow, 0)
+        self.next_seq[flow] = (seq + 1) & 0x1FFF
+        time = self.timestamp(cycle) if time is None else time
+        self.send_times[(flow, seq & 0x1FFF)] = time
+        self._add(Stim(cycle, OP_SEND, stream, 0, send_word(flow, seq, time)))
+        return seq
+
+    def reply(self, cycle, flow, seq, delay=1500, stream=0, class_index=0, dwell=0x100, rx=None, exact=False):
+        if rx is None:
+            rx = self.send_times.get((flow, seq & 0x1FFF), self.timestamp(cycle)) + delay + dwell
+        index = self._add(Stim(cycle, OP_REPLY, stream, 0, reply_word(flow, class_index, seq, rx, dwell)))
+        if exact:
+            self.exact_replies.add(index)
+        return index
+
+    def write(self, cycle, address, value):
+        return self._add(Stim(cycle, OP_WRITE, 0, address, value))
+
+    def write_class(self, cycle, class_index, entry, spacing=200):
+        for word in range(4):
+            self.write(cycle + spacing * word, class_address(class_index, word), entry.word(word))
+        return cycle + spacing * 4
+
+    def read(self, cycle, address):
+        return self._add(Stim(cycle, OP_READ, 0, address, 0))
+
+    def hold(self, cycle, stream, length):
+        return self._add(Stim(cycle, OP_HOLD, stream, length, 0))
+
+    def reset(self, cycle, domain, length=8):
+        return self._add(Stim(cycle, OP_RESET, domain, length, 0))
+
+    def drain(self, cycle):
+        return self._add(Stim(cycle, OP_DRAIN))
+
+    def simulate(self, eco=False):
+        return run_case(self.items + [Stim(0, OP_END)], self.num_slices, eco)
+
+    def finish(self, eco=False, abandoned=0):
+        """Runs the model, fills in the expected read data and checks that the case has one outcome."""
+        self._add(Stim(0, OP_END))
+        self.result = run_case(self.items, self.num_slices, eco)
+        for position, value in self.result.reads.items():
+            self.items[position].data = value
+
+        # An item held back by an op, a reply near a class commit or a counter that moves during its read
+        # would make the outcome depend on the testbench's own timing
+        assert not self.result.late, f"{self.name}: items presented late {self.result.late}"
+        conflicts = [conflict for engine in self.result.engines for conflict in engine.class_conflicts]
+        assert not conflicts, f"{self.name}: replies near a class commit {conflicts}"
+        notes = [problem for problem in self.result.problems if "abandoned" not in problem]
+        assert not notes and len(self.result.problems) == abandoned, f"{self.name}: {self.result.problems}"
+
+        # The testbench ends a drain only after the block has been quiet for a while, so the next items
+        # must come well after the model's drain has ended
+        for position, drained in self.result.drained.items():
+            following = [item.cycle for item in self.items[position + 1:] if item.op in (OP_SEND, OP_REPLY)]
+            assert not following or following[0] >= drained + DRAIN_MARGIN, f"{self.name}: drain at word {position}"
+        return self.result
+
+    def exact(self, update):
+        return update.origin.index in self.exact_replies
+
+    def write_files(self, directory=CASE_DIRECTORY):
+        os.makedirs(directory, exist_ok=True)
+        write_stim(os.path.join(directory, self.name + ".stim"), self.items)
+        write_exp(os.path.join(directory, self.name + ".exp"), self.result.updates, self.exact)
+
+
+def sorted_by_cycle(events):
+    """Stable order by cycle, so that each stream's items stay in file order."""
+    return [item for _, _, item in sorted((cycle, order, item) for order, (cycle, item) in enumerate(events))]
+
+
+# Workload
+
+def workload_case(num_slices=8, pattern="both", cycles=2000, seed=11, lag=96, name="workload"):
+    """Two sends and two replies every cycle, each reply lag cycles after its probe's send."""
+    case = Case(name, seed, num_slices)
+    flows = LOCAL_FLOWS * num_slices
+    patterns = ("even", "random") if pattern == "both" else (pattern,)
+    rtt = [case.random.randrange(1200, 2600) for _ in range(flows)]
+    last_send = {}
+    events = []
+    cycle = FIRST_CYCLE
+    for phase in patterns:
+        for _ in range(cycles):
+            swap = phase == "random" and case.random.randrange(2)
+            for stream in (0, 1):
+                if phase == "even":
+                    flow = (2 * (cycle - FIRST_CYCLE) + stream) % flows
+                else:
+                    # A flow gets a new probe only when its previous one is long answered, so no ring slot
+                    # is reused while a reply for it may still be on the way
+                    while True:
+                        flow = case.random.randrange(flows)
+                        if last_send.get(flow, -10**6) < cycle - lag - 64:
+                            break
+                last_send[flow] = cycle
+                seq = case.next_seq.get(flow, case.random.randrange(0x2000))
+                case.next_seq[flow] = (seq + 1) & 0x1FFF
+                time = case.timestamp(cycle)
+                events.append((cycle, Stim(cycle, OP_SEND, stream, 0, send_word(flow, seq, time))))
+                delay = rtt[flow] + case.random.randrange(0, 900)
+                dwell = case.random.randrange(0x1000)
+                reply_stream = stream ^ swap
+                class_index = case.random.randrange(4)
+                events.append((cycle + lag, Stim(cycle + lag, OP_REPLY, reply_stream, 0,
+                                                 reply_word(flow, class_index, seq, time + delay + dwell, dwell))))
+            cycle += 1
+    case.items = sorted_by_cycle(events)
+    return case
+
+
+def workload_items(num_slices=8, pattern="even", cycles=2000):
+    return workload_case(num_slices, pattern, cycles).items
+
+
+def build_workload():
+    case = workload_case()
+    case.finish()
+    return case
+
+
+# Idle latency
+
+def build_latency():
+    """Isolated replies to every slice on both streams, then pairs that leave on both wup ports together."""
+    case = Case("latency", seed=2)
+    flows = [flow_of(slice_index, (37 * slice_index + 101 * stream) % 256) for slice_index in range(8) for stream in (0, 1)]
+    for position, flow in enumerate(flows):
+        case.send(FIRST_CYCLE + position, flow, stream=position & 1)
+        case.send(FIRST_CYCLE + 20 + position, flow, stream=position & 1)
+
+    cycle = 200
+    for position, flow in enumerate(flows):
+        case.reply(cycle, flow, 0, delay=1500 + 37 * position, stream=position & 1, exact=True)
+        cycle += 40
+    for position, flow in enumerate(flows[::2]):
+        partner = flows[(2 * position + 5) % len(flows)]
+        case.reply(cycle, flow, 1, delay=1900, stream=0, exact=True)
+        case.reply(cycle, partner, 1, delay=1700, stream=1, exact=True)
+        cycle += 40
+    case.finish()
+
+    for update in case.result.updates:
+        assert update.valid - update.origin.accepted == 16, update
+    return case
+
+
+# Same flow
+
+def build_same_flow():
+    """Replies of one flow at spacings of 7 down to 0 cycles, on one stream and across both."""
+    case = Case("same_flow", seed=3)
+    flow = flow_of(3, 45)
+    groups = [
+        [(0, 0), (5, 0), (10, 0), (15, 0)],
+        [(0, 0), (4, 0), (7, 0), (9, 0)],
+        [(0, 1), (1, 0), (2, 1), (3, 0)],
+        [(0, 0), (0, 1), (6, 0), (13, 1)],
+        [(0, 1), (5, 0), (5, 1), (10, 0)],
+    ]
+    cycle = FIRST_CYCLE
+    expected = []
+    last_issue = -100
+    for number, group in enumerate(groups):
+        seqs = [case.send(cycle + position, flow) for position in range(len(group))]
+        cycle += 100
+        for position, ((offset, stream), seq) in enumerate(zip(group, seqs)):
+            # One reply of the third group has a wrong tag, so it issues and misses
+            missing = number == 2 and position == 1
+            delay = 1400 + 150 * ((number + position) % 5)
+            case.reply(cycle + offset, flow, seq ^ (0x10 if missing else 0), delay=delay, stream=stream, exact=True)
+            # Same-cycle replies on both streams enter stream 0 first, and stream 1 follows one cycle later
+            accepted = cycle + offset
+            issue = max(accepted + 6, last_issue + 5)
+            last_issue = issue
+            if not missing:
+                expected.append(issue + 10)
+        cycle += 120
+    case.finish()
+
+    seen = [update.valid for update in case.result.updates]
+    assert seen == expected, (seen, expected)
+    return case
+
+
+# Backlog
+
+def build_backlog():
+    """One slice fed faster than it can issue, starting from every phase of the previous issue."""
+    case = Case("backlog", seed=4)
+    slice_index = 5
+    locals_used = iter(range(3, 256, 2))
+
+    def fresh_flow():
+        return flow_of(slice_index, next(locals_used))
+
+    scenarios = []
+    cycle = FIRST_CYCLE
+    for phase in (1, 2, 3, 4, 5, 6, 7):
+        pilot = fresh_flow()
+        burst = [fresh_flow() for _ in range(14)]
+        scenarios.append(("phase", phase, pilot, burst))
+    triple = [fresh_flow() for _ in range(3)]
+    tail = [fresh_flow() for _ in range(10)]
+    scenarios.append(("forward", 0, triple, tail))
+
+    for kind, phase, first, rest in scenarios:
+        probes = first if kind == "forward" else [first]
+        for position, flow in enumerate(probes + rest):
+            case.send(cycle + position // 2, flow, stream=position & 1)
+        if kind == "forward":
+            case.send(cycle + 20, first[1], stream=0)
+        cycle += 100
+
+        if kind == "phase":
+            # The pilot issues 6 cycles after its transfer, and the burst's first reply may issue phase
+            # cycles after the pilot. Phase 3 is the case that the last issue rule is there for.
+            case.reply(cycle, first, 0, delay=1600, stream=0)
+            for position, flow in enumerate(rest):
+                case.reply(cycle + phase + position // 2, flow, 0, delay=1500 + 20 * position, stream=position & 1)
+        else:
+            # Issues at 0, 2 and 4, the second flow again forwarded at 7, then the tail at 11, 13, 15 and so on
+            a, b, c = first
+            case.reply(cycle - 6, a, 0, delay=1500, stream=0)
+            case.reply(cycle - 4, b, 0, delay=1600, stream=1)
+            case.reply(cycle - 2, c, 0, delay=1700, stream=0)
+            case.reply(cycle - 1, b, 1, delay=1800, stream=1)
+            case.reply(cycle, b, 1, delay=1900, stream=0)
+            for position, flow in enumerate(tail):
+                case.reply(cycle + 1 + position, flow, 0, delay=1500 + 30 * position, stream=1)
+        cycle += 150
+        case.drain(cycle)
+        cycle += 50
+    case.finish()
+
+    log = case.result.engines[0].slices[slice_index].issue_log
+    for (earlier, _, _), (later, _, forward) in zip(log, log[1:]):
+        assert later - earlier != 3 or forward, (earlier, later)
+    return case
+
+
+# Ring
+
+def build_ring():
+    """Misses, overwritten probes, tag aliasing, and sends next to reads and clears of their word."""
+    case = Case("ring", seed=5)
+    slice_index = 2
+
+    def flow(local):
+        return flow_of(slice_index, local)
+
+    never, overwritten, duplicate = flow(10), flow(12), flow(14)
+    cycle = FIRST_CYCLE
+
+    # Probe never sent, probe overwritten by the next probe of its slot, and a second reply to one probe
+    for seq in range(5):
+        case.send(cycle + seq, overwritten)
+    case.send(cycle + 6, duplicate)
+    cycle += 100
+    case.reply(cycle, never, 9, delay=1500)
+    case.reply(cycle + 10, overwritten, 0, delay=1500)
+    case.reply(cycle + 20, overwritten, 4, delay=1500)
+    case.reply(cycle + 30, duplicate, 0, delay=1500)
+    case.reply(cycle + 40, duplicate, 0, delay=1500)
+    cycle += 100
+
+    # A reply and a send of the next probe of its slot, one cycle before, in the same cycle and one after
+    for offset, local in ((-1, 20), (0, 22), (1, 24)):
+        case.send(cycle, flow(local))
+        case.reply(cycle + 100, flow(local), 0, delay=1400, stream=0)
+        for seq in (1, 2, 3):
+            case.send(cycle + 10 + seq, flow(local), stream=1)
+        case.send(cycle + 100 + offset, flow(local), stream=1, seq=4)
+        case.reply(cycle + 200, flow(local), 4, delay=1450, stream=0)
+        cycle += 250
+
+    # Paired flows share a ring word. The second reply reads the word right after the first one's clear,
+    # which is masked to the first flow's half, and the first flow's next probe of the cleared slot must
+    # land after the clear.
+    for gap in (1, 2, 3):
+        even, odd = flow(40 + 4 * gap), flow(41 + 4 * gap)
+        case.send(cycle, even, stream=0, seq=1)
+        case.send(cycle, odd, stream=1, seq=1)
+        case.reply(cycle + 100, even, 1, delay=1500, stream=0)
+        case.reply(cycle + 100 + gap, odd, 1, delay=1600, stream=1)
+        case.send(cycle + 101, even, stream=0, seq=5)
+        case.reply(cycle + 200, even, 5, delay=1700, stream=0)
+        cycle += 250
+
+    # Tag aliasing: 512 later probes reuse the slot with the same sequence bits 8 to 0
+    aliased = flow(60)
+    case.send(cycle, aliased, seq=0x100)
+    for seq in range(0x101, 0x301):
+        case.send(cycle + 2 + (seq - 0x101), aliased, stream=seq & 1, time=case.timestamp(cycle) + 3 * (seq - 0x100))
+    cycle += 2 + 512 + 100
+    case.reply(cycle, aliased, 0x100, delay=2400)
+    case.reply(cycle + 20, aliased, 0x300, delay=2200)
+    case.reply(cycle + 40, aliased, 0x2FF, delay=2300)
+    case.finish()
+    return case
+
+
+# Order
+
+def build_order():
+    """Per-flow order across the two reply streams with one stream stalled, and inside one slice."""
+    case = Case("order", seed=6)
+    cycle = FIRST_CYCLE
+    full_slice = 4
+    a_flow = flow_of(full_slice, 30)
+    b_flow, c_flow, d_flow = flow_of(6, 50), flow_of(6, 51), flow_of(6, 52)
+    clog_flows = [flow_of(full_slice, 100 + position) for position in range(40)]
+
+    # Warm the flows up so that every later reply changes the window
+    for flow in (a_flow, b_flow, c_flow, d_flow):
+        case.send(cycle, flow)
+        case.send(cycle + 1, flow, stream=1)
+        cycle += 2
+    for position, flow in enumerate(clog_flows):
+        case.send(cycle + position // 2, flow, stream=position & 1)
+    a_seqs = [case.send(cycle + 25 + position, a_flow) for position in range(3)]
+    cycle += 100
+    for flow in (a_flow, b_flow, c_flow, d_flow):
+        case.reply(cycle, flow, 0, delay=1200)
+        case.reply(cycle + 10, flow, 1, delay=1300, stream=1)
+        cycle += 20
+    cycle += 100
+
+    # With both wup ports held, slice 4 fills its update path and then reply queue 0, and stream 0 stops.
+    # A1 is placed where stream 0 stops, so it waits in the input stage for a slice 4 credit, and A2 and
+    # A3 on stream 1 find reply queue 1 of slice 4 free and must still wait for A1.
+    hold = cycle
+    case.hold(hold, 0, 200)
+    case.hold(hold, 1, 200)
+    trial = Case("order", seed=6)
+    trial.items = list(case.items)
+    for position, flow in enumerate(clog_flows):
+        trial.reply(hold + position, flow, 0, delay=1500)
+    accepted = trial.simulate().accepted
+    clog_accepted = [accepted.get(position, 10**9) for position in range(len(case.items), len(trial.items))]
+    clogs = sum(cycle < hold + 150 for cycle in clog_accepted) - 2
+    for position in range(clogs):
+        case.reply(hold + position, clog_flows[position], 0, delay=1500)
+    a1 = case.reply(hold + clogs, a_flow, a_seqs[0], delay=3000, stream=0)
+    case.reply(clog_accepted[clogs] + 30, a_flow, a_seqs[1], delay=1100, stream=1)
+    case.reply(clog_accepted[clogs] + 31, a_flow, a_seqs[2], delay=2900, stream=1)
+    cycle = hold + 350
+    case.drain(cycle)
+    cycle += 50
+
+    # C and B share slice 6. B0 issues, reply queue 0 holds B1 and then C1, and C2 arrives on stream 1
+    # after C1 was accepted. C1 must issue before C2.
+    b_seqs = [case.send(cycle, b_flow), case.send(cycle + 1, b_flow)]
+    c_seqs = [case.send(cycle + 2, c_flow), case.send(cycle + 3, c_flow)]
+    cycle += 100
+    case.reply(cycle, b_flow, b_seqs[0], delay=1000, stream=0)
+    case.reply(cycle + 1, b_flow, b_seqs[1], delay=1250, stream=0)
+    case.reply(cycle + 2, c_flow, c_seqs[0], delay=2900, stream=0)
+    case.reply(cycle + 3, c_flow, c_seqs[1], delay=1000, stream=1)
+    cycle += 100
+
+    # Same-cycle replies of one flow on both streams: stream 0 goes first
+    d_seqs = [case.send(cycle + position, d_flow, stream=position & 1) for position in range(4)]
+    cycle += 100
+    case.reply(cycle, d_flow, d_seqs[0], delay=2600, stream=1)
+    case.reply(cycle, d_flow, d_seqs[1], delay=1100, stream=0)
+    case.reply(cycle + 1, d_flow, d_seqs[2], delay=2800, stream=1)
+    case.reply(cycle + 1, d_flow, d_seqs[3], delay=900, stream=0)
+    case.finish()
+
+    accepted = case.result.accepted
+    assert accepted[a1] < hold + 150 and accepted[a1] < accepted[a1 + 1], "A1 must wait inside the input stage"
+    for flow in (a_flow, c_flow, d_flow):
+        origins = [update.origin.index for update in case.result.updates if update.flow == flow]
+        assert origins == sorted(origins, key=lambda index: (accepted[index], case.items[index].stream)), flow
+    return case
+
+
+# Delay and window cases
+
+def build_delay():
+    """Delays at and around zero across the timestamp wrap, a zero window minimum, and every window case."""
+    case = Case("delay", seed=7)
+    events = []
+
+    # Class 5 with a window minimum written as 0 and an aggressive decrease; class 6 with a gradient
+    # threshold of 0, so any falling delay holds the window
+    steep = ClassEntry(target=0x600, gain=2, a=0x0800, beta=0xFF, fmax=0xF0, wmin=0, gth=-1024, wmax=0x3000)
+    flat = ClassEntry(target=0x700, gain=1, a=0x2000, beta=0x40, fmax=0x80, wmin=16, gth=0, wmax=0x1FFFFF)
+    case.write_class(FIRST_CYCLE, 5, steep, spacing=150)
+    case.write_class(FIRST_CYCLE + 600, 6, flat, spacing=150)
+    case.read(FIRST_CYCLE + 1200, class_address(5, 2))
+    case.read(0, class_address(6, 2))
+
+    def sequence(flow, start, pairs, class_index=0, spacing=20, gap=70):
+        """Probe and reply pairs of one flow, at most four probes outstanding."""
+        for position, (send_time, delay, dwell, rx) in enumerate(pairs):
+            cycle = start + spacing * position
+            seq = case.next_seq.get(flow, 0)
+            case.next_seq[flow] = (seq + 1) & 0x1FFF
+            if rx is None:
+                rx = send_time + delay + dwell
+            events.append((cycle, Stim(cycle, OP_SEND, 0, 0, send_word(flow, seq, send_time))))
+            events.append((cycle + gap, Stim(cycle + gap, OP_REPLY, 0, 0,
+                                             reply_word(flow, class_index, seq, rx & TIME_MASK, dwell))))
+
+    # Across the wrap: negative, zero, the smallest non-positive, an ordinary positive and the largest
+    # positive delay
+    sequence(flow_of(0, 3), FIRST_CYCLE, [
+        (0xFFFF00, 0, 0x130, 0x000020),
+        (0xFFFF00, 0, 0x130, 0x000030),
+        (0xFFFFF0, 0, 0x010, 0xFFFFF0 + 0x010 + 0x800000),
+        (0xFFFF00, 0, 0x130, 0x000800),
+    ])
+    sequence(flow_of(1, 3), FIRST_CYCLE + 5, [
+        (0xFFFFF0, 0, 0x000, 0xFFFFF0),
+        (0xFFFFF0, 0, 0x010, 0xFFFFF0 + 0x010 + 0x7FFFFF),
+        (0xFFFFF0, 0, 0x000, 0xFFFFF1),
+    ])
+
+    # Default class: first sample, increases, a decrease, a guard hold, steep falls to a gradient hold,
+    # and a decrease again once a round trip has passed. Send times are free, the block never compares
+    # them with its own clock.
+    pairs = []
+    time = 0x400000
+    for delay, advance in ((1000, 0), (1200, 3000), (1500, 3000), (3000, 3000), (3200, 200), (9000, 3000),
+                           (5000, 3000), (3000, 200), (4000, 6000), (1900, 200), (2600, 200), (2600, 5000)):
+        time += advance
+        pairs.append((time, delay, 0x100, None))
+    sequence(flow_of(2, 7), FIRST_CYCLE + 10, pairs)
+
+    # The same kind of walk on the steep and the flat class, starting just before the wrap
+    for class_index, local, start in ((5, 11, FIRST_CYCLE + 600), (6, 13, FIRST_CYCLE + 1200)):
+        pairs = []
+        time = 0xFFF000
+        for delay, advance in ((2000, 0), (1000, 4000), (4000, 4000), (4200, 100), (6000, 5000), (2100, 300),
+                               (2300, 7000), (8000, 9000), (1500, 9000)):
+            time = (time + advance) & TIME_MASK
+            pairs.append((time, delay, 0x0C0, None))
+        sequence(flow_of(3, local), start, pairs, class_index=class_index)
+
+    registers = case.items
+    case.items = sorted_by_cycle(events) + registers
+    case.finish()
+
+    outcomes = {update.outcome for update in case.result.updates}
+    assert outcomes == {"first", "increase", "hold", "guard", "decrease"}, outcomes
+    return case
+
+
+# Class table and registers
+
+def build_classes():
+    """Class writes under traffic, and reads and writes of every kind of register."""
+    case = Case("classes", seed=8)
+    new = ClassEntry(target=0x500, gain=2, a=0x3000, beta=0xC0, fmax=0x90, wmin=8, gth=-300, wmax=0x8000)
+
+    for address in (ID, CONFIG, STATUS):
+        case.read(FIRST_CYCLE, address)
+
+    # Words 0 to 2 go to the staging register, so replies of class 1 and reads keep seeing the old entry
+    # until word 3 is written. Class 1 traffic pauses around word 3 and resumes with the new entry.
+    writes = [500, 650, 800, 1150]
+    for word in range(3):
+        case.write(writes[word], class_address(1, word), new.word(word))
+    case.read(950, class_address(1, 1))
+    case.write(writes[3], class_address(1, 3), new.word(3))
+    for word in range(4):
+        case.read(0, class_address(1, word))
+    quiet = (writes[3] - 20, writes[3] + 250)
+
+    events = []
+    traffic_end = 1600
+    for slice_index in range(8):
+        flow = flow_of(slice_index, 20 + slice_index)
+        seq = case.random.randrange(0x2000)
+        cycle = FIRST_CYCLE + 4 * slice_index
+        while cycle + 80 <= traffic_end:
+            reply_cycle = cycle + 80
+            class_index = 1 if slice_index % 2 == 0 and not quiet[0] <= reply_cycle <= quiet[1] else 0
+            time = case.timestamp(cycle)
+            delay = 1300 + 97 * ((cycle // 40 + slice_index) % 9)
+            events.append((cycle, Stim(cycle, OP_SEND, slice_index & 1, 0, send_word(flow, seq, time))))
+            events.append((reply_cycle, Stim(reply_cycle, OP_REPLY, slice_index & 1, 0,
+                                             reply_word(flow, class_index, seq, time + delay + 0x80, 0x80))))
+            seq = (seq + 1) & 0x1FFF
+            cycle += 41
+    case.items = sorted_by_cycle(events) + case.items
+
+    # Counters of every slice (counter k of slice k, so every k is read once) and of every stream, with
+    # writes to read-only and unused addresses in between that must change nothing
+    case.write(traffic_end + 300, slice_counter_address(3, 3), 0x1234)
+    case.write(0, stream_counter_address(2, 0), 0x55)
+    for slice_index in range(8):
+        case.read(0, slice_counter_address(slice_index, slice_index))
+    case.read(0, slice_counter_address(0, 1))
+    for stream in range(6):
+        case.read(0, stream_counter_address(stream, 0))
+    case.read(0, stream_counter_address(3, 1))
+    for address, value in ((ID, 0xFFFFFFFF), (STATUS, 0), (0x003, 0xABCD), (0x0C0, 0x1), (0x3FF, 0xFFFFFFFF)):
+        case.write(0, address, value)
+    for address in (ID, STATUS, 0x003, 0x0C0, 0x3FF, 0x1C0):
+        case.read(0, address)
+    case.finish()
+    return case
+
+
+# Window-update backpressure
+
+def backpressure_traffic(case, events, flows, start, cycles, probes):
+    """Two replies a cycle to random flows; a flow keeps to one stream so that its order is fixed."""
+    for cycle in range(start, start + cycles):
+        for stream in (0, 1):
+            while True:
+                flow = case.random.choice(flows)
+                if (flow ^ (flow >> 3)) & 1 == stream and probes[flow]:
+                    break
+            seq, time = probes[flow].pop(0)
+            delay = 1200 + case.random.randrange(2000)
+            events.append((cycle, Stim(cycle, OP_REPLY, stream, 0,
+                                       reply_word(flow, flow & 3, seq, time + delay + 0x40, 0x40))))
+
+
+def build_backpressure():
+    """Both wup ports held low for long stretches, then toggled, then one port held while the other runs."""
+    case = Case("backpressure", seed=9)
+    flows = case.random.sample(range(2048), 320)
+    probes = {}
+    events = []
+    cycle = FIRST_CYCLE
+    for flow in flows:
+        probes[flow] = []
+    for round_number in range(4):
+        for position, flow in enumerate(flows):
+            seq = case.next_seq.get(flow, case.random.randrange(0x2000))
+            case.next_seq[flow] = (seq + 1) & 0x1FFF
+            send_cycle = cycle + round_number * len(flows) // 2 + position // 2
+            time = case.timestamp(send_cycle)
+            probes[flow].append((seq, time))
+            events.append((send_cycle, Stim(send_cycle, OP_SEND, position & 1, 0, send_word(flow, seq, time))))
+    case.items = sorted_by_cycle(events)
+    events = []
+    cycle = 720
+
+    # Long stretch: everything backs up from the wup ports to the reply ports
+    case.hold(cycle, 0, 300)
+    case.hold(cycle, 1, 300)
+    backpressure_traffic(case, events, flows, cycle, 200, probes)
+    case.items.extend(sorted_by_cycle(events))
+    events = []
+
+    # Toggling while the backlog drains
+    for step in range(30):
+        case.hold(cycle + 200 + 7 * step, step & 1, 3 + step % 4)
+    case.drain(cycle + 200)
+    cycle = 1700
+
+    # wup1 held, so every update leaves on wup0, with a slice's update stuck in wup1 early on
+    case.hold(cycle, 1, 250)
+    backpressure_traffic(case, events, flows, cycle + 1, 100, probes)
+    case.items.extend(sorted_by_cycle(events))
+    case.finish()
+    return case
+
+
+# Resets
+
+def mixed_traffic(case, events, flows, start, cycles, gap=80, class_index=0):
+    """One reply a cycle alternating between the streams; each flow keeps to one stream."""
+    for cycle in range(start, start + cycles):
+        flow = flows[(cycle - start) % len(flows)]
+        stream = (flow ^ (flow >> 3)) & 1
+        seq = case.next_seq.get(flow, 0)
+        case.next_seq[flow] = (seq + 1) & 0x1FFF
+        time = case.timestamp(cycle)
+        delay = 1300 + (cycle * 37 + flow) % 1200
+        events.append((cycle, Stim(cycle, OP_SEND, stream, 0, send_word(flow, seq, time))))
+        events.append((cycle + gap, Stim(cycle + gap, OP_REPLY, stream, 0,
+                                         reply_word(flow, class_index, seq, time + delay + 0x20, 0x20))))
+
+
+def build_reset_core():
+    """Core reset in mid-traffic, a reply and register reads right after it, then traffic from a clean state."""
+    case = Case("reset_core", seed=10)
+    marked = ClassEntry(target=0x400, gain=1, a=0x0400, beta=0x20, fmax=0x20, wmin=4, gth=-512, wmax=0x10000)
+    case.write_class(FIRST_CYCLE, 2, marked, spacing=150)
+    case.read(700, class_address(2, 0))
+    flows = case.random.sample(range(2048), 97)
+    events = []
+    mixed_traffic(case, events, flows, 700, 400, class_index=2)
+    case.items.extend(sorted_by_cycle(events))
+    case.reset(1100 + 80, RESET_CORE, 8)
+
+    # The first reply answers a probe sent before the reset, which the ring clear has removed
+    case.reply(0, flows[0], case.next_seq[flows[0]] - 1, delay=1500, stream=0)
+    case.read(0, class_address(2, 0))
+    case.read(0, STATUS)
+    events = []
+    mixed_traffic(case, events, flows, FIRST_CYCLE, 300, class_index=2)
+    case.items.extend(sorted_by_cycle(events))
+    case.read(600, stream_counter_address(2, 0))
+    case.read(0, stream_counter_address(3, 0))
+    case.read(0, slice_counter_address(0, 0))
+    case.read(0, slice_counter_address(0, 6))
+    case.finish()
+    return case
+
+
+def build_reset_bus():
+    """Bus reset in mid-traffic; streams and registers carry on."""
+    case = Case("reset_bus", seed=12)
+    marked = ClassEntry(target=0x480, gain=2, a=0x0C00, beta=0x60, fmax=0x30, wmin=2, gth=-700, wmax=0x40000)
+    case.write_class(FIRST_CYCLE, 3, marked, spacing=150)
+    flows = case.random.sample(range(2048), 89)
+    events = []
+    mixed_traffic(case, events, flows, 700, 300, class_index=3)
+    case.items.extend(sorted_by_cycle(events))
+    case.reset(700 + 300 + 80, RESET_BUS, 8)
+    events = []
+    mixed_traffic(case, events, flows, 0, 300, class_index=3)
+    case.items.extend(sorted_by_cycle(events))
+    case.read(100, class_address(3, 0))
+    case.read(0, class_address(3, 2))
+    case.read(600, stream_counter_address(2, 0))
+    case.read(0, stream_counter_address(0, 0))
+    case.read(0, slice_counter_address(5, 1))
+    case.finish()
+    return case
+
+
+def build_reset_csr():
+    """Register-port reset in the middle of an access, an access right after it, and streams that carry on."""
+    case = Case("reset_csr", seed=13)
+    marked = ClassEntry(target=0x380, gain=3, a=0x0900, beta=0x50, fmax=0x50, wmin=3, gth=-800, wmax=0x20000)
+    case.write_class(FIRST_CYCLE, 4, marked, spacing=150)
+    flows = case.random.sample(range(2048), 83)
+    events = []
+    mixed_traffic(case, events, flows, 700, 300, class_index=4)
+    case.items.extend(sorted_by_cycle(events))
+    case.read(1090, ID)
+    case.reset(1090 + 30, RESET_CSR, 4)
+    case.read(0, class_address(4, 1))
+    case.read(0, CONFIG)
+    events = []
+    mixed_traffic(case, events, flows, 0, 300, class_index=4)
+    case.items.extend(sorted_by_cycle(events))
+    case.read(600, stream_counter_address(3, 0))
+    case.read(0, slice_counter_address(2, 3))
+    case.finish(abandoned=1)
+    return case
+
+
+CASES = {
+    "workload": build_workload,
+    "latency": build_latency,
+    "same_flow": build_same_flow,
+    "backlog": build_backlog,
+    "ring": build_ring,
+    "order": build_order,
+    "delay": build_delay,
+    "classes": build_classes,
+    "backpressure": build_backpressure,
+    "reset_core": build_reset_core,
+    "reset_bus": build_reset_bus,
+    "reset_csr": build_reset_csr,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=CASE_DIRECTORY, help="output directory")
+    arguments = parser.parse_args(argv)
+    for name in arguments.names or CASES:
+        case = CASES[name]()
+        case.write_files(arguments.out)
+        updates = sum(update is not BARRIER for update in case.result.updates)
+        stimulus = sum(item.op != OP_END for item in case.items)
+        print(f"{name}: {stimulus} items, {updates} updates, {case.result.cycles} cycles")
+        for problem in case.result.problems:
+            print(f"  note: {problem}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,371 @@
+"""Tests of the Pukeko-CCE reference model and its case generator."""
+
+import filecmp
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cce_model as model
+import gen_cases
+from cce_model import (BARRIER, DECREASE, FIRST, GUARD, HOLD, INCREASE, OP_END, OP_REPLY, OP_SEND, RPL0, RPL1,
+                       SND0, SND1, ClassEntry, Record, Stim, process_reply, reciprocal, reply_word, run_case,
+                       send_word)
+from gen_cases import flow_of
+
+DEFAULT = ClassEntry()
+
+
+def probe_and_reply(flow, reply_cycle, seq=0, delay=1500, stream=0, send_cycle=32, class_index=0):
+    time = 0x300000
+    return [Stim(send_cycle, OP_SEND, 0, 0, send_word(flow, seq, time)),
+            Stim(reply_cycle, OP_REPLY, stream, 0, reply_word(flow, class_index, seq, time + delay + 0x40, 0x40))]
+
+
+def windows_by_flow(result):
+    flows = {}
+    for update in result.updates:
+        if update is not BARRIER:
+            flows.setdefault(update.flow, []).append(update)
+    return flows
+
+
+# Arithmetic
+
+def test_reciprocal_range():
+    values = [reciprocal(mantissa << 16 | 1 << 23) for mantissa in range(128)]
+    assert min(values) == 16416 and max(values) == 32640
+    assert values == sorted(values, reverse=True)
+    assert reciprocal(1) == reciprocal(1 << 23) == 32640
+    assert reciprocal(0xFFFFFF) == 16416
+
+
+@pytest.mark.parametrize("value", [1, 3, 100, 1500, 2000, 4081, 0x7FFFFF, 0xFFFFFF])
+def test_reciprocal_close_to_inverse(value):
+    position = value.bit_length() - 1
+    assert abs(reciprocal(value) / 2 ** (position + 15) * value - 1) < 0.008
+
+
+def test_reciprocal_examples():
+    # R(1500): p = 10, m = 59, 2^23 // 375; R(100): p = 6, m = 72, 2^23 // 401; R(2000): m = 122, 2^23 // 501
+    assert reciprocal(1500) == 22369
+    assert reciprocal(100) == 20919
+    assert reciprocal(2000) == 16743
+
+
+def test_delay_not_positive_across_wrap():
+    assert model.delay_of(0x000020, 0xFFFF00, 0x130) == 0xFFFFF0
+    assert not model.is_positive(0xFFFFF0)
+    assert not model.is_positive(model.delay_of(0x000030, 0xFFFF00, 0x130))
+    assert model.delay_of(0x000800, 0xFFFF00, 0x130) == 0x7D0
+    assert model.is_positive(0x7FFFFF) and not model.is_positive(0x800000)
+
+
+def test_sat11():
+    assert model.sat11(5000) == 1023 and model.sat11(-5000) == -1024 and model.sat11(-7) == -7
+
+
+def test_first_sample():
+    record = Record(tdec=0x123456)
+    entry = ClassEntry(wmin=16)
+    new, outcome = process_reply(record, entry, 1800, 0x200000)
+    assert outcome == FIRST
+    assert new == Record(grad=0, win=16, srtt=1800, base=1800, prev=1800, tdec=0x123456)
+
+
+RECORD = Record(grad=10, win=100, srtt=2000, base=1500, prev=1800, tdec=0x100000)
+
+
+def test_increase():
+    new, outcome = process_reply(RECORD, DEFAULT, 1900, 0x100000 + 5000)
+    assert outcome == INCREASE
+    # srtt 2000 + (-100 >> 3); gradient (100 * 22369) >> 17; window 100 + (4096 * 20919) >> 21
+    assert new == Record(grad=17, win=140, srtt=1987, base=1500, prev=1900, tdec=0x100000)
+
+
+def test_increase_clamped_to_maximum():
+    new, _ = process_reply(RECORD, ClassEntry(wmax=120), 1900, 0x100000 + 5000)
+    assert new.win == 120
+
+
+def test_gradient_hold():
+    record = replace_record(prev=4000, grad=-900)
+    new, outcome = process_reply(record, DEFAULT, 2500, 0x100000 + 5000)
+    # gradient (-1500 * 22369) >> 17 = -256, and -256 - 900 is below -1024
+    assert outcome == HOLD and new.grad == -256 and new.win == 100 and new.tdec == record.tdec
+
+
+def test_guard_hold():
+    record = replace_record(prev=2400)
+    new, outcome = process_reply(record, DEFAULT, 2500, record.tdec + 1000)
+    assert outcome == GUARD and new.win == 100 and new.tdec == record.tdec
+
+
+def test_decrease():
+    record = replace_record(prev=2400)
+    rx = record.tdec + 5000
+    new, outcome = process_reply(record, DEFAULT, 2500, rx)
+    # factor (452 * 128 * 16743) >> 25 = 28, window 100 - (2800 >> 8)
+    assert outcome == DECREASE and new.win == 90 and new.tdec == rx
+    assert model.decrease_factor(452, 128, 2000, 64) == 28
+
+
+def test_decrease_capped_at_fmax():
+    record = replace_record(prev=2400)
+    new, outcome = process_reply(record, DEFAULT, 6000, record.tdec + 5000)
+    assert model.decrease_factor(3952, 128, 2000, 255) == 252
+    assert outcome == DECREASE and new.win == 75
+
+
+def test_immediate_decrease_revision():
+    record = replace_record(prev=2400)
+    rx = record.tdec + 1000
+    base_revision, outcome = process_reply(record, DEFAULT, 6000, rx)
+    assert outcome == GUARD and base_revision.win == 100
+    eco_revision, outcome = process_reply(record, DEFAULT, 6000, rx, eco=True)
+    assert outcome == DECREASE and eco_revision.win == 75 and eco_revision.tdec == rx
+    # At exactly twice the target the ordinary cases still apply
+    _, outcome = process_reply(record, DEFAULT, 2 * DEFAULT.target, rx, eco=True)
+    assert outcome == GUARD
+
+
+def test_window_never_below_one():
+    entry = ClassEntry().with_word(2, 0)
+    assert entry.wmin == 1
+    record = Record(grad=0, win=2, srtt=100, base=100, prev=100, tdec=0)
+    new, outcome = process_reply(record, ClassEntry(fmax=255, beta=255, wmin=1), 0x7FFFFF, 0x800000)
+    assert outcome == DECREASE and new.win == 1
+
+
+def test_record_and_class_packing():
+    record = Record(grad=-5, win=0x1ABCDE, srtt=0x123456, base=0x654321, prev=0x0F0F0F, tdec=0xF0F0F0)
+    assert Record.unpack(record.pack()) == record
+    assert Record().pack() >> 48 & 0xFFFFFF == 0xFFFFFF
+    entry = ClassEntry(target=0x500, gain=2, a=0x3000, beta=0xC0, fmax=0x90, wmin=8, gth=-300, wmax=0x8000)
+    rebuilt = ClassEntry()
+    for word in range(4):
+        rebuilt = rebuilt.with_word(word, entry.word(word))
+    assert rebuilt == entry
+    assert ClassEntry().word(2) == 0x80000001
+
+
+def replace_record(**fields):
+    from dataclasses import replace
+    return replace(RECORD, **fields)
+
+
+# Cycle timing
+
+@pytest.mark.parametrize("num_slices", [6, 7, 8])
+def test_idle_latency_every_slice(num_slices):
+    for slice_index in range(num_slices):
+        for stream in (0, 1):
+            flow = flow_of(slice_index, 3 + 40 * stream, num_slices)
+            result = run_case(probe_and_reply(flow, 200, stream=stream), num_slices)
+            (update,) = result.updates
+            assert update.valid - update.origin.accepted == model.IDLE_LATENCY
+
+
+def test_same_flow_forwarding_five_cycles():
+    flow = flow_of(2, 9)
+    items = [Stim(32 + seq, OP_SEND, 0, 0, send_word(flow, seq, 0x1000 + seq)) for seq in range(4)]
+    for seq, offset in enumerate((0, 1, 2, 7)):
+        items.append(Stim(200 + offset, OP_REPLY, 0, 0, reply_word(flow, 0, seq, 0x1800 + seq, 0)))
+    result = run_case(items)
+    assert [update.valid for update in result.updates] == [216, 221, 226, 231]
+    log = result.engines[0].slices[2].issue_log
+    assert [(cycle, forward) for cycle, _, forward in log] == [(206, False), (211, True), (216, True), (221, True)]
+
+
+def test_send_reaches_ring_at_k_plus_6():
+    # A send taken in cycle k is in its ring from the end of k+6, so a reply that issues in k+7 finds it
+    flow = flow_of(1, 5)
+    hit = run_case([Stim(100, OP_SEND, 0, 0, send_word(flow, 0, 0x1000)),
+                    Stim(101, OP_REPLY, 0, 0, reply_word(flow, 0, 0, 0x1800, 0))])
+    miss = run_case([Stim(100, OP_SEND, 0, 0, send_word(flow, 0, 0x1000)),
+                     Stim(100, OP_REPLY, 0, 0, reply_word(flow, 0, 0, 0x1800, 0))])
+    assert len(hit.updates) == 1 and not miss.updates
+
+
+# Issue rules
+
+def backlog_issues(first_offsets):
+    """Issue cycles of slice 5 for replies of distinct flows taken at the given cycles on alternate streams."""
+    items = []
+    for position, offset in enumerate(first_offsets):
+        flow = flow_of(5, 10 + position)
+        items += probe_and_reply(flow, 200 + offset, stream=position & 1, send_cycle=32 + position)
+    items.sort(key=lambda item: item.cycle)
+    result = run_case(items)
+    return [cycle - 206 for cycle, _, _ in result.engines[0].slices[5].issue_log]
+
+
+@pytest.mark.parametrize("phase", range(1, 8))
+def test_backlog_keeps_one_issue_every_two_cycles(phase):
+    offsets = [0] + [phase + position // 2 for position in range(14)]
+    issues = backlog_issues(offsets)
+    gaps = [later - earlier for earlier, later in zip(issues, issues[1:])]
+    assert issues[0] == 0
+    assert gaps[0] == {1: 2, 2: 2, 3: 4, 4: 4, 5: 6, 6: 6, 7: 7}[phase]
+    assert all(gap == 2 for gap in gaps[1:]), gaps
+
+
+def test_forwarded_issue_in_write_back_cycle():
+    case = gen_cases.build_backlog()
+    log = case.result.engines[0].slices[5].issue_log
+    first_forward = next(position for position, (_, _, forward) in enumerate(log) if forward)
+    start = log[first_forward - 3][0]
+    offsets = [cycle - start for cycle, _, _ in log[first_forward - 3:first_forward + 6]]
+    assert offsets == [0, 2, 4, 7, 11, 13, 15, 17, 19]
+
+
+def test_no_write_back_collision_and_no_issue_three_after():
+    for case in (gen_cases.build_backlog(), gen_cases.build_backpressure()):
+        for engine in case.result.engines:
+            for slice_ in engine.slices:
+                issued = {cycle: forward for cycle, _, forward in slice_.issue_log}
+                for cycle, forward in issued.items():
+                    assert cycle - 1 not in issued
+                    if not forward:
+                        assert cycle - 5 not in issued and cycle - 3 not in issued
+
+
+# Order
+
+def test_same_cycle_replies_stream_0_first():
+    flow = flow_of(6, 12)
+    items = [Stim(32, OP_SEND, 0, 0, send_word(flow, 0, 0x1000)), Stim(33, OP_SEND, 0, 0, send_word(flow, 1, 0x1000))]
+    items += [Stim(200, OP_REPLY, 1, 0, reply_word(flow, 0, 1, 0x1000 + 3000, 0)),
+              Stim(200, OP_REPLY, 0, 0, reply_word(flow, 0, 0, 0x1000 + 1000, 0))]
+    result = run_case(items)
+    assert [update.origin.seq for update in result.updates] == [0, 1]
+    assert [update.outcome for update in result.updates] == [FIRST, DECREASE]
+
+
+def test_order_cases():
+    gen_cases.build_order()
+
+
+def test_input_order_rule_is_needed():
+    case = gen_cases.build_order()
+    original = model.Engine._older_elsewhere
+    model.Engine._older_elsewhere = lambda self, stream, head: False
+    try:
+        mutated = run_case(case.items)
+    finally:
+        model.Engine._older_elsewhere = original
+    before, after = windows_by_flow(case.result), windows_by_flow(mutated)
+    a_flow = flow_of(4, 30)
+    assert [u.window for u in before[a_flow]] != [u.window for u in after[a_flow]]
+
+
+def test_per_flow_order_follows_the_ports_in_every_case():
+    for name in ("backpressure", "order", "reset_bus", "workload"):
+        case = gen_cases.CASES[name]()
+        for flow, updates in windows_by_flow(case.result).items():
+            keys = [(u.origin.accepted, case.items[u.origin.index].stream) for u in updates]
+            assert keys == sorted(keys), (name, flow)
+
+
+# Rings
+
+def test_ring_cases():
+    case = gen_cases.build_ring()
+    flows = windows_by_flow(case.result)
+
+    def flow(local):
+        return flow_of(2, local)
+
+    assert flow(10) not in flows
+    assert [u.origin.seq for u in flows[flow(12)]] == [4]
+    assert [u.origin.seq for u in flows[flow(14)]] == [0]
+    assert [u.origin.seq for u in flows[flow(20)]] == [4]
+    assert [u.origin.seq for u in flows[flow(22)]] == [0, 4]
+    assert [u.origin.seq for u in flows[flow(24)]] == [0, 4]
+    for gap in (1, 2, 3):
+        assert [u.origin.seq for u in flows[flow(40 + 4 * gap)]] == [1, 5]
+        assert [u.origin.seq for u in flows[flow(41 + 4 * gap)]] == [1]
+    aliased = flows[flow(60)]
+    assert [u.origin.seq for u in aliased] == [0x100, 0x2FF]
+    assert aliased[0].outcome == FIRST and aliased[1].outcome == DECREASE
+
+
+# Throughput
+
+@pytest.mark.parametrize("num_slices", [6, 7, 8])
+def test_workload_even_flows(num_slices):
+    case = gen_cases.workload_case(num_slices, "even", 2000)
+    replies, sends = model.throughput(run_case(case.items, num_slices))
+    assert f"{replies:.3f}" == "2.000" and f"{sends:.3f}" == "2.000"
+
+
+@pytest.mark.parametrize("num_slices", [6, 7, 8])
+def test_workload_random_flows(num_slices):
+    case = gen_cases.workload_case(num_slices, "random", 2000)
+    replies, sends = model.throughput(run_case(case.items, num_slices))
+    assert f"{replies:.3f}" == "2.000"
+    # A burst of sends to one slice can outrun its 8 credits, which take 9 cycles to come back, so a
+    # random pattern may lose a few cycles on the send ports
+    assert sends >= 1.99, sends
+
+
+@pytest.mark.parametrize("num_slices", [6, 7])
+def test_flows_out_of_range_are_dropped(num_slices):
+    flow = 256 * num_slices + 5
+    items = probe_and_reply(flow, 200) + [Stim(300, model.OP_READ, 0, 0x180 + 2 * 2 + 1, 0)]
+    result = run_case(items, num_slices)
+    assert not result.updates
+    assert result.engines[0].stream_counts[SND0] == [1, 1] and result.engines[0].stream_counts[RPL0] == [1, 1]
+    assert sum(slice_.counters[model.ISSUED] for slice_ in result.engines[0].slices) == 0
+
+
+# Registers
+
+def test_class_staging():
+    engine = model.Engine()
+    new = ClassEntry(target=0x500, gain=2, a=0x3000, beta=0xC0, fmax=0x90, wmin=0, gth=-300, wmax=0x8000)
+    for word in range(3):
+        engine.write_register(0x040 + 4 * 7 + word, new.word(word))
+    assert engine.classes[7] == DEFAULT and engine.read_register(0x040 + 4 * 7) == DEFAULT.word(0)
+    engine.write_register(0x040 + 4 * 7 + 3, new.word(3))
+    assert engine.classes[7] == ClassEntry(target=0x500, gain=2, a=0x3000, beta=0xC0, fmax=0x90, wmin=1, gth=-300,
+                                           wmax=0x8000)
+    assert engine.read_register(0x040 + 4 * 7 + 2) & 0x1FFFFF == 1
+
+
+def test_register_map():
+    engine = model.Engine(num_slices=7)
+    assert engine.read_register(0x000) == 0x50434345
+    assert engine.read_register(0x001) == 7
+    assert engine.read_register(0x002) == 1
+    for address in (0x003, 0x03F, 0x0C0, 0x107, 0x138, 0x18C, 0x3FF):
+        assert engine.read_register(address) == 0
+    engine.write_register(0x000, 0)
+    assert engine.read_register(0x000) == 0x50434345
+
+
+# Cases
+
+def test_cases_build_and_cover_the_window_outcomes():
+    case = gen_cases.build_delay()
+    assert {update.outcome for update in case.result.updates} == {FIRST, INCREASE, HOLD, GUARD, DECREASE}
+    gen_cases.build_same_flow()
+    gen_cases.build_latency()
+
+
+def test_case_files_are_current(tmp_path):
+    gen_cases.main(["--out", str(tmp_path)])
+    names = sorted(os.listdir(tmp_path))
+    assert len(names) == 2 * len(gen_cases.CASES)
+    match, mismatch, errors = filecmp.cmpfiles(tmp_path, gen_cases.CASE_DIRECTORY, names, shallow=False)
+    assert not mismatch and not errors, (mismatch, errors)
+
+
+def test_case_file_words():
+    case = gen_cases.build_latency()
+    lines = [item.line() for item in case.items]
+    assert all(len(line) == 32 for line in lines)
+    assert Stim.parse(lines[0]) == case.items[0]
+    assert case.items[-1].op == OP_END
