@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cce_model as model
 import gen_cases
-from cce_model import (BARRIER, DECREASE, FIRST, GUARD, HOLD, INCREASE, OP_END, OP_REPLY, OP_SEND, RPL0, RPL1,
-                       SND0, SND1, ClassEntry, Record, Stim, process_reply, reciprocal, reply_word, run_case,
+from cce_model import (BARRIER, DECREASE, FIRST, GUARD, HOLD, INCREASE, OP_END, OP_REPLY, OP_SEND, RPL0, SND0,
+                       ClassEntry, Record, Stim, process_reply, reciprocal, reply_word, run_case,
                        send_word)
 from gen_cases import flow_of
 

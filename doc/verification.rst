@@ -1,0 +1,333 @@
+Pukeko-CCE verification
+=======================
+
+We verify Pukeko-CCE against a reference model that was written from the specification and the interface document
+before the RTL. The model, ``model/cce_model.py``, is a plain cycle-stepped Python simulation of the whole block. It
+keeps the reply arithmetic in small functions that follow the formulas of the specification's "Reply processing"
+section one to one, and it steps the input stage, the dispatch trunk, every slice, the merge and all credits once per
+``core_clk`` cycle, with the register timing of the specification's "Cycle timing" section. The case generator,
+``model/gen_cases.py``, builds the stimulus of each testbench run, replays it on the model and writes the expected
+window updates. The self-checking testbench, ``tb/pukeko_cce_tb.sv``, replays the same stimulus on the RTL or a netlist
+and compares every flow's updates with the model's.
+
+The bench compares values and per-flow order exactly. It compares cycles only for updates that the model marks as
+exact, which are the uncontended cases where the specification fixes the cycle: the idle latency of 16 cycles and
+replies of one flow forwarded five cycles apart. Every other run checks what the block computes and in what order,
+and leaves the RTL free in its timing under contention.
+
+Testbench runs
+--------------
+
+Each run is selected with ``+test=NAME`` and reads ``tests/cases/NAME.stim`` and ``tests/cases/NAME.exp``. Lengths are
+the model's, in ``core_clk`` cycles, including the time after the last input until the block is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 8 8
+
+   * - run
+     - what it shows
+     - cycles
+     - exact
+   * - ``workload``
+     - Two replies and two sends every cycle. The first 2,000 cycles go round robin over all 2,048 flows, the next
+       2,000 use random flows. Each reply comes 96 cycles after its probe's send. The bench prints
+       ``FIGURE replies_per_cycle`` and ``FIGURE sends_per_cycle`` from cycle 200 on, and the model gives 2.000 for
+       both.
+     - 4,151
+     - no
+   * - ``latency``
+     - One isolated reply to each slice on each stream, then eight pairs of replies in the same cycle, so that both
+       ``wup`` ports fire together. Every update is valid 16 cycles after its reply was taken, and the bench prints
+       ``FIGURE idle_reply_latency_cycles``.
+     - 1,140
+     - all
+   * - ``same_flow``
+     - Twenty replies of flow 363 in groups of four with spacings of 0 to 7 cycles, on one stream and across both,
+       with one reply whose tag does not match. Each update comes 16 cycles after its reply or 5 cycles after the
+       previous one.
+     - 1,047
+     - all
+   * - ``backlog``
+     - Slice 5 gets a pilot reply and then a burst of 14 replies whose first could issue 1 to 7 cycles after the
+       pilot, which covers every phase of the last issue. A last scenario issues at 0, 2 and 4 and forwards at 7,
+       followed by a tail that must issue at 11, 13, 15 and so on.
+     - 2,382
+     - no
+   * - ``ring``
+     - A reply whose probe was never sent, a probe overwritten by the next probe of its slot, a second reply to one
+       probe, the next probe of a slot sent one cycle before, in the same cycle as and one cycle after the reply to
+       the old one, replies of paired flows (one ring word) two to four cycles apart, and a reply that arrives after
+       512 later probes of its flow and aliases to the newest.
+     - 2,406
+     - no
+   * - ``order``
+     - With both ``wup`` ports held, slice 4 stops issuing and ``rpl0`` stalls with A1 waiting for a slice 4 credit,
+       while A2 and A3 of the same flow arrive on ``rpl1`` and must wait behind it. Then flows B and C in slice 6:
+       B0 issues, reply queue 0 holds B1 and C1, and C2 arrives on stream 1 after C1. Last, same-cycle replies of one
+       flow on both streams, where stream 0 goes first.
+     - 1,055
+     - no
+   * - ``delay``
+     - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
+       with a window minimum of 0, and walks on three classes that produce first samples, increases, decreases,
+       guard holds and gradient holds.
+     - 1,482
+     - no
+   * - ``classes``
+     - Reads of ``ID``, ``CONFIG`` and ``STATUS``. Words 0 to 2 of class 1 are written while class 1 traffic runs,
+       which must keep the old entry, then word 3 commits the new one. Counters of every slice and stream are read at
+       idle, and writes to read-only and unused addresses change nothing.
+     - 4,829
+     - no
+   * - ``backpressure``
+     - Both ``wup`` ports held low for 300 cycles under two replies a cycle, so that merge queues, update queues and
+       reply queues fill and both reply ports stall. Then 30 short holds that alternate between the ports while the
+       backlog drains, and finally ``wup1`` held for 250 cycles while the updates leave on ``wup0``, except one of
+       slice 7 that waits in ``wup1`` and holds back its slice.
+     - 1,991
+     - no
+   * - ``reset_core``
+     - A core reset right after 400 cycles of traffic on a rewritten class. Right after it a reply to a probe from
+       before the reset (it must miss), a read of that class (reset value) and of ``STATUS``, then 300 cycles of
+       traffic in which every flow starts again with a first sample.
+     - 2,184
+     - no
+   * - ``reset_bus``
+     - A bus reset after 300 cycles of traffic, then traffic and register reads that carry on unchanged.
+     - 1,992
+     - no
+   * - ``reset_csr``
+     - A register-port reset 30 cycles into a read of ``ID``, an access right after it, and stream traffic that
+       carries on unchanged.
+     - 1,960
+     - no
+
+In every run the bench also drives ``bus_in`` and checks ``bus_out``, checks the handshakes of every port, and checks
+that no ``wup`` valid, ready or ``csr_ack`` is unknown after reset.
+
+The ``backlog`` run shows one issue every two cycles only through the model. The bench sees the right values and order
+there, but it does not flag those cycles as exact, so the issue spacing itself is covered by the model tests below.
+
+Model tests
+-----------
+
+``model/test_model.py`` runs with ``python3 -m pytest -q model`` in about ten seconds. It covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - group
+     - checks
+   * - arithmetic
+     - reciprocal range 16,416 to 32,640 and worked values, delays that wrap to zero or less, ``sat11``, the first
+       sample, each window case with values worked by hand, the clamp, the ``fmax`` cap, the immediate decrease of the
+       ECO revision, record and class packing
+   * - timing
+     - idle latency of 16 on every slice and stream at 6, 7 and 8 slices, forwarding five cycles apart, a send in its
+       ring from the end of k+6
+   * - issue rules
+     - a backlog from each issue phase keeps one issue every two cycles, the issue sequence 0, 2, 4, 7, 11, 13, and no
+       record read meeting a write-back in the ``backlog`` and ``backpressure`` cases
+   * - order
+     - same-cycle replies go stream 0 first, the ``order`` case, per-flow order equal to port order in four cases, and
+       that the ``order`` case changes when the input stage's order rule is removed
+   * - rings and registers
+     - the outcome of every ``ring`` scenario, class staging, a minimum written as 0, the register map, drops of flows
+       out of range at 6 and 7 slices
+   * - throughput
+     - the workload at 6, 7 and 8 slices, with even and with random flows
+   * - cases
+     - the committed case files are exactly what the generator writes
+
+The workload figures of the model, each over 2,000 cycles from cycle 200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slices
+     - flows
+     - replies per cycle
+     - sends per cycle
+   * - 6
+     - even
+     - 2.000
+     - 2.000
+   * - 6
+     - random
+     - 2.000
+     - 1.991
+   * - 7
+     - even
+     - 2.000
+     - 2.000
+   * - 7
+     - random
+     - 2.000
+     - 1.998
+   * - 8
+     - even
+     - 2.000
+     - 2.000
+   * - 8
+     - random
+     - 2.000
+     - 2.000
+
+The test holds even flows to 2.000 on both ports and random flows to 2.000 replies and at least 1.99 sends. Random
+sends can fall short because a burst to one slice can take all 8 credits of its send queue, and a credit takes 9 cycles
+to come back (dispatched in t, in the queue at the end of t+4, written at the earliest in t+5, usable at the top from
+t+9). Such bursts are most likely at six slices, where they stretch the 2,000 cycles of sends by 8 cycles.
+
+Case files
+----------
+
+Each case NAME has two files in ``tests/cases/``, both readable by ``$readmemh``. Every one of them is written by
+``model/gen_cases.py`` at ``NUM_SLICES`` = 8, the RTL's default, and must not be edited by hand.
+
+``NAME.stim`` holds one 128-bit word per line, 32 hex digits, no comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [127:96]
+     - Cycle: the earliest ``core_clk`` cycle at which the item may be presented. Cycle 0 is the first cycle in which
+       both ``rpl0_ready`` and ``snd0_ready`` are 1 after the bench's initial reset, or after the last reset op.
+   * - [95:88]
+     - Op, below.
+   * - [87:80]
+     - Stream, 0 or 1, for ops 0x01, 0x02 and 0x05. For op 0x06 the domain: 0 core, 1 bus, 2 csr.
+   * - [79:64]
+     - For ops 0x03 and 0x04 the register word address (10 bits used). For op 0x05 the number of cycles to hold
+       ready low. For op 0x06 the number of cycles of that domain's clock to hold the reset pin low.
+   * - [63:0]
+     - Data. For op 0x01 the 48-bit send word, for 0x02 the 64-bit reply word, for 0x03 the 32-bit write data, for
+       0x04 the 32-bit expected read data, and 0 for the other ops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - op
+     - meaning
+   * - 0x01
+     - send
+   * - 0x02
+     - reply
+   * - 0x03
+     - register write
+   * - 0x04
+     - register read with expected data
+   * - 0x05
+     - hold ``wupN_ready`` low
+   * - 0x06
+     - reset pulse
+   * - 0x07
+     - drain: wait until every expected update so far has been seen and the block is idle
+   * - 0xFF
+     - end of case; words after it are ignored
+
+Items of one stream (``snd0``, ``snd1``, ``rpl0``, ``rpl1``) are presented in file order, each at the later of its
+cycle and the cycle after the previous item of that stream was transferred. Register ops are done in file order, one
+at a time, each starting at the later of its cycle and the completion of the previous one. Ops 0x05 to 0x07 act in
+file order at their cycle, after all earlier items of every stream have been transferred. Items and register ops that
+follow such an op in the file wait until it has acted, or for a reset or a drain, until it has finished.
+
+``NAME.exp`` holds one 64-bit word per line, 16 hex digits, with one expected window update per line in the model's
+output order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [63]
+     - Exact-cycle flag. 1 means that the bench must see this update first valid in exactly this cycle.
+   * - [62:32]
+     - The model's cycle in which the update is first valid on a ``wup`` port.
+   * - [31:0]
+     - The 32-bit ``wup`` word (flow [31:21], window [20:0]).
+
+A line 0xFFFFFFFE00000000 is a reset barrier. It stands where a core reset op is in the stimulus, and updates of
+replies accepted before the reset that had not yet been seen may or may not appear. The file ends with
+0xFFFFFFFFFFFFFFFF.
+
+The bench checks, for every flow, that the updates seen on ``wup0`` and ``wup1`` together are exactly the expected
+updates of that flow, in order, with nothing missing or extra. It checks the cycle only where the exact flag is set.
+
+Regenerating the cases
+----------------------
+
+``python3 model/gen_cases.py`` writes all twelve cases into ``tests/cases``. Names can be given to write only some
+(``python3 model/gen_cases.py ring order``), and ``--out DIR`` writes elsewhere. Every case has a fixed seed, so
+regeneration is byte-identical, and the model test ``test_case_files_are_current`` fails when a committed file differs
+from what the generator writes. A change to the model or the generator is therefore committed together with the
+regenerated cases.
+
+While it generates, each case checks that its outcome cannot depend on the bench's own timing. The generator stops
+with an error when an item would be held back by an op beyond its own cycle, when a reply of a class is dispatched
+within the span of that class's word 3 write, when a counter changes during its read, or when an item follows the end
+of a drain by less than 40 cycles (the bench ends a drain only after the block has been quiet for a while). Some cases
+also check their own intent, for example that every latency is 16, that A1 really waits in the input stage, and that
+the ``delay`` case reaches every window case.
+
+Running the model
+-----------------
+
+The model replays a stimulus file and prints the figures that the bench prints for the workload:
+
+.. code-block:: console
+
+   $ python3 model/cce_model.py tests/cases/workload.stim
+   cycles 4151  updates 8000
+   replies_per_cycle 2.000
+   sends_per_cycle 2.000
+
+Without a file it runs the workload alone, with ``--slices 6``, ``7`` or ``8`` and ``--flows even`` or ``random``.
+``--trace`` prints one line per cycle with the replies and sends taken and the updates that become valid (flow and
+window), ``--eco`` switches on the immediate decrease of the ECO revision, and ``--exp FILE`` writes the expected
+updates.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the model takes the reading below, and the testbench agrees with it.
+
+* Each epoch starts with every slice initialized, 8 credits of every queue at the top and 6 merge credits in every
+  slice. The cases present nothing before cycle 32, by which time the first credits have certainly arrived.
+* The input stage's order rule looks at the skid buffers as they stand at the start of the cycle, so the younger of
+  two replies of one flow moves one cycle after the older one at the earliest.
+* At the slice, "older" means earlier arrival in the reply queue, stream 0 on a tie, since the slice sees no port
+  stamps. For replies of one flow this is the port order, because the input stage keeps it.
+* Sends that reach a slice in one cycle enter its send queue stream 0 first, whichever was taken first at the port.
+* A tag hit clears its ring entry even when the delay is zero or less and the reply counts as a miss.
+* An update waits in a ``wup`` output register when that port's ready is low in the cycle. An update being
+  transferred leaves its register free and does not hold back its slice.
+* For a core reset the expected file lists, ahead of the barrier, every update that the replies taken before the
+  reset would have given without it.
+* Only core resets get barriers, since a bus or register-port reset leaves the streams alone, so every update around
+  those resets is checked. After such a reset the ports stay open, and cycle 0 is the first cycle after the pin is
+  released. The model turns the pulse into core cycles at the nominal clock periods, and the cases keep every
+  reply of a flow on one stream and every probe well ahead of its reply, so that this offset cannot change a result.
+* The model applies a register access 12 core cycles after it starts and counts it as done 100 cycles after the start,
+  about 10 ``csr_clk`` cycles. Cases that depend on a register access give it its own cycle at least 150 cycles after
+  the previous one, keep replies of a class away from its word 3 write, and read counters only on an idle block.
+* The specification's timing fixes whether the next probe of a slot lands before or after the read of a reply to the
+  old probe when they are taken within a few cycles of each other. The interface document leaves that order free
+  within 64 cycles. The ``ring`` run follows the specification's timing there, because that is the hazard it tests.
+* Two replies of paired flows cannot read their ring word in the very cycle of a clear, since issues are at least two
+  cycles apart. The ``ring`` run reads it in the cycle right after the clear is written, which is the closest case.
+
+What the model leaves out
+-------------------------
+
+The model starts every epoch from an initialized block, so the 256 cycles of initialization, the first credit returns
+and the time until the ports open are not modelled. A reset takes effect at once in the model, without the
+synchronizers and the port gate of the interface document's "Clocks and resets" section, which the bench checks on the
+RTL. The receive bus, the register port's handshake and synchronizers, counter snapshot timing, the test ports and
+unknown values are not in the model either. The bench checks the bus, the handshakes and unknown values itself.
