@@ -368,8 +368,8 @@ class Slice:
             self.counters[MISSES] += 1
             return
 
-        # Filter and window; the record is written back in I5, and a reply of the same flow issued before
-        # then takes it from the forwarding register, so updating it here gives the same sequence
+        # Filter and window. The record is written back in I5, and a reply of the same flow that issues before
+        # then takes it from the forwarding register, so updating the record here gives the same results.
         record, outcome = process_reply(self.records[reply.local], reply.entry, delay, reply.rx, self.eco)
         self.records[reply.local] = record
         self.counters[MATCHES] += 1

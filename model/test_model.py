@@ -191,21 +191,22 @@ def test_send_reaches_ring_at_k_plus_6():
 
 # Issue rules
 
-def backlog_issues(first_offsets):
+def backlog_issues(first_offsets, num_slices=8):
     """Issue cycles of slice 5 for replies of distinct flows taken at the given cycles on alternate streams."""
     items = []
     for position, offset in enumerate(first_offsets):
-        flow = flow_of(5, 10 + position)
+        flow = flow_of(5, 10 + position, num_slices)
         items += probe_and_reply(flow, 200 + offset, stream=position & 1, send_cycle=32 + position)
     items.sort(key=lambda item: item.cycle)
-    result = run_case(items)
+    result = run_case(items, num_slices)
     return [cycle - 206 for cycle, _, _ in result.engines[0].slices[5].issue_log]
 
 
+@pytest.mark.parametrize("num_slices", [6, 7, 8])
 @pytest.mark.parametrize("phase", range(1, 8))
-def test_backlog_keeps_one_issue_every_two_cycles(phase):
+def test_backlog_keeps_one_issue_every_two_cycles(phase, num_slices):
     offsets = [0] + [phase + position // 2 for position in range(14)]
-    issues = backlog_issues(offsets)
+    issues = backlog_issues(offsets, num_slices)
     gaps = [later - earlier for earlier, later in zip(issues, issues[1:])]
     assert issues[0] == 0
     assert gaps[0] == {1: 2, 2: 2, 3: 4, 4: 4, 5: 6, 6: 6, 7: 7}[phase]
