@@ -128,7 +128,8 @@ Model tests
      - idle latency of 16 on every slice and stream at 6, 7 and 8 slices, forwarding five cycles apart, a send in its
        ring from the end of k+6
    * - issue rules
-     - a backlog from each issue phase keeps one issue every two cycles, the issue sequence 0, 2, 4, 7, 11, 13, and no
+     - a backlog from each issue phase keeps one issue every two cycles at 6, 7 and 8 slices, the issue sequence 0, 2,
+       4, 7, 11, 13, and no
        record read meeting a write-back in the ``backlog`` and ``backpressure`` cases
    * - order
      - same-cycle replies go stream 0 first, the ``order`` case, per-flow order equal to port order in four cases, and
