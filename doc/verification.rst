@@ -129,8 +129,7 @@ Model tests
        ring from the end of k+6
    * - issue rules
      - a backlog from each issue phase keeps one issue every two cycles at 6, 7 and 8 slices, the issue sequence 0, 2,
-       4, 7, 11, 13, and no
-       record read meeting a write-back in the ``backlog`` and ``backpressure`` cases
+       4, 7, 11, 13, and no record read meeting a write-back in the ``backlog`` and ``backpressure`` cases
    * - order
      - same-cycle replies go stream 0 first, the ``order`` case, per-flow order equal to port order in four cases, and
        that the ``order`` case changes when the input stage's order rule is removed
