@@ -236,7 +236,8 @@ def build_same_flow():
             missing = number == 2 and position == 1
             delay = 1400 + 150 * ((number + position) % 5)
             case.reply(cycle + offset, flow, seq ^ (0x10 if missing else 0), delay=delay, stream=stream, exact=True)
-            # Same-cycle replies on both streams enter stream 0 first, and stream 1 follows one cycle later
+            # A stream 1 reply taken in the same cycle as a stream 0 reply of the flow moves on one cycle
+            # later, which the five-cycle spacing hides
             accepted = cycle + offset
             issue = max(accepted + 6, last_issue + 5)
             last_issue = issue
@@ -277,6 +278,7 @@ def build_backlog():
             case.send(cycle + position // 2, flow, stream=position & 1)
         if kind == "forward":
             case.send(cycle + 20, first[1], stream=0)
+            case.send(cycle + 21, first[1], stream=0)
         cycle += 100
 
         if kind == "phase":
@@ -287,12 +289,12 @@ def build_backlog():
                 case.reply(cycle + phase + position // 2, flow, 0, delay=1500 + 20 * position, stream=position & 1)
         else:
             # Issues at 0, 2 and 4, the second flow again forwarded at 7, then the tail at 11, 13, 15 and so on
-            a, b, c = first
-            case.reply(cycle - 6, a, 0, delay=1500, stream=0)
-            case.reply(cycle - 4, b, 0, delay=1600, stream=1)
-            case.reply(cycle - 2, c, 0, delay=1700, stream=0)
-            case.reply(cycle - 1, b, 1, delay=1800, stream=1)
-            case.reply(cycle, b, 1, delay=1900, stream=0)
+            first_flow, second_flow, third_flow = first
+            case.reply(cycle - 6, first_flow, 0, delay=1500, stream=0)
+            case.reply(cycle - 4, second_flow, 0, delay=1600, stream=1)
+            case.reply(cycle - 2, third_flow, 0, delay=1700, stream=0)
+            case.reply(cycle - 1, second_flow, 1, delay=1800, stream=1)
+            case.reply(cycle, second_flow, 2, delay=1900, stream=0)
             for position, flow in enumerate(tail):
                 case.reply(cycle + 1 + position, flow, 0, delay=1500 + 30 * position, stream=1)
         cycle += 150
