@@ -1,0 +1,120 @@
+# Scan insertion of the top: flop swap without the reset synchronizers, and chains of the top's
+# own flops, one clock domain at a time. The helpers come from the slice's scan script.
+
+source flow/common/scan.tcl
+
+# Every plain flop becomes the scan flop of the same size and Vt, except those whose name
+# matches one of the patterns. Reset synchronizers stay plain, since test mode bypasses them.
+proc top_scan_swap {flop_map enable_port exclude} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [scan_port_net $block $enable_port]
+  set swapped 0
+  set kept 0
+
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(DFF[A-Z]*x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> flop suffix]} {
+      continue
+    }
+    set name [$inst getName]
+    set excluded 0
+    foreach pattern $exclude {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} {
+      incr kept
+      continue
+    }
+    if {![dict exists $flop_map $flop]} {
+      error "scan: no scan equivalent for $name ($master_name)"
+    }
+    set scan_master [$db findMaster [dict get $flop_map $flop]$suffix]
+
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  return [list $swapped $kept]
+}
+
+# Chains of one clock domain, stitched by location. The domain's flops are cut into bands of
+# equal count from south to north, and each chain runs east through the lower half of its
+# band and back west through the upper half. A chain never ends on the first stage of a
+# synchronizer, because the crossing check would then see the chain as a second path into it.
+proc top_scan_stitch {clock_port first_chain chain_count chain_max} {
+  set block [ord::get_db_block]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[scan_clock_root [$inst findITerm CLK]] == $clock_port} {
+      lassign [scan_center $inst] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set count [llength $flops]
+  if {$count > $chain_count * $chain_max} {
+    error "scan: $count flops of $clock_port do not fit $chain_count chains of $chain_max"
+  }
+
+  set flops [lsort -integer -index 2 $flops]
+  set lengths {}
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [expr {($chain + 1) * $count / $chain_count}]
+    set band [lrange $flops $start [expr {$end - 1}]]
+    set start $end
+
+    set half [expr {([llength $band] + 1) / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order [concat $outward $inward]
+    set last [expr {[llength $order] - 1}]
+    if {$last > 0 && [string match *_sync/stage1* [[lindex $order $last 0] getName]]} {
+      set order [lreplace $order [expr {$last - 1}] $last \
+        [lindex $order $last] [lindex $order [expr {$last - 1}]]]
+    }
+
+    set index [expr {$first_chain + $chain}]
+    set previous [scan_port_net $block "scan_in\[$index\]"]
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      set scan_input [$inst findITerm SI]
+      if {[$scan_input getNet] != "NULL"} {
+        $scan_input disconnect
+      }
+      $scan_input connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous == "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $previous
+      }
+    }
+
+    set port [$block findBTerm "scan_out\[$index\]"]
+    if {$port == "NULL"} {
+      error "scan: no port scan_out\[$index\]"
+    }
+    $port disconnect
+    $port connect $previous
+    lappend lengths [llength $band]
+  }
+  return $lengths
+}
