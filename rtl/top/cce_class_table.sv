@@ -21,6 +21,7 @@ module cce_class_table
 
   localparam int CLASSES = 1 << CLASS_W;
 
+  // Staging holds words 0 to 2, which are every field of the entry below wmax.
   typedef struct packed {
     logic [GRAD_W-1:0] gth;
     logic [WIN_W-1:0] wmin;
@@ -31,15 +32,7 @@ module cce_class_table
     logic [TIME_W-1:0] target;
   } staging_t;
 
-  localparam staging_t STAGING_RESET = '{
-    gth: CLASS_RESET.gth,
-    wmin: CLASS_RESET.wmin,
-    fmax: CLASS_RESET.fmax,
-    beta: CLASS_RESET.beta,
-    a: CLASS_RESET.a,
-    g: CLASS_RESET.g,
-    target: CLASS_RESET.target
-  };
+  localparam staging_t STAGING_RESET = CLASS_RESET[CLASS_ENTRY_W-WIN_W-1:0];
 
   // staging register
   logic staging_write;
@@ -88,16 +81,7 @@ module cce_class_table
   class_entry_t entry_next;
   class_entry_t entry [CLASSES];
 
-  assign committed = '{
-    wmax: write_data[WIN_W-1:0],
-    gth: staging_q.gth,
-    wmin: staging_q.wmin,
-    fmax: staging_q.fmax,
-    beta: staging_q.beta,
-    a: staging_q.a,
-    g: staging_q.g,
-    target: staging_q.target
-  };
+  assign committed = {write_data[WIN_W-1:0], staging_q};
 
   assign entry_next = rst_n ? committed : CLASS_RESET;
 

@@ -30,22 +30,25 @@ module cce_dispatch_trunk
   localparam int NUM_ROWS = (NUM_SLICES + 1) / 2;
 
   // mid-height register, valids regrouped per slice
+  logic [NUM_SLICES-1:0][1:0] rpl_valid_by_slice;
+  logic [NUM_SLICES-1:0][1:0] snd_valid_by_slice;
   logic [NUM_SLICES-1:0][1:0] mid_rpl_valid_q;
   logic [NUM_SLICES-1:0][1:0] mid_snd_valid_q;
   logic [1:0][SLICE_RPL_W-1:0] mid_rpl_data_q;
   logic [1:0][SLICE_SND_W-1:0] mid_snd_data_q;
+
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_regroup
+    assign rpl_valid_by_slice[slice] = {rpl_valid[1][slice], rpl_valid[0][slice]};
+    assign snd_valid_by_slice[slice] = {snd_valid[1][slice], snd_valid[0][slice]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mid_rpl_valid_q <= '0;
       mid_snd_valid_q <= '0;
     end else begin
-      for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        for (int stream = 0; stream < 2; stream++) begin
-          mid_rpl_valid_q[slice][stream] <= rpl_valid[stream][slice];
-          mid_snd_valid_q[slice][stream] <= snd_valid[stream][slice];
-        end
-      end
+      mid_rpl_valid_q <= rpl_valid_by_slice;
+      mid_snd_valid_q <= snd_valid_by_slice;
     end
   end
 
@@ -94,20 +97,22 @@ module cce_dispatch_trunk
     end
   end
 
-  // credits at mid-height
+  // credits at mid-height, regrouped per stream
+  logic [1:0][NUM_SLICES-1:0] rpl_credit_by_stream;
   logic [1:0][NUM_SLICES-1:0] mid_rpl_credit_q;
   logic [NUM_SLICES-1:0] mid_snd_credit_q;
+
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit
+    assign rpl_credit_by_stream[0][slice] = row_rpl_credit[slice][0];
+    assign rpl_credit_by_stream[1][slice] = row_rpl_credit[slice][1];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mid_rpl_credit_q <= '0;
       mid_snd_credit_q <= '0;
     end else begin
-      for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        for (int stream = 0; stream < 2; stream++) begin
-          mid_rpl_credit_q[stream][slice] <= row_rpl_credit[slice][stream];
-        end
-      end
+      mid_rpl_credit_q <= rpl_credit_by_stream;
       mid_snd_credit_q <= row_snd_credit;
     end
   end

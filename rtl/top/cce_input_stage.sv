@@ -180,21 +180,10 @@ module cce_input_stage
     assign class_index[stream] = rpl_head[stream][RPL_CLASS_LSB +: CLASS_W];
   end
 
-  // credit counters
-  logic [1:0][NUM_SLICES-1:0][RPL_CREDIT_W-1:0] rpl_credits_q;
-  logic [NUM_SLICES-1:0][SND_CREDIT_W-1:0] snd_credits_q;
+  // reply moves
   logic [1:0][NUM_SLICES-1:0] rpl_has_credit;
   logic [NUM_SLICES-1:0] snd_has_one;
   logic [NUM_SLICES-1:0] snd_has_two;
-
-  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit_flags
-    assign rpl_has_credit[0][slice] = rpl_credits_q[0][slice] != '0;
-    assign rpl_has_credit[1][slice] = rpl_credits_q[1][slice] != '0;
-    assign snd_has_one[slice] = snd_credits_q[slice] != '0;
-    assign snd_has_two[slice] = snd_credits_q[slice] > SND_CREDIT_W'(1);
-  end
-
-  // reply moves
   logic [1:0] rpl_go;
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_rpl_move
@@ -229,24 +218,33 @@ module cce_input_stage
     assign snd_pop[stream] = snd_go[stream] || (snd_count[stream] != 2'd0 && !snd_in_range[stream]);
   end
 
-  // credit update
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rpl_credits_q <= '0;
-      snd_credits_q <= '0;
-    end else begin
-      for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        for (int stream = 0; stream < 2; stream++) begin
-          rpl_credits_q[stream][slice] <= rpl_credits_q[stream][slice]
-                                          + RPL_CREDIT_W'(rpl_credit[stream][slice])
-                                          - RPL_CREDIT_W'(rpl_go[stream] && rpl_slice[stream] == SLICE_W'(slice));
-        end
-        snd_credits_q[slice] <= snd_credits_q[slice]
-                                + SND_CREDIT_W'(snd_credit[slice])
-                                - SND_CREDIT_W'(snd_go[0] && snd_slice[0] == SLICE_W'(slice))
-                                - SND_CREDIT_W'(snd_go[1] && snd_slice[1] == SLICE_W'(slice));
+  // credit counters
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit
+    logic [1:0][RPL_CREDIT_W-1:0] rpl_credits_q;
+    logic [SND_CREDIT_W-1:0] snd_credits_q;
+    logic [1:0] rpl_take;
+    logic [1:0] snd_take;
+
+    assign rpl_take[0] = rpl_go[0] && rpl_slice[0] == SLICE_W'(slice);
+    assign rpl_take[1] = rpl_go[1] && rpl_slice[1] == SLICE_W'(slice);
+    assign snd_take[0] = snd_go[0] && snd_slice[0] == SLICE_W'(slice);
+    assign snd_take[1] = snd_go[1] && snd_slice[1] == SLICE_W'(slice);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rpl_credits_q <= '0;
+        snd_credits_q <= '0;
+      end else begin
+        rpl_credits_q[0] <= rpl_credits_q[0] + RPL_CREDIT_W'(rpl_credit[0][slice]) - RPL_CREDIT_W'(rpl_take[0]);
+        rpl_credits_q[1] <= rpl_credits_q[1] + RPL_CREDIT_W'(rpl_credit[1][slice]) - RPL_CREDIT_W'(rpl_take[1]);
+        snd_credits_q <= snd_credits_q + SND_CREDIT_W'(snd_credit[slice]) - SND_CREDIT_W'(snd_take[0]) - SND_CREDIT_W'(snd_take[1]);
       end
     end
+
+    assign rpl_has_credit[0][slice] = rpl_credits_q[0] != '0;
+    assign rpl_has_credit[1][slice] = rpl_credits_q[1] != '0;
+    assign snd_has_one[slice] = snd_credits_q != '0;
+    assign snd_has_two[slice] = snd_credits_q > SND_CREDIT_W'(1);
   end
 
   // initialization done
@@ -266,38 +264,45 @@ module cce_input_stage
   assign init_done = init_done_q;
 
   // dispatch registers
+  logic [1:0][NUM_SLICES-1:0] rpl_valid_next;
+  logic [1:0][NUM_SLICES-1:0] snd_valid_next;
+  logic [1:0][SLICE_RPL_W-1:0] rpl_data_next;
+  logic [1:0][SLICE_SND_W-1:0] snd_data_next;
   logic [1:0][NUM_SLICES-1:0] rpl_valid_q;
   logic [1:0][NUM_SLICES-1:0] snd_valid_q;
   logic [1:0][SLICE_RPL_W-1:0] rpl_data_q;
   logic [1:0][SLICE_SND_W-1:0] snd_data_q;
+
+  for (genvar stream = 0; stream < 2; stream++) begin : g_dispatch
+    assign rpl_valid_next[stream] = rpl_go[stream] ? NUM_SLICES'(1) << rpl_slice[stream] : '0;
+    assign snd_valid_next[stream] = snd_go[stream] ? NUM_SLICES'(1) << snd_slice[stream] : '0;
+    assign rpl_data_next[stream] = {
+      rpl_quotient[stream][LOCAL_W-1:0],
+      rpl_head[stream][RPL_SEQ_LSB +: TAGSEQ_W],
+      rpl_head[stream][RPL_RX_LSB +: TIME_W],
+      rpl_head[stream][DWELL_W-1:0],
+      class_entry[stream]
+    };
+    assign snd_data_next[stream] = {
+      snd_quotient[stream][LOCAL_W-1:0],
+      snd_head[stream][SND_SEQ_LSB +: TAGSEQ_W],
+      snd_head[stream][TIME_W-1:0]
+    };
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpl_valid_q <= '0;
       snd_valid_q <= '0;
     end else begin
-      for (int stream = 0; stream < 2; stream++) begin
-        rpl_valid_q[stream] <= rpl_go[stream] ? NUM_SLICES'(1) << rpl_slice[stream] : '0;
-        snd_valid_q[stream] <= snd_go[stream] ? NUM_SLICES'(1) << snd_slice[stream] : '0;
-      end
+      rpl_valid_q <= rpl_valid_next;
+      snd_valid_q <= snd_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int stream = 0; stream < 2; stream++) begin
-      rpl_data_q[stream] <= {
-        rpl_quotient[stream][LOCAL_W-1:0],
-        rpl_head[stream][RPL_SEQ_LSB +: TAGSEQ_W],
-        rpl_head[stream][RPL_RX_LSB +: TIME_W],
-        rpl_head[stream][DWELL_W-1:0],
-        class_entry[stream]
-      };
-      snd_data_q[stream] <= {
-        snd_quotient[stream][LOCAL_W-1:0],
-        snd_head[stream][SND_SEQ_LSB +: TAGSEQ_W],
-        snd_head[stream][TIME_W-1:0]
-      };
-    end
+    rpl_data_q <= rpl_data_next;
+    snd_data_q <= snd_data_next;
   end
 
   assign rpl_valid = rpl_valid_q;

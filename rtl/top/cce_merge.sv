@@ -99,7 +99,7 @@ module cce_merge
 
   // We work out the choice for all four combinations of the two readies and pick one with the
   // readies at the end, because the ready inputs arrive late in the cycle.
-  choice_t choice [4];
+  choice_t [3:0] choice;
 
   for (genvar combination = 0; combination < 4; combination++) begin : g_choice
     logic [1:0] taken;
@@ -117,14 +117,19 @@ module cce_merge
     assign first = round_robin(eligible, pointer_q);
     assign second = round_robin(eligible & ~first, pointer_q);
 
-    assign choice[combination].select[0] = first;
-    assign choice[combination].select[1] = free[0] ? second : first;
-    assign choice[combination].load[0] = free[0] && first != '0;
-    assign choice[combination].load[1] = free[1] && choice[combination].select[1] != '0;
-    assign choice[combination].served = (choice[combination].load[0] ? choice[combination].select[0] : '0)
-                                      | (choice[combination].load[1] ? choice[combination].select[1] : '0);
-    assign last = choice[combination].load[1] ? choice[combination].select[1] : choice[combination].select[0];
-    assign choice[combination].pointer = choice[combination].served != '0 ? ~((last << 1) - NUM_SLICES'(1)) : pointer_q;
+    logic [1:0] load;
+    logic [1:0][NUM_SLICES-1:0] select;
+    logic [NUM_SLICES-1:0] served_here;
+    logic [NUM_SLICES-1:0] pointer_next;
+
+    assign select[0] = first;
+    assign select[1] = free[0] ? second : first;
+    assign load[0] = free[0] && first != '0;
+    assign load[1] = free[1] && select[1] != '0;
+    assign served_here = (load[0] ? select[0] : '0) | (load[1] ? select[1] : '0);
+    assign last = load[1] ? select[1] : select[0];
+    assign pointer_next = served_here != '0 ? ~((last << 1) - NUM_SLICES'(1)) : pointer_q;
+    assign choice[combination] = {load, select, served_here, pointer_next};
   end
 
   logic [1:0] taken;
@@ -137,38 +142,41 @@ module cce_merge
   // output registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= '0;
-      owner_q <= '0;
       pointer_q <= '1;
     end else begin
-      for (int port = 0; port < 2; port++) begin
-        if (chosen.load[port]) begin
-          out_valid_q[port] <= 1'b1;
-          owner_q[port] <= chosen.select[port];
-        end else if (taken[port]) begin
-          out_valid_q[port] <= 1'b0;
-          owner_q[port] <= '0;
-        end
-      end
       pointer_q <= chosen.pointer;
     end
   end
 
-  logic [1:0][WUP_W-1:0] selected_data;
+  for (genvar port = 0; port < 2; port++) begin : g_output
+    logic [NUM_SLICES-1:0] select;
+    logic [WUP_W-1:0] selected_data;
 
-  always_comb begin
-    selected_data = '0;
-    for (int port = 0; port < 2; port++) begin
+    assign select = chosen.select[port];
+
+    always_comb begin
+      selected_data = '0;
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
-        selected_data[port] = selected_data[port] | (head[slice] & {WUP_W{chosen.select[port][slice]}});
+        selected_data = selected_data | (head[slice] & {WUP_W{select[slice]}});
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid_q[port] <= 1'b0;
+        owner_q[port] <= '0;
+      end else if (chosen.load[port]) begin
+        out_valid_q[port] <= 1'b1;
+        owner_q[port] <= select;
+      end else if (taken[port]) begin
+        out_valid_q[port] <= 1'b0;
+        owner_q[port] <= '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (chosen.load[port]) begin
-        out_data_q[port] <= selected_data[port];
+        out_data_q[port] <= selected_data;
       end
     end
   end
