@@ -14,10 +14,14 @@ module cce_issue
   input  logic [1:0][$clog2(RPL_QUEUE_DEPTH)-1:0] tail_slot,
   input  logic [1:0][RPL_QUEUE_DEPTH-1:0] entry_valid,
   input  logic [1:0][RPL_QUEUE_DEPTH-1:0][LOCAL_W-1:0] entry_local,
+  input  logic [1:0] head_valid,
+  input  logic [1:0][LOCAL_W-1:0] head_local,
   input  logic [$clog2(UPDATE_QUEUE_DEPTH+1)-1:0] update_occupancy,
   output logic issue_valid,
   output logic issue_stream,
+  output logic [1:0] issue_pop,
   output logic issue_forward,
+  output logic [LOCAL_W-1:0] issue_local,
   output logic previous_valid,
   output logic [LOCAL_W-2:0] previous_word
 );
@@ -27,44 +31,75 @@ module cce_issue
   localparam int COUNT_W = $clog2(UPDATE_QUEUE_DEPTH + 1);
   localparam int HISTORY = 5;
 
-  // queue heads
-  logic [1:0] head_valid;
-  logic [1:0][LOCAL_W-1:0] head_local;
-
-  for (genvar stream = 0; stream < 2; stream++) begin : g_head
-    assign head_valid[stream] = entry_valid[stream][head_slot[stream]];
-    assign head_local[stream] = entry_local[stream][head_slot[stream]];
-  end
-
   // age matrix
   // older[i][j] is 1 when entry i of queue 0 arrived before entry j of queue 1, and a pair that
   // arrives in one cycle counts stream 0 as older. A bit is only read while both entries are valid,
   // and the later of the two arrivals has written it, so the matrix needs no reset.
   logic [DEPTH-1:0] older [DEPTH];
+  logic [DEPTH-1:0] older_next [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
     for (genvar j = 0; j < DEPTH; j++) begin : g_age_bit
-      always_ff @(posedge clk) begin
+      always_comb begin
         if (push[1] && tail_slot[1] == SLOT_W'(j)) begin
-          older[i][j] <= 1'b1;
+          older_next[i][j] = 1'b1;
         end else if (push[0] && tail_slot[0] == SLOT_W'(i)) begin
-          older[i][j] <= !entry_valid[1][j];
+          older_next[i][j] = !entry_valid[1][j];
+        end else begin
+          older_next[i][j] = older[i][j];
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      older[i] <= older_next[i];
+    end
+  end
+
+  // The row and column of the two heads are registered copies of the matrix, so that the issue
+  // decision does not wait for a slot multiplexer. Both candidates of the next head are read
+  // before the decision, which then only picks one.
+  logic [1:0][SLOT_W-1:0] following_slot;
+  logic [DEPTH-1:0] head0_row;
+  logic [DEPTH-1:0] head1_column;
+  logic head0_older;
+  logic [1:0][DEPTH-1:0] row_candidate;
+  logic [1:0][DEPTH-1:0] column_candidate;
+  logic [1:0][1:0] order_candidate;
+  logic [1:0] order_after_pop;
+
+  assign following_slot[0] = head_slot[0] + SLOT_W'(1);
+  assign following_slot[1] = head_slot[1] + SLOT_W'(1);
+
+  for (genvar step = 0; step < 2; step++) begin : g_candidate
+    logic [SLOT_W-1:0] slot0;
+    logic [SLOT_W-1:0] slot1;
+
+    assign slot0 = step == 0 ? head_slot[0] : following_slot[0];
+    assign slot1 = step == 0 ? head_slot[1] : following_slot[1];
+    assign row_candidate[step] = older_next[slot0];
+    assign order_candidate[step][0] = older_next[slot0][head_slot[1]];
+    assign order_candidate[step][1] = older_next[slot0][following_slot[1]];
+
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_column
+      assign column_candidate[step][slot] = older_next[slot][slot1];
+    end
+  end
+
+  assign order_after_pop = order_candidate[issue_pop[0]];
+
+  always_ff @(posedge clk) begin
+    head0_row <= row_candidate[issue_pop[0]];
+    head1_column <= column_candidate[issue_pop[1]];
+    head0_older <= order_after_pop[issue_pop[1]];
   end
 
   // older reply of the same flow in the other queue
-  logic [DEPTH-1:0] head0_row;
-  logic [DEPTH-1:0] head1_column;
   logic [DEPTH-1:0] blocks_head0;
   logic [DEPTH-1:0] blocks_head1;
   logic [1:0] waits_for_other;
 
-  assign head0_row = older[head_slot[0]];
-
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_order
-    assign head1_column[slot] = older[slot][head_slot[1]];
     assign blocks_head0[slot] = entry_valid[1][slot] && !head0_row[slot] && entry_local[1][slot] == head_local[0];
     assign blocks_head1[slot] = entry_valid[0][slot] && head1_column[slot] && entry_local[0][slot] == head_local[1];
   end
@@ -75,7 +110,6 @@ module cce_issue
   // last five issues
   logic [HISTORY:1] history_valid;
   logic [HISTORY:1][LOCAL_W-1:0] history_local;
-  logic [LOCAL_W-1:0] issue_local;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,7 +161,9 @@ module cce_issue
 
   // oldest head first
   assign issue_valid = |may_issue;
-  assign issue_stream = may_issue[1] && !(may_issue[0] && head0_row[head_slot[1]]);
+  assign issue_stream = may_issue[1] && !(may_issue[0] && head0_older);
+  assign issue_pop[0] = issue_valid && !issue_stream;
+  assign issue_pop[1] = issue_valid && issue_stream;
   assign issue_forward = forward[issue_stream];
   assign issue_local = head_local[issue_stream];
 

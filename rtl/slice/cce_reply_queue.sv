@@ -12,12 +12,21 @@ module cce_reply_queue
   output logic [$clog2(RPL_QUEUE_DEPTH)-1:0] tail_slot,
   output logic [RPL_QUEUE_DEPTH-1:0] entry_valid,
   output logic [RPL_QUEUE_DEPTH-1:0][LOCAL_W-1:0] entry_local,
-  output logic [SLICE_RPL_W-1:0] head_data
+  output logic head_valid,
+  output logic [LOCAL_W-1:0] head_local,
+  output logic [SLICE_RPL_W-LOCAL_W-1:0] head_body
 );
 
   localparam int SLOT_W = $clog2(RPL_QUEUE_DEPTH);
 
-  logic [RPL_QUEUE_DEPTH-1:0][SLICE_RPL_W-1:0] entry_data;
+  logic [RPL_QUEUE_DEPTH-1:0][SLICE_RPL_W-LOCAL_W-1:0] entry_body;
+  logic [SLOT_W-1:0] next_slot;
+  logic [LOCAL_W-1:0] push_local;
+  logic push_to_next;
+
+  assign next_slot = head_slot + SLOT_W'(1);
+  assign push_local = push_data[SLICE_RPL_W-1 -: LOCAL_W];
+  assign push_to_next = push && tail_slot == next_slot;
 
   // pointers and valid bits
   always_ff @(posedge clk) begin
@@ -31,9 +40,29 @@ module cce_reply_queue
         entry_valid[tail_slot] <= 1'b1;
       end
       if (pop) begin
-        head_slot <= head_slot + SLOT_W'(1);
+        head_slot <= next_slot;
         entry_valid[head_slot] <= 1'b0;
       end
+    end
+  end
+
+  // The head's valid bit and local index have their own register, so the issue decision starts at
+  // a flop and not behind the slot multiplexer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= entry_valid[next_slot] || push_to_next;
+    end else begin
+      head_valid <= head_valid || push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_local <= push_to_next ? push_local : entry_local[next_slot];
+    end else if (push && !head_valid) begin
+      head_local <= push_local;
     end
   end
 
@@ -56,10 +85,10 @@ module cce_reply_queue
       data <= push_data;
     end
 
-    assign entry_data[slot] = data;
     assign entry_local[slot] = data[SLICE_RPL_W-1 -: LOCAL_W];
+    assign entry_body[slot] = data[SLICE_RPL_W-LOCAL_W-1:0];
   end
 
-  assign head_data = entry_data[head_slot];
+  assign head_body = entry_body[head_slot];
 
 endmodule

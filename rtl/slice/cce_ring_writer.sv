@@ -13,8 +13,8 @@ module cce_ring_writer
   input  logic clear_high_half,
   input  logic send_valid,
   input  logic [SLICE_SND_W-1:0] send_data,
-  input  logic read_valid,
-  input  logic [6:0] read_word,
+  input  logic [1:0] head_read,
+  input  logic [1:0][6:0] head_word,
   input  logic previous_read_valid,
   input  logic [6:0] previous_read_word,
   output logic send_written,
@@ -44,11 +44,16 @@ module cce_ring_writer
   assign send_entry = {1'b1, send.seq[TAGSEQ_W-1:2], send.send_time};
 
   // send waits
+  // Both queue heads are compared before the issue decision picks one, which keeps the decision
+  // off the long end of the write enable path.
   logic ring_cleared;
+  logic [1:0] head_match;
   logic word_read;
 
   assign ring_cleared = clear_valid && clear_ring == send_ring;
-  assign word_read = (read_valid && read_word == send_word) || (previous_read_valid && previous_read_word == send_word);
+  assign head_match[0] = head_read[0] && head_word[0] == send_word;
+  assign head_match[1] = head_read[1] && head_word[1] == send_word;
+  assign word_read = (|head_match) || (previous_read_valid && previous_read_word == send_word);
   assign send_written = send_valid && !ring_cleared && !word_read;
 
   // port of each ring

@@ -39,12 +39,11 @@ module cce_slice
   localparam int SLOT_W = $clog2(RPL_QUEUE_DEPTH);
 
   typedef struct packed {
-    logic [LOCAL_W-1:0] local_index;
     logic [TAGSEQ_W-1:0] seq;
     logic [TIME_W-1:0] rx;
     logic [DWELL_W-1:0] dwell;
     class_entry_t class_entry;
-  } reply_t;
+  } reply_body_t;
 
   // Chains are stitched by the flow.
   assign scan_out = '0;
@@ -129,7 +128,9 @@ module cce_slice
   logic [1:0][SLOT_W-1:0] tail_slot;
   logic [1:0][RPL_QUEUE_DEPTH-1:0] entry_valid;
   logic [1:0][RPL_QUEUE_DEPTH-1:0][LOCAL_W-1:0] entry_local;
-  logic [1:0][SLICE_RPL_W-1:0] head_data;
+  logic [1:0] head_valid;
+  logic [1:0][LOCAL_W-1:0] head_local;
+  logic [1:0][SLICE_RPL_W-LOCAL_W-1:0] head_body;
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_reply_queue
     cce_reply_queue u_queue (
@@ -143,7 +144,9 @@ module cce_slice
       .tail_slot(tail_slot[stream]),
       .entry_valid(entry_valid[stream]),
       .entry_local(entry_local[stream]),
-      .head_data(head_data[stream])
+      .head_valid(head_valid[stream]),
+      .head_local(head_local[stream]),
+      .head_body(head_body[stream])
     );
   end
 
@@ -152,9 +155,10 @@ module cce_slice
   logic issue_valid;
   logic issue_stream;
   logic issue_forward;
+  logic [LOCAL_W-1:0] issue_local;
   logic previous_valid;
   logic [LOCAL_W-2:0] previous_word;
-  reply_t issue_reply;
+  reply_body_t issue_reply;
 
   cce_issue #(
     .UPDATE_QUEUE_DEPTH(UPDATE_QUEUE_DEPTH)
@@ -166,17 +170,19 @@ module cce_slice
     .tail_slot(tail_slot),
     .entry_valid(entry_valid),
     .entry_local(entry_local),
+    .head_valid(head_valid),
+    .head_local(head_local),
     .update_occupancy(update_occupancy),
     .issue_valid(issue_valid),
     .issue_stream(issue_stream),
+    .issue_pop(reply_pop),
     .issue_forward(issue_forward),
+    .issue_local(issue_local),
     .previous_valid(previous_valid),
     .previous_word(previous_word)
   );
 
-  assign reply_pop[0] = issue_valid && !issue_stream;
-  assign reply_pop[1] = issue_valid && issue_stream;
-  assign issue_reply = head_data[issue_stream];
+  assign issue_reply = head_body[issue_stream];
 
   // initialization
   logic init_record_valid;
@@ -222,7 +228,7 @@ module cce_slice
     .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_forward(issue_forward),
-    .issue_local(issue_reply.local_index),
+    .issue_local(issue_local),
     .issue_seq(issue_reply.seq),
     .issue_rx(issue_reply.rx),
     .issue_dwell(issue_reply.dwell),
@@ -264,7 +270,7 @@ module cce_slice
       record_addr = writeback_local;
       record_write_data = writeback_record;
     end else begin
-      record_addr = issue_reply.local_index;
+      record_addr = issue_local;
       record_write_data = writeback_record;
     end
   end
@@ -309,8 +315,8 @@ module cce_slice
     .clear_high_half(clear_high_half),
     .send_valid(send_head_valid),
     .send_data(send_head_data),
-    .read_valid(issue_valid),
-    .read_word(issue_reply.local_index[LOCAL_W-1:1]),
+    .head_read(reply_pop),
+    .head_word({head_local[1][LOCAL_W-1:1], head_local[0][LOCAL_W-1:1]}),
     .previous_read_valid(previous_valid),
     .previous_read_word(previous_word),
     .send_written(send_written),
@@ -324,7 +330,7 @@ module cce_slice
     cce_ring_ram u_ring_ram (
       .clk(core_clk),
       .read(issue_valid),
-      .read_addr(issue_reply.local_index[LOCAL_W-1:1]),
+      .read_addr(issue_local[LOCAL_W-1:1]),
       .read_data(ring_read_data[ring]),
       .write(ring_write[ring]),
       .write_addr(ring_write_word[ring]),
