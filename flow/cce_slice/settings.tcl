@@ -1,0 +1,32 @@
+# Implementation settings of the slice, by stage
+
+# Run
+set thread_count 8
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 1.1
+set core_margin_x 0.432
+set core_margin_y 0.54
+set macro_halo 2.0
+set ring_channel 10.0
+set pin_layer M4
+set pin_group_gap 1.0
+set pin_corner_keepout 1.0
+
+# Power grid
+set supply_pin_layer M6
+set tap_distance 25
+
+# Scan
+set scan_chain_count 16
+set scan_chain_max 400
+set scan_clock core_clk
+set scan_enable scan_en
+
+# Placement
+set place_density 0.60
+
+# Routing
+set min_routing_layer M1
+set max_routing_layer M6
