@@ -56,6 +56,10 @@ module cce_slice
   end
 
   // input register
+  logic [1:0] reply_port_valid;
+  logic [1:0][SLICE_RPL_W-1:0] reply_port_data;
+  logic [1:0] send_port_valid;
+  logic [1:0][SLICE_SND_W-1:0] send_port_data;
   logic [1:0] reply_valid;
   logic [1:0][SLICE_RPL_W-1:0] reply_data;
   logic [1:0] send_valid;
@@ -63,14 +67,19 @@ module cce_slice
   logic merge_credit;
   logic [2:0] counter_select;
 
+  assign reply_port_valid = {rpl1_valid, rpl0_valid};
+  assign reply_port_data = {rpl1_data, rpl0_data};
+  assign send_port_valid = {snd1_valid, snd0_valid};
+  assign send_port_data = {snd1_data, snd0_data};
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       reply_valid <= '0;
       send_valid <= '0;
       merge_credit <= 1'b0;
     end else begin
-      reply_valid <= {rpl1_valid, rpl0_valid};
-      send_valid <= {snd1_valid, snd0_valid};
+      reply_valid <= reply_port_valid;
+      send_valid <= send_port_valid;
       merge_credit <= upd_credit;
     end
   end
@@ -79,16 +88,7 @@ module cce_slice
     counter_select <= cnt_sel;
   end
 
-  logic [1:0] reply_port_valid;
-  logic [1:0][SLICE_RPL_W-1:0] reply_port_data;
-  logic [1:0] send_port_valid;
-  logic [1:0][SLICE_SND_W-1:0] send_port_data;
-
-  assign reply_port_valid = {rpl1_valid, rpl0_valid};
-  assign reply_port_data = {rpl1_data, rpl0_data};
-  assign send_port_valid = {snd1_valid, snd0_valid};
-  assign send_port_data = {snd1_data, snd0_data};
-
+  // The data registers load only with a valid beat.
   for (genvar stream = 0; stream < 2; stream++) begin : g_input
     logic reply_clk;
     logic send_clk;
