@@ -26,6 +26,7 @@ package cce_pkg;
   localparam int RPL_QUEUE_DEPTH = 8;
   localparam int SND_QUEUE_DEPTH = 8;
   localparam int MERGE_QUEUE_DEPTH = 6;
+  localparam int UPDATE_QUEUE_DEPTH = 8;
 
   // Scan chains
   localparam int SLICE_SCAN_CHAINS = 16;
@@ -33,7 +34,7 @@ package cce_pkg;
   localparam int BUS_SCAN_CHAINS = 3;
   localparam int CSR_SCAN_CHAINS = 1;
 
-  // Class entry fields, from bit 0 up
+  // Class entry fields, most significant first
   typedef struct packed {
     logic [WIN_W-1:0] wmax;
     logic signed [GRAD_W-1:0] gth;
@@ -45,7 +46,7 @@ package cce_pkg;
     logic [TIME_W-1:0] target;
   } class_entry_t;
 
-  // Flow record, from bit 0 up
+  // Flow record, most significant first
   typedef struct packed {
     logic signed [GRAD_W-1:0] grad;
     logic [WIN_W-1:0] win;
@@ -55,24 +56,25 @@ package cce_pkg;
     logic [TIME_W-1:0] tdec;
   } record_t;
 
-  localparam record_t RECORD_RESET = '{
-    grad: '0,
-    win: 21'd1,
-    srtt: '0,
-    base: 24'hFFFFFF,
-    prev: '0,
-    tdec: '0
+  // Concatenations in field order, since not every simulator takes named patterns here
+  localparam record_t RECORD_RESET = {
+    11'd0,
+    21'd1,
+    24'd0,
+    24'hFFFFFF,
+    24'd0,
+    24'd0
   };
 
-  localparam class_entry_t CLASS_RESET = '{
-    wmax: 21'h1FFFFF,
-    gth: 11'h400,
-    wmin: 21'd1,
-    fmax: 8'h40,
-    beta: 8'h80,
-    a: 16'h1000,
-    g: 3'd3,
-    target: 24'h000800
+  localparam class_entry_t CLASS_RESET = {
+    21'h1FFFFF,
+    11'h400,
+    21'd1,
+    8'h40,
+    8'h80,
+    16'h1000,
+    3'd3,
+    24'h000800
   };
 
 endpackage
