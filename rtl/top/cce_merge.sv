@@ -74,15 +74,30 @@ module cce_merge
   end
 
   // round robin
-  // The pointer is kept as a mask of the slices at or after it. An empty mask means slice 0.
-  function automatic logic [NUM_SLICES-1:0] lowest(input logic [NUM_SLICES-1:0] vector);
-    return vector & (~vector + NUM_SLICES'(1));
+  // The eligible slices are laid out in service order, those at or after the pointer in the low
+  // half and the rest in the high half, and the two lowest set bits of that order are served. We
+  // avoid carry chains here because this logic sits between the queue state and the ready mux.
+  // The pointer is kept as a mask of the slices at or after it, and an empty mask means slice 0.
+  localparam int ORDER_W = 2 * NUM_SLICES;
+
+  function automatic logic [ORDER_W-1:0] below_any(input logic [ORDER_W-1:0] vector);
+    logic [ORDER_W-1:0] result;
+    for (int index = 0; index < ORDER_W; index++) begin
+      result[index] = |(vector & ((ORDER_W'(1) << index) - ORDER_W'(1)));
+    end
+    return result;
   endfunction
 
-  function automatic logic [NUM_SLICES-1:0] round_robin(input logic [NUM_SLICES-1:0] request, input logic [NUM_SLICES-1:0] from);
-    logic [NUM_SLICES-1:0] upper;
-    upper = request & from;
-    return upper != '0 ? lowest(upper) : lowest(request);
+  function automatic logic [NUM_SLICES-1:0] above(input logic [NUM_SLICES-1:0] slice);
+    logic [NUM_SLICES-1:0] result;
+    for (int index = 0; index < NUM_SLICES; index++) begin
+      result[index] = |(slice & ((NUM_SLICES'(1) << index) - NUM_SLICES'(1)));
+    end
+    return result;
+  endfunction
+
+  function automatic logic [NUM_SLICES-1:0] fold(input logic [ORDER_W-1:0] vector);
+    return vector[NUM_SLICES-1:0] | vector[ORDER_W-1:NUM_SLICES];
   endfunction
 
   typedef struct packed {
@@ -110,25 +125,36 @@ module cce_merge
     logic [NUM_SLICES-1:0] second;
     logic [NUM_SLICES-1:0] last;
 
-    assign taken = out_valid_q & 2'(combination);
-    assign free = ~out_valid_q | taken;
-    assign waiting = (taken[0] ? '0 : owner_q[0]) | (taken[1] ? '0 : owner_q[1]);
-    assign eligible = not_empty & ~waiting;
-    assign first = round_robin(eligible, pointer_q);
-    assign second = round_robin(eligible & ~first, pointer_q);
-
+    logic [ORDER_W-1:0] order;
+    logic [ORDER_W-1:0] before_one;
+    logic [ORDER_W-1:0] pair;
+    logic [ORDER_W-1:0] before_two;
     logic [1:0] load;
     logic [1:0][NUM_SLICES-1:0] select;
     logic [NUM_SLICES-1:0] served_here;
     logic [NUM_SLICES-1:0] pointer_next;
 
+    assign taken = out_valid_q & 2'(combination);
+    assign free = ~out_valid_q | taken;
+    assign waiting = (taken[0] ? '0 : owner_q[0]) | (taken[1] ? '0 : owner_q[1]);
+    assign eligible = not_empty & ~waiting;
+
+    assign order = {eligible & ~pointer_q, eligible & pointer_q};
+    assign before_one = below_any(order);
+    assign pair = order & before_one;
+    assign before_two = below_any(pair);
+    assign first = fold(order & ~before_one);
+    assign second = fold(pair & ~before_two);
+
+    assign load[0] = free[0] && eligible != '0;
+    assign load[1] = free[1] && (free[0] ? pair != '0 : eligible != '0);
     assign select[0] = first;
     assign select[1] = free[0] ? second : first;
-    assign load[0] = free[0] && first != '0;
-    assign load[1] = free[1] && select[1] != '0;
     assign served_here = (load[0] ? select[0] : '0) | (load[1] ? select[1] : '0);
+
+    // next pointer: the slices above the last one served
     assign last = load[1] ? select[1] : select[0];
-    assign pointer_next = served_here != '0 ? ~((last << 1) - NUM_SLICES'(1)) : pointer_q;
+    assign pointer_next = served_here != '0 ? above(last) : pointer_q;
     assign choice[combination] = {load, select, served_here, pointer_next};
   end
 

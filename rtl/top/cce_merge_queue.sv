@@ -20,20 +20,33 @@ module cce_merge_queue #(
   logic [POINTER_W-1:0] read_pointer_q;
   logic [POINTER_W-1:0] write_pointer_q;
   logic [POINTER_W:0] count_q;
+  logic [POINTER_W:0] count_pushed;
+  logic [POINTER_W:0] count_next;
+  logic not_empty_q;
+  logic not_empty_next;
+  logic [POINTER_W-1:0] read_pointer_next;
+
+  // Pop comes from the merge late in the cycle, so both outcomes are prepared and pop picks one.
+  assign count_pushed = count_q + (POINTER_W + 1)'(push);
+  assign count_next = pop ? count_pushed - 1'b1 : count_pushed;
+  assign not_empty_next = pop ? count_pushed > (POINTER_W + 1)'(1) : count_pushed != '0;
+  assign read_pointer_next = read_pointer_q == LAST ? '0 : read_pointer_q + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer_q <= '0;
       write_pointer_q <= '0;
       count_q <= '0;
+      not_empty_q <= 1'b0;
     end else begin
       if (push) begin
         write_pointer_q <= write_pointer_q == LAST ? '0 : write_pointer_q + 1'b1;
       end
       if (pop) begin
-        read_pointer_q <= read_pointer_q == LAST ? '0 : read_pointer_q + 1'b1;
+        read_pointer_q <= read_pointer_next;
       end
-      count_q <= count_q + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop);
+      count_q <= count_next;
+      not_empty_q <= not_empty_next;
     end
   end
 
@@ -56,7 +69,7 @@ module cce_merge_queue #(
     assign entry[index] = entry_q;
   end
 
-  assign not_empty = count_q != '0;
+  assign not_empty = not_empty_q;
   assign head_data = entry[read_pointer_q];
 
 endmodule
