@@ -106,14 +106,24 @@ module cce_class_table
     assign entry[index] = entry_q;
   end
 
-  // reply lookups
-  assign lookup_entry[0] = entry[lookup_class[0]];
-  assign lookup_entry[1] = entry[lookup_class[1]];
-
-  // register read
+  // reads
+  // Each read is an AND-OR over decoded selects, which keeps the lookup shallow.
+  class_entry_t lookup0;
+  class_entry_t lookup1;
   class_entry_t read_entry;
 
-  assign read_entry = entry[access_class];
+  always_comb begin
+    lookup0 = '0;
+    lookup1 = '0;
+    read_entry = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      lookup0 = lookup0 | (entry[index] & {CLASS_ENTRY_W{lookup_class[0] == CLASS_W'(index)}});
+      lookup1 = lookup1 | (entry[index] & {CLASS_ENTRY_W{lookup_class[1] == CLASS_W'(index)}});
+      read_entry = read_entry | (entry[index] & {CLASS_ENTRY_W{access_class == CLASS_W'(index)}});
+    end
+  end
+
+  assign lookup_entry = {lookup1, lookup0};
 
   always_comb begin
     case (access_word)

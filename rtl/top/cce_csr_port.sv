@@ -145,6 +145,14 @@ module cce_csr_port
 
   // read data
   logic [31:0] read_value;
+  logic [31:0] counter_value;
+
+  always_comb begin
+    counter_value = '0;
+    for (int index = 0; index < NUM_SLICES; index++) begin
+      counter_value = counter_value | (cnt_data[index] & {32{slice == 4'(index)}});
+    end
+  end
 
   always_comb begin
     read_value = '0;
@@ -157,7 +165,7 @@ module cce_csr_port
     end else if (is_class) begin
       read_value = class_read_data;
     end else if (is_slice_counter) begin
-      read_value = cnt_data[slice[2:0]];
+      read_value = counter_value;
     end else if (is_stream_counter) begin
       read_value = stream_counter_data;
     end

@@ -70,6 +70,11 @@ module cce_merge_queue #(
   end
 
   assign not_empty = not_empty_q;
-  assign head_data = entry[read_pointer_q];
+  always_comb begin
+    head_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_data = head_data | (entry[index] & {WIDTH{read_pointer_q == POINTER_W'(index)}});
+    end
+  end
 
 endmodule

@@ -58,10 +58,11 @@ module cce_stream_counters (
 
   always_comb begin
     read_data = '0;
-    if (!is_drop && stream < 4'(STREAMS)) begin
-      read_data = count[stream];
-    end else if (is_drop && stream < 4'(DROP_STREAMS)) begin
-      read_data = count[4'(STREAMS) + stream];
+    for (int index = 0; index < STREAMS; index++) begin
+      read_data = read_data | (count[index] & {32{!is_drop && stream == 4'(index)}});
+    end
+    for (int index = 0; index < DROP_STREAMS; index++) begin
+      read_data = read_data | (count[STREAMS + index] & {32{is_drop && stream == 4'(index)}});
     end
   end
 
