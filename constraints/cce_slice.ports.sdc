@@ -19,7 +19,7 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # the clock arrivals of the two levels.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set budget [expr {round(0.4 * [get_property [get_clocks core_clk] period])}]
+set budget [expr {0.4 * [get_property [get_clocks core_clk] period]}]
 set_input_delay {*}$core -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max $budget [all_outputs]

@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # Test controls
 # Held at 1 because every flop takes its scan input and every clock gate is open while shifting.
 set_case_analysis 1 [get_ports scan_en]
-# Held at 1 because the tester owns the resets in test mode.
+# Held at 1 as at the top, where test mode takes every reset from its pin.
 set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
