@@ -12,6 +12,7 @@ module cce_merge
   input  logic rst_n,
   input  logic scan_en,
   input  logic port_open,
+  input  logic init_done,
 
   input  logic [NUM_SLICES-1:0] slice_upd_valid,
   input  logic [NUM_SLICES-1:0][SLICE_UPD_W-1:0] slice_upd_data,
@@ -158,11 +159,28 @@ module cce_merge
     assign choice[combination] = {load, select, served_here, pointer_next};
   end
 
+  // port gate
+  // We keep our own copy of the initialization flag in the north band, so that only the
+  // reset gate itself comes up the spine to the window-update ports. The copy opens the ports
+  // one cycle after the input ports, when no update can exist yet.
+  logic init_done_q;
+  logic wup_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done_q <= 1'b0;
+    end else begin
+      init_done_q <= init_done;
+    end
+  end
+
+  assign wup_open = port_open & init_done_q;
+
   logic [1:0] taken;
   choice_t chosen;
 
-  assign taken = out_valid_q & {wup1_ready, wup0_ready} & {2{port_open}};
-  assign chosen = choice[{wup1_ready & port_open, wup0_ready & port_open}];
+  assign taken = out_valid_q & {wup1_ready, wup0_ready} & {2{wup_open}};
+  assign chosen = choice[{wup1_ready & wup_open, wup0_ready & wup_open}];
   assign served = chosen.served;
 
   // output registers
@@ -207,8 +225,8 @@ module cce_merge
     end
   end
 
-  assign wup0_valid = out_valid_q[0] & port_open;
-  assign wup1_valid = out_valid_q[1] & port_open;
+  assign wup0_valid = out_valid_q[0] & wup_open;
+  assign wup1_valid = out_valid_q[1] & wup_open;
   assign wup0_data = out_data_q[0];
   assign wup1_data = out_data_q[1];
   assign transfer = taken;

@@ -87,11 +87,7 @@ module pukeko_cce
     .port_open(csr_port_open)
   );
 
-  // stream gate
   logic init_done;
-  logic stream_open;
-
-  assign stream_open = core_port_open & init_done;
 
   // input stage
   logic [1:0][CLASS_W-1:0] class_index;
@@ -199,7 +195,8 @@ module pukeko_cce
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .port_open(stream_open),
+    .port_open(core_port_open),
+    .init_done(init_done),
     .slice_upd_valid(slice_upd_valid),
     .slice_upd_data(slice_upd_data),
     .slice_upd_credit(slice_upd_credit),
