@@ -217,7 +217,15 @@ module pukeko_cce_tb;
   int csr_index;
   bit csr_last_ack = 1'b0;
   bit csr_release_first = 1'b0;
+  bit csr_data_failed = 1'b0;
   longint csr_wait = 0;
+
+  // Checks done
+  int updates_checked = 0;
+  int exact_checked = 0;
+  int reads_checked = 0;
+  int transfers_taken = 0;
+  longint bus_cycles_checked = 0;
 
   // Figures
   longint window_count [2] = '{0, 0};
@@ -279,6 +287,9 @@ module pukeko_cce_tb;
       end
     end
     finished = 1'b1;
+    $display("CHECKED %s: %0d transfers in, %0d updates (%0d at exact cycles, %0d lost to core resets), %0d register reads, %0d bus_clk cycles",
+             test_name, transfers_taken, updates_checked, exact_checked, expect_dropped, reads_checked,
+             bus_cycles_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -777,6 +788,7 @@ module pukeko_cce_tb;
         seen_epoch--;
       end
       seen_cycle = first_cycle - epoch_start[seen_epoch];
+      exact_checked++;
       if (seen_cycle != longint'(expect_word[index][62:32])) begin
         report_error($sformatf("%s, wup%0d, %s: expected first valid in cycle %0d, seen in cycle %0d",
                                core_when(core_cycle), port, update_text(word), expect_word[index][62:32],
@@ -785,6 +797,7 @@ module pukeko_cce_tb;
     end
     expect_head[flow] = expect_next[index];
     expect_remaining--;
+    updates_checked++;
 
     if (reply_times[flow].size() > 0) begin
       accepted = reply_times[flow].pop_front();
@@ -823,6 +836,7 @@ module pukeko_cce_tb;
         end
         item_ptr[s]++;
         item_taken[s] = 1'b1;
+        transfers_taken++;
         kind = (s >= RPL0) ? 1 : 0;
         if (epoch_started && case_cycle_now >= WINDOW_START_CYCLE) begin
           window_count[kind]++;
@@ -955,6 +969,7 @@ module pukeko_cce_tb;
       bus_history[bus_cycle[1:0]] = bus_in;
 
       #(BUS_SAMPLE_NS - BUS_DRIVE_NS);
+      bus_cycles_checked++;
       if (bus_cycle >= bus_zero_from && bus_cycle <= bus_zero_to) begin
         if (bus_out != '0) begin
           report_error($sformatf("bus_clk %0d (core_clk %0d): bus_out not 0 during bus reset", bus_cycle,
@@ -984,6 +999,7 @@ module pukeko_cce_tb;
     csr_addr = stim[index][73:64];
     csr_wdata = csr_we ? stim[index][31:0] : '0;
     csr_wait = 0;
+    csr_data_failed = 1'b0;
     csr_state = CSR_REQUEST;
   endtask
 
@@ -997,7 +1013,11 @@ module pukeko_cce_tb;
   task automatic csr_check_data();
     logic [31:0] expected;
     expected = csr_we ? 32'h0 : stim[csr_index][31:0];
-    if (csr_rdata !== expected) begin
+    if (!csr_we && csr_state == CSR_REQUEST) begin
+      reads_checked++;
+    end
+    if (csr_rdata !== expected && !csr_data_failed) begin
+      csr_data_failed = 1'b1;
       report_error($sformatf("csr_clk %0d (%s): %s returned csr_rdata 0x%08x, expected 0x%08x", csr_cycle,
                              core_when(core_cycle), csr_op_text(), csr_rdata, expected));
     end
