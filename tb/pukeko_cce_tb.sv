@@ -583,13 +583,14 @@ module pukeko_cce_tb;
     return core_cycle < hold_until[0] || core_cycle < hold_until[1];
   endfunction
 
-  function automatic void try_epoch_start();
+  task automatic try_epoch_start();
     if (!epoch_started && epoch_may_start && core_cycle >= epoch_first && in_ready[RPL0] && in_ready[SND0]) begin
       epoch_started = 1'b1;
       epoch_start[epoch] = core_cycle;
+      note($sformatf("cycle 0 of epoch %0d is core_clk %0d", epoch, core_cycle));
     end
     case_cycle_now = epoch_started ? core_cycle - epoch_start[epoch] : -1;
-  endfunction
+  endtask
 
   function automatic void clear_reply_times();
     for (int f = 0; f < NUM_FLOWS; f++) begin
@@ -677,6 +678,7 @@ module pukeko_cce_tb;
           end
           core_rst_n = 1'b1;
           core_closed_to = core_cycle + 3;
+          note($sformatf("core reset op %0d released at core_clk %0d", epoch, core_cycle));
           drop_lost_updates(reset_barrier[epoch - 1]);
           clear_reply_times();
           epoch_may_start = 1'b1;
@@ -960,6 +962,7 @@ module pukeko_cce_tb;
         bus_rst_n = 1'b1;
         bus_zero_to = bus_cycle + 4;
         bus_reset_active = 1'b0;
+        note($sformatf("bus reset released at bus_clk %0d (core_clk %0d)", bus_cycle, core_cycle));
         bus_reset_done = 1'b1;
       end
       for (int w = 0; w < 17; w++) begin
@@ -1054,6 +1057,7 @@ module pukeko_cce_tb;
         csr_rst_n = 1'b1;
         csr_closed_to = csr_cycle + 3;
         csr_reset_active = 1'b0;
+        note($sformatf("csr reset released at csr_clk %0d (core_clk %0d)", csr_cycle, core_cycle));
         csr_reset_done = 1'b1;
       end
 
