@@ -11,7 +11,7 @@ module cce_merge
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic port_open,
+  input  logic port_open_next,
   input  logic init_done,
 
   input  logic [NUM_SLICES-1:0] slice_upd_valid,
@@ -160,11 +160,17 @@ module cce_merge
   end
 
   // port gate
-  // We keep our own copy of the initialization flag in the north band, so that only the
-  // reset gate itself comes up the spine to the window-update ports. The copy opens the ports
-  // one cycle after the input ports, when no update can exist yet.
+  // We keep our own copies of the core port gate and of the initialization flag in the north
+  // band, so that no gate flop in the south band drives the window-update valids across the die.
+  // The gate copy loads the same next value at the same edge as the south band's gate. The flag
+  // copy opens the ports one cycle after the input ports, when no update can exist yet.
+  logic port_open_q;
   logic init_done_q;
   logic wup_open;
+
+  always_ff @(posedge clk) begin
+    port_open_q <= port_open_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,7 +180,7 @@ module cce_merge
     end
   end
 
-  assign wup_open = port_open & init_done_q;
+  assign wup_open = port_open_q & init_done_q;
 
   logic [1:0] taken;
   choice_t chosen;

@@ -57,6 +57,7 @@ module pukeko_cce
   // resets
   logic core_reset_n;
   logic core_port_open;
+  logic core_port_open_next;
   logic bus_reset_n;
   logic bus_port_open_unused;
   logic csr_reset_n;
@@ -67,7 +68,8 @@ module pukeko_cce
     .rst_pin_n(core_rst_n),
     .test_mode(test_mode),
     .rst_n(core_reset_n),
-    .port_open(core_port_open)
+    .port_open(core_port_open),
+    .port_open_next(core_port_open_next)
   );
 
   // The bus has no handshake, so its port gate drives nothing.
@@ -76,7 +78,8 @@ module pukeko_cce
     .rst_pin_n(bus_rst_n),
     .test_mode(test_mode),
     .rst_n(bus_reset_n),
-    .port_open(bus_port_open_unused)
+    .port_open(bus_port_open_unused),
+    .port_open_next()
   );
 
   cce_reset_sync u_csr_reset (
@@ -84,7 +87,8 @@ module pukeko_cce
     .rst_pin_n(csr_rst_n),
     .test_mode(test_mode),
     .rst_n(csr_reset_n),
-    .port_open(csr_port_open)
+    .port_open(csr_port_open),
+    .port_open_next()
   );
 
   logic init_done;
@@ -195,7 +199,7 @@ module pukeko_cce
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .port_open(core_port_open),
+    .port_open_next(core_port_open_next),
     .init_done(init_done),
     .slice_upd_valid(slice_upd_valid),
     .slice_upd_data(slice_upd_data),
