@@ -10,10 +10,11 @@ section one to one, and it steps the input stage, the dispatch trunk, every slic
 window updates. The self-checking testbench, ``tb/pukeko_cce_tb.sv``, replays the same stimulus on the RTL or a netlist
 and compares every flow's updates with the model's.
 
-The bench compares values and per-flow order exactly. It compares cycles only for updates that the model marks as
-exact, which are the uncontended cases where the specification fixes the cycle: the idle latency of 16 cycles and
-replies of one flow forwarded five cycles apart. Every other run checks what the block computes and in what order,
-and leaves the RTL free in its timing under contention.
+The bench compares values and per-flow order exactly. It compares cycles for every update that the model marks as
+exact. These are all updates of the runs whose stimulus the bench presents at cycles that do not depend on its own
+register-port or reset timing, so in those runs the RTL must match the model cycle for cycle, including the issue
+spacing under backlog and the merge order under backpressure. The runs with register writes in traffic or resets
+check values and per-flow order only.
 
 Testbench runs
 --------------
@@ -35,7 +36,7 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
        ``FIGURE replies_per_cycle`` and ``FIGURE sends_per_cycle`` from cycle 200 on, and the model gives 2.000 for
        both.
      - 4,151
-     - no
+     - all
    * - ``latency``
      - One isolated reply to each slice on each stream, then eight pairs of replies in the same cycle, so that both
        ``wup`` ports fire together. Every update is valid 16 cycles after its reply was taken, and the bench prints
@@ -53,27 +54,27 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
        pilot, which covers every phase of the last issue. A last scenario issues at 0, 2 and 4 and forwards at 7,
        followed by a tail that must issue at 11, 13, 15 and so on.
      - 2,382
-     - no
+     - all
    * - ``ring``
      - A reply whose probe was never sent, a probe overwritten by the next probe of its slot, a second reply to one
        probe, the next probe of a slot sent one cycle before, in the same cycle as and one cycle after the reply to
        the old one, replies of paired flows (one ring word) two to four cycles apart, and a reply that arrives after
        512 later probes of its flow and aliases to the newest.
      - 2,406
-     - no
+     - all
    * - ``order``
      - With both ``wup`` ports held, slice 4 stops issuing and ``rpl0`` stalls with A1 waiting for a slice 4 credit,
        while A2 and A3 of the same flow arrive on ``rpl1`` and must wait behind it. Then flows B and C in slice 6:
        B0 issues, reply queue 0 holds B1 and C1, and C2 arrives on stream 1 after C1. Last, same-cycle replies of one
        flow on both streams, where stream 0 goes first.
      - 1,055
-     - no
+     - all
    * - ``delay``
      - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
        with a window minimum of 0, and walks on three classes that produce first samples, increases, decreases,
        guard holds and gradient holds.
      - 1,482
-     - no
+     - all
    * - ``classes``
      - Reads of ``ID``, ``CONFIG`` and ``STATUS``. Words 0 to 2 of class 1 are written while class 1 traffic runs,
        which must keep the old entry, then word 3 commits the new one. Counters of every slice and stream are read at
@@ -86,7 +87,7 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
        backlog drains, and finally ``wup1`` held for 250 cycles while the updates leave on ``wup0``, except one of
        slice 7 that waits in ``wup1`` and holds back its slice.
      - 1,991
-     - no
+     - all
    * - ``reset_core``
      - A core reset right after 400 cycles of traffic on a rewritten class. Right after it a reply to a probe from
        before the reset (it must miss), a read of that class (reset value) and of ``STATUS``, then 300 cycles of
@@ -106,8 +107,8 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
 In every run the bench also drives ``bus_in`` and checks ``bus_out``, checks the handshakes of every port, and checks
 that no ``wup`` valid, ready or ``csr_ack`` is unknown after reset.
 
-The ``backlog`` run shows one issue every two cycles only through the model. The bench sees the right values and order
-there, but it does not flag those cycles as exact, so the issue spacing itself is covered by the model tests below.
+The ``backlog`` run flags every update as exact, so a slice that fell to one issue every three cycles would fail it
+in the bench as well as in the model tests below.
 
 Model tests
 -----------

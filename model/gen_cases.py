@@ -42,8 +42,9 @@ def flow_of(slice_index, local, num_slices=8):
 class Case:
     """Stimulus under construction, with the flows' sequence numbers and the send times of their probes."""
 
-    def __init__(self, name, seed=1, num_slices=8, clock_origin=0x200000):
+    def __init__(self, name, seed=1, num_slices=8, clock_origin=0x200000, timed=False):
         self.name = name
+        self.timed = timed
         self.num_slices = num_slices
         self.random = random.Random(seed)
         self.clock_origin = clock_origin
@@ -123,7 +124,7 @@ class Case:
         return self.result
 
     def exact(self, update):
-        return update.origin.index in self.exact_replies
+        return self.timed or update.origin.index in self.exact_replies
 
     def write_files(self, directory=CASE_DIRECTORY):
         os.makedirs(directory, exist_ok=True)
@@ -140,7 +141,7 @@ def sorted_by_cycle(events):
 
 def workload_case(num_slices=8, pattern="both", cycles=2000, seed=11, lag=96, name="workload"):
     """Two sends and two replies every cycle, each reply lag cycles after its probe's send."""
-    case = Case(name, seed, num_slices)
+    case = Case(name, seed, num_slices, timed=True)
     flows = LOCAL_FLOWS * num_slices
     patterns = ("even", "random") if pattern == "both" else (pattern,)
     rtt = [case.random.randrange(1200, 2600) for _ in range(flows)]
@@ -190,7 +191,7 @@ def build_workload():
 
 def build_latency():
     """Isolated replies to every slice on both streams, then pairs that leave on both wup ports together."""
-    case = Case("latency", seed=2)
+    case = Case("latency", seed=2, timed=True)
     flows = [flow_of(slice_index, (37 * slice_index + 101 * stream) % 256) for slice_index in range(8) for stream in (0, 1)]
     for position, flow in enumerate(flows):
         case.send(FIRST_CYCLE + position, flow, stream=position & 1)
@@ -216,7 +217,7 @@ def build_latency():
 
 def build_same_flow():
     """Replies of one flow at spacings of 7 down to 0 cycles, on one stream and across both."""
-    case = Case("same_flow", seed=3)
+    case = Case("same_flow", seed=3, timed=True)
     flow = flow_of(3, 45)
     groups = [
         [(0, 0), (5, 0), (10, 0), (15, 0)],
@@ -255,7 +256,7 @@ def build_same_flow():
 
 def build_backlog():
     """One slice fed faster than it can issue, starting from every phase of the previous issue."""
-    case = Case("backlog", seed=4)
+    case = Case("backlog", seed=4, timed=True)
     slice_index = 5
     locals_used = iter(range(3, 256, 2))
 
@@ -312,7 +313,7 @@ def build_backlog():
 
 def build_ring():
     """Misses, overwritten probes, tag aliasing, and sends next to reads and clears of their word."""
-    case = Case("ring", seed=5)
+    case = Case("ring", seed=5, timed=True)
     slice_index = 2
 
     def flow(local):
@@ -373,7 +374,7 @@ def build_ring():
 
 def build_order():
     """Per-flow order across the two reply streams with one stream stalled, and inside one slice."""
-    case = Case("order", seed=6)
+    case = Case("order", seed=6, timed=True)
     cycle = FIRST_CYCLE
     full_slice = 4
     a_flow = flow_of(full_slice, 30)
@@ -449,7 +450,7 @@ def build_order():
 
 def build_delay():
     """Delays at and around zero across the timestamp wrap, a zero window minimum, and every window case."""
-    case = Case("delay", seed=7)
+    case = Case("delay", seed=7, timed=True)
     events = []
 
     # Class 5 with a window minimum written as 0 and an aggressive decrease; class 6 with a gradient
@@ -592,7 +593,7 @@ def backpressure_traffic(case, events, flows, start, cycles, probes):
 
 def build_backpressure():
     """Both wup ports held low for long stretches, then toggled, then one port held while the other runs."""
-    case = Case("backpressure", seed=9)
+    case = Case("backpressure", seed=9, timed=True)
     flows = case.random.sample(range(2048), 320)
     probes = {}
     events = []
