@@ -411,7 +411,7 @@ module pukeko_cce_tb;
           cycle_sum += epoch_cycle_max;
           epoch_cycle_max = 0;
           reset_op_count++;
-          if (stream == DOMAIN_CORE) begin
+          if (int'(stream) == DOMAIN_CORE) begin
             core_reset_count++;
           end
           control_list.push_back(i);
@@ -482,7 +482,7 @@ module pukeko_cce_tb;
     barrier_count = 0;
     foreach (control_list[k]) begin
       if (stim[control_list[k]][95:88] == OP_RESET) begin
-        if (all_barriers || stim[control_list[k]][87:80] == DOMAIN_CORE) begin
+        if (all_barriers || int'(stim[control_list[k]][87:80]) == DOMAIN_CORE) begin
           barrier_count++;
           reset_barrier.push_back(barrier_count);
         end else begin
