@@ -11,6 +11,7 @@ module pukeko_cce_tb;
   localparam int DRAIN_QUIET_CYCLES = 24;
   localparam int END_QUIET_CYCLES = 100;
   localparam longint STALL_CYCLES = 5000;
+  localparam longint OPEN_TIMEOUT_CYCLES = 2000;
   localparam longint CSR_TIMEOUT_CYCLES = 1000;
   localparam longint WINDOW_START_CYCLE = 200;
   localparam int MAX_ERRORS = 10;
@@ -287,7 +288,8 @@ module pukeko_cce_tb;
       end
     end
     finished = 1'b1;
-    $display("CHECKED %s: %0d transfers in, %0d updates (%0d at exact cycles, %0d lost to core resets), %0d register reads, %0d bus_clk cycles",
+    $display({"CHECKED %s: %0d transfers in, %0d updates (%0d at exact cycles, %0d lost to core resets), ",
+              "%0d register reads, %0d bus_clk cycles"},
              test_name, transfers_taken, updates_checked, exact_checked, expect_dropped, reads_checked,
              bus_cycles_checked);
     if (error_count == 0) begin
@@ -639,10 +641,12 @@ module pukeko_cce_tb;
         bus_reset_request = hold;
         control_state = CONTROL_BUS_RESET;
       end
-      default: begin
+      DOMAIN_CSR: begin
         csr_reset_done = 1'b0;
         csr_reset_request = hold;
         control_state = CONTROL_CSR_RESET;
+      end
+      default: begin
       end
     endcase
     note($sformatf("%s reset op %0d asserted at core_clk %0d", domain_name[domain], epoch, core_cycle));
@@ -721,6 +725,7 @@ module pukeko_cce_tb;
     if (!all_released && core_started && bus_started && csr_started) begin
       all_released = 1'b1;
       epoch_may_start = 1'b1;
+      epoch_first = core_cycle;
       early_present = 1'b1;
     end
 
@@ -781,9 +786,10 @@ module pukeko_cce_tb;
       return;
     end
     if (expect_word[index][20:0] != word[20:0]) begin
-      report_error($sformatf("%s, wup%0d, flow %0d: expected window 0x%06x (model cycle %0d), seen 0x%06x",
+      report_error($sformatf({"%s, wup%0d, flow %0d: expected window 0x%06x (model cycle %0d), ",
+                              "seen 0x%06x (first valid %s)"},
                              core_when(core_cycle), port, flow, expect_word[index][20:0],
-                             expect_word[index][62:32], word[20:0]));
+                             expect_word[index][62:32], word[20:0], core_when(first_cycle)));
     end else if (expect_word[index][63]) begin
       seen_epoch = epoch;
       while (seen_epoch > 0 && (epoch_start[seen_epoch] < 0 || epoch_start[seen_epoch] > first_cycle)) begin
@@ -821,11 +827,11 @@ module pukeko_cce_tb;
     if (core_cycle >= 3 && (in_ready != ready_early || wup_valid != wup_valid_early
         || (wup_valid[0] && wup_data[0] != wup_data_early[0]) || (wup_valid[1] && wup_data[1] != wup_data_early[1])))
     begin
-      report_error($sformatf("core_clk %0d: ready or wup output changed within the cycle after the bench drove its inputs",
+      report_error($sformatf("core_clk %0d: ready or wup output changed within the cycle after the bench drove",
                              core_cycle));
     end
     if (closed && (in_ready != '0 || wup_valid != '0)) begin
-      report_error($sformatf("core_clk %0d: port open during core reset (ready %b for rpl1 rpl0 snd1 snd0, wup valid %b)",
+      report_error($sformatf("core_clk %0d: port open during core reset (ready %b, rpl1 first, wup valid %b)",
                              core_cycle, in_ready, wup_valid));
     end
 
@@ -850,7 +856,7 @@ module pukeko_cce_tb;
       end else if (in_valid[s] && !hold_active()) begin
         item_wait[s]++;
         if (item_wait[s] == STALL_CYCLES) begin
-          report_error($sformatf("%s: %s stim line %0d (flow %0d) presented at core_clk %0d and not taken after %0d cycles",
+          report_error($sformatf("%s: %s stim line %0d (flow %0d) presented at core_clk %0d, not taken in %0d cycles",
                                  core_when(core_cycle), stream_name[s], item_list[s][item_ptr[s]] + 1,
                                  (s >= RPL0) ? in_data[s][63:53] : in_data[s][47:37], item_shown[s],
                                  STALL_CYCLES));
@@ -903,8 +909,14 @@ module pukeko_cce_tb;
         finish_run();
       end
     end
+    if (epoch_may_start && !epoch_started && core_cycle - epoch_first == OPEN_TIMEOUT_CYCLES) begin
+      report_error($sformatf("core_clk %0d: rpl0 and snd0 still not ready %0d cycles after the reset was released",
+                             core_cycle, OPEN_TIMEOUT_CYCLES));
+      finish_run();
+    end
     if (core_cycle > watchdog_limit) begin
-      report_error($sformatf("watchdog at core_clk %0d: items done %0d %0d %0d %0d, register op %0d of %0d, control op %0d of %0d, %0d updates outstanding",
+      report_error($sformatf({"watchdog at core_clk %0d: items done %0d %0d %0d %0d, register op %0d of %0d, ",
+                              "control op %0d of %0d, %0d updates outstanding"},
                              core_cycle, item_ptr[0], item_ptr[1], item_ptr[2], item_ptr[3], register_ptr,
                              register_list.size(), control_ptr, control_list.size(), expect_remaining));
       finish_run();
