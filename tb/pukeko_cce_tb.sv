@@ -268,7 +268,9 @@ module pukeko_cce_tb;
       return;
     end
     finishing = 1'b1;
-    if (test_name == "workload") begin
+
+    // Figures only from a run whose stimulus has run out
+    if (test_name == "workload" && final_phase) begin
       for (int kind = 1; kind >= 0; kind--) begin
         figure_name = (kind == 1) ? "replies_per_cycle" : "sends_per_cycle";
         if (window_last[kind] >= WINDOW_START_CYCLE) begin
@@ -280,7 +282,7 @@ module pukeko_cce_tb;
         end
       end
     end
-    if (test_name == "latency") begin
+    if (test_name == "latency" && final_phase) begin
       if (latency_samples > 0) begin
         $display("FIGURE idle_reply_latency_cycles %0d", latency_max);
       end else begin
@@ -288,10 +290,9 @@ module pukeko_cce_tb;
       end
     end
     finished = 1'b1;
-    $display({"CHECKED %s: %0d transfers in, %0d updates (%0d at exact cycles, %0d lost to core resets), ",
-              "%0d register reads, %0d bus_clk cycles"},
-             test_name, transfers_taken, updates_checked, exact_checked, expect_dropped, reads_checked,
-             bus_cycles_checked);
+    $display("CHECKED %s: %0d transfers in, %0d updates (%0d at exact cycles, %0d lost to core resets), %s",
+             test_name, transfers_taken, updates_checked, exact_checked, expect_dropped,
+             $sformatf("%0d register reads, %0d bus_clk cycles", reads_checked, bus_cycles_checked));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -786,10 +787,10 @@ module pukeko_cce_tb;
       return;
     end
     if (expect_word[index][20:0] != word[20:0]) begin
-      report_error($sformatf({"%s, wup%0d, flow %0d: expected window 0x%06x (model cycle %0d), ",
-                              "seen 0x%06x (first valid %s)"},
+      report_error($sformatf("%s, wup%0d, flow %0d: expected window 0x%06x (model cycle %0d), seen 0x%06x %s",
                              core_when(core_cycle), port, flow, expect_word[index][20:0],
-                             expect_word[index][62:32], word[20:0], core_when(first_cycle)));
+                             expect_word[index][62:32], word[20:0],
+                             $sformatf("(first valid %s)", core_when(first_cycle))));
     end else if (expect_word[index][63]) begin
       seen_epoch = epoch;
       while (seen_epoch > 0 && (epoch_start[seen_epoch] < 0 || epoch_start[seen_epoch] > first_cycle)) begin
@@ -915,10 +916,10 @@ module pukeko_cce_tb;
       finish_run();
     end
     if (core_cycle > watchdog_limit) begin
-      report_error($sformatf({"watchdog at core_clk %0d: items done %0d %0d %0d %0d, register op %0d of %0d, ",
-                              "control op %0d of %0d, %0d updates outstanding"},
+      report_error($sformatf("watchdog at core_clk %0d: items done %0d %0d %0d %0d, register op %0d of %0d, %s",
                              core_cycle, item_ptr[0], item_ptr[1], item_ptr[2], item_ptr[3], register_ptr,
-                             register_list.size(), control_ptr, control_list.size(), expect_remaining));
+                             register_list.size(), $sformatf("control op %0d of %0d, %0d updates outstanding",
+                                                             control_ptr, control_list.size(), expect_remaining)));
       finish_run();
     end
   endtask
