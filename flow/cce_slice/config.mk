@@ -16,9 +16,11 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
-# The kit's full-adder map gives slow ripple adders in the recurrence.
+# The kit's full-adder map gives slow ripple adders in the recurrence. ORFS's area script for
+# ABC maps for delay as well and gave the recurrence 220 ps more slack than its speed script.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
 
 # Keep every module, so flops keep their RTL path in the netlist
 export SYNTH_HIERARCHICAL = 1
