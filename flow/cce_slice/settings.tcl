@@ -26,7 +26,9 @@ set scan_enable scan_en
 
 # Placement
 set place_density 0.60
+set slvt_cap 0.35
+set slvt_slack_margins {300 250 200 150}
 
 # Routing
-set min_routing_layer M1
+set min_routing_layer M2
 set max_routing_layer M6

@@ -1,0 +1,74 @@
+# Slice placement: timing-driven global placement, scan chains by location, repair, legalization
+
+source flow/cce_slice/settings.tcl
+set_thread_count $thread_count
+source flow/common/asap7.tcl
+read_db build/cce_slice/3_pdn.odb
+source $platform_dir/setRC.tcl
+read_sdc constraints/cce_slice.flow.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains
+source flow/common/scan.tcl
+set lengths [scan_stitch_chains $scan_clock 0 $scan_chain_count $scan_chain_max]
+puts "scan: [llength $lengths] chains of [join $lengths {, }] flops, [scan_remove_idle_ties] tie cells removed"
+
+# Repair on placement parasitics
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# SLVT share. ABC takes SLVT wherever it is fastest, slack or not. SLVT cells with more slack
+# than a margin go back to LVT, and the margin falls step by step, with timing updated in
+# between, until the share is under 90% of the cap. Later stages then have room to add SLVT.
+proc slvt_cells {} {
+  set slvt {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr count
+    if {[string match *_SL [$master getName]]} {
+      lappend slvt $inst
+    }
+  }
+  return [list $count $slvt]
+}
+
+set db [ord::get_db]
+foreach margin $slvt_slack_margins {
+  lassign [slvt_cells] count slvt
+  if {[llength $slvt] <= 0.9 * $slvt_cap * $count} {
+    break
+  }
+  set swapped 0
+  foreach inst $slvt {
+    set slack [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] slack_max]
+    if {[llength $slack] == 1 && $slack > $margin} {
+      $inst swapMaster [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+      incr swapped
+    }
+  }
+  puts "vt: $swapped SLVT cells with more than $margin ps of slack moved to LVT"
+}
+lassign [slvt_cells] count slvt
+puts [format "vt: SLVT %.1f%% of %d cells" [expr {100.0 * [llength $slvt] / $count}] $count]
+
+# Legalization, then one more repair for what it cost
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the cells that repair added
+global_connect
+
+write_db build/cce_slice/4_place.odb
