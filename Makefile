@@ -95,7 +95,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Floorplan and scan targets of the slice, on its floorplan and its placement. The second target
 # plants each known fault in turn and passes only if the check catches every one.
-FLOORPLAN_FAULTS := utilization orientation pin_side chain_length layer
+FLOORPLAN_FAULTS := utilization keepout orientation pin_side chain_break chain_length layer
 
 .PHONY: check-floorplan check-floorplan-faults
 check-floorplan: build/cce_slice/2_floorplan.odb build/cce_slice/placed.odb

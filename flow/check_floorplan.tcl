@@ -73,6 +73,21 @@ switch $fault {
     odb::dbBox_create $pin {*}$shape
     $pin setPlacementStatus PLACED
   }
+  keepout {
+    foreach inst [$placed getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set dbu [$placed getDbUnitsPerMicron]
+        $inst setLocation [expr {round(17.0 * $dbu)}] [expr {round(10.26 * $dbu)}]
+        break
+      }
+    }
+  }
+  chain_break {
+    set net [[$placed findBTerm "scan_in\[5\]"] getNet]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+  }
   chain_length {
     set scan_chain_max 420
   }

@@ -20,14 +20,17 @@ On slice-03 all 13 checks pass:
    13 passed, 0 failed
 
 ``FLOORPLAN_FAULT`` plants one fault in memory before the checks, and ``make
-check-floorplan-faults`` runs each and passes only if the check fails on every one. All five
-were caught on slice-03, each by its own check and with a non-zero exit:
+check-floorplan-faults`` runs each and passes only if the check fails on every one. All seven
+were caught on slice-03, each by the check it aims at and with a non-zero exit:
 
 .. code-block:: text
 
    fault utilization: FAIL utilization_setting        setting 0.60, target 0.53
+   fault keepout: FAIL halo_clear                 1 cells inside a keep-out {counter_select\[0\]$_DFF_P_ by u_record_ram/u_sram}
    fault orientation: FAIL macro_placement            5 SRAMs record SRAM is R0, not MY
    fault pin_side: FAIL pin_sides                  489 east, 32 west, 48 supply shapes {upd_valid off the east edge}
+   fault chain_break: FAIL chain_coverage             5221 of 5569 scan flops on chains, 0 flops without scan
+   fault chain_break: FAIL chain_ends_clocks          ... chain 5 does not end on scan_out[5] ...
    fault chain_length: FAIL chain_settings             settings 16 chains of at most 420, target 16 of at most 400
    fault layer: FAIL layers_setting             signals M2 to M7, limit M1 to M6
 
@@ -35,6 +38,3 @@ The first version of the orientation and pin-side faults stopped the script with
 (a FIRM instance cannot be turned, and a pin box cannot be moved in place) instead of failing a
 check. The faults now unfix the SRAM before turning it and rebuild the pin, so each is caught by
 the check it aims at.
-
-Not covered: the halo and chain checks have no planted fault of their own. The stand-in used to
-bring the scripts up before the slice RTL existed is not part of the repository.
