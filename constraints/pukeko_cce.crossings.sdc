@@ -21,7 +21,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_stage
 # under one core cycle, lets them settle before the request has passed both stages. Hold is
 # dropped since the registers are stable whenever the core samples them. Synthesis names the
 # write-data register after the class table's write-data port.
-set held_request [get_cells -hierarchical {*u_csr_port*hold_* *u_csr_port*class_write_data*}]
+set held_request [get_cells -hierarchical {*u_csr_port*hold_we_q* *u_csr_port*hold_addr_q* *u_csr_port*class_write_data*}]
 set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 

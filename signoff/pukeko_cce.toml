@@ -78,7 +78,7 @@ reason = "the acknowledge level returns to csr_clk through a two-flop synchroniz
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_port.hold_*", "u_csr_port.class_write_data*"]
+from = ["u_csr_port.hold_we_q", "u_csr_port.hold_addr_q", "u_csr_port.class_write_data"]
 reason = "write flag, address and write data are held while the request is up, and the core takes them after the synchronized request"
 
 [[crossing]]
