@@ -61,7 +61,7 @@ reason = "outside pins, asynchronous to every clock, synchronized on both edges 
 scheme = "other"
 from = ["core_rst_n", "bus_rst_n", "csr_rst_n"]
 modes = ["shift"]
-reason = "test_mode takes each reset from its pin, and the tester changes the pins only while the clocks are stopped"
+reason = "test_mode takes each reset from its pin, and the tester drives the pins in step with the shift clocks, which the shift mode times"
 
 # Register-port handshake
 [[crossing]]
