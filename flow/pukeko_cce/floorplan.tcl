@@ -36,8 +36,7 @@ lassign [top_scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3} scan_en
 set gates [scan_connect_clock_gates scan_en]
 puts "Scan: $swapped flops swapped, $kept reset synchronizer flops kept, $gates clock-gate test enables moved"
 
-proc um {dbu} { return [ord::dbu_to_microns $dbu] }
-proc dbu {um} { return [ord::microns_to_dbu $um] }
+source flow/pukeko_cce/pins.tcl
 proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
 proc lcm {a b} { expr {$a / [gcd $a $b] * $b} }
 proc snap_up {value grid} { expr {(($value + $grid - 1) / $grid) * $grid} }
@@ -209,48 +208,6 @@ foreach row [$block getRows] {
   }
 }
 
-# Pins
-# Pins sit on every second track of M5 on the south and north edges and of M4 on the west
-# and east edges. Each group is placed in bit order by a query of port names.
-set pin_step 2
-proc ports {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-proc place_edge_pins {names edge start} {
-  global pin_step
-  set layer [expr {$edge in {south north} ? "M5" : "M4"}]
-  set track [expr {[[[ord::get_db_tech] findLayer $layer] getPitch]}]
-  set offset [dbu 0.012]
-  set index [expr {($start - $offset + $track - 1) / $track}]
-  set die [[ord::get_db_block] getDieArea]
-  foreach name $names {
-    set position [expr {$offset + $index * $track}]
-    switch $edge {
-      south { set location [list [um $position] 0.042] }
-      north { set location [list [um $position] [expr {[um [$die yMax]] - 0.042}]] }
-      west { set location [list 0.042 [um $position]] }
-      east { set location [list [expr {[um [$die xMax]] - 0.042}] [um $position]] }
-    }
-    set size [expr {$layer == "M5" ? {0.024 0.084} : {0.084 0.024}}]
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
-      -force_to_die_boundary
-    incr index $pin_step
-  }
-  return [expr {$offset + $index * $track}]
-}
-
-proc span {count} {
-  global pin_step
-  return [expr {$count * $pin_step * [dbu 0.048]}]
-}
-
 # South edge, centred on the spine: streams, the bus's low half, clocks, resets and test
 # controls, the bus's high half, streams. The core clock so enters at the foot of the spine.
 set gap [dbu 1.0]
@@ -283,70 +240,17 @@ foreach group $north_groups {
   set x [expr {[place_edge_pins $group north $x] + $gap}]
 }
 
-# Scan ports
-# A chain of a slice gets its port beside the slice's own scan pin when the slice sits on
-# the port's edge. Otherwise the port goes to the nearest channel or band, where the chain
-# crosses the die. Chains of the top's own flops start and end in the south band.
-set gaps [list [expr {$south_y / 2}]]
-for {set row 1} {$row < $slice_rows} {incr row} {
-  lappend gaps [expr {$south_y + $row * $row_pitch - $channel / 2}]
-}
-lappend gaps [expr {($north_y + $die_height) / 2}]
-set by_gap [dict create]
-set own_chains {}
-foreach {pattern edge own_column} {{^scan_in} west 0 {^scan_out} east 1} {
-  foreach name [ports $pattern] {
-    set slice_pin ""
-    set net [[$block findBTerm $name] getNet]
-    if {$net != "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          set slice_pin $iterm
-        }
-      }
-    }
-    if {$slice_pin == ""} {
-      dict lappend own_chains $edge $name
-      continue
-    }
-    regexp {g_slice\\?\[(\d+)\\?\]} [[$slice_pin getInst] getName] -> index
-    set box [$slice_pin getBBox]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$index % 2 == $own_column} {
-      place_edge_pins [list $name] $edge $pin_y
-      continue
-    }
-    set nearest 0
-    for {set gap_index 1} {$gap_index < [llength $gaps]} {incr gap_index} {
-      if {abs([lindex $gaps $gap_index] - $pin_y) < abs([lindex $gaps $nearest] - $pin_y)} {
-        set nearest $gap_index
-      }
-    }
-    dict lappend by_gap "$edge $nearest" $name
-  }
-}
-dict for {key names} $by_gap {
-  lassign $key edge gap_index
-  set y [expr {[lindex $gaps $gap_index] - [span [llength $names]] / 2}]
-  place_edge_pins $names $edge $y
-}
-
-# West edge in the south band: the register port, then the top's own scan inputs. The east
-# edge takes the matching scan outputs at the same height.
+# West edge in the south band: the register port. The scan ports follow, those of the top's
+# own chains in the south band until the chains are stitched.
 set register_port [concat [ports {^csr_clk$}] [ports {^csr_rst_n$}] [ports {^csr_req$}] \
   [ports {^csr_we$}] [ports {^csr_addr}] [ports {^csr_wdata}] [ports {^csr_ack$}] \
   [ports {^csr_rdata}]]
-set y [place_edge_pins $register_port west [expr {$core_inset + $gap}]]
-if {[dict exists $own_chains west]} {
-  place_edge_pins [dict get $own_chains west] west $y
-}
-if {[dict exists $own_chains east]} {
-  place_edge_pins [dict get $own_chains east] east $y
-}
+set register_port_top [place_edge_pins $register_port west [expr {$core_inset + $gap}]]
+place_scan_ports {} $register_port_top
 
 # Every port must be placed
 foreach bterm [$block getBTerms] {
-  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] == "NONE"} {
+  if {[llength [$bterm getBPins]] == 0} {
     utl::error FLW 3 "Port [$bterm getName] was not placed."
   }
 }

@@ -52,11 +52,14 @@ proc top_scan_swap {flop_map enable_port exclude} {
 }
 
 # Chains of one clock domain, stitched by location. The domain's flops are cut into bands of
-# equal count from south to north, and each chain runs east through the lower half of its
-# band and back west through the upper half. A chain never ends on the first stage of a
-# synchronizer, because the crossing check would then see the chain as a second path into it.
+# equal count from south to north. Inside its band a chain runs along strips 20 rows high,
+# alternately east and west, and the last strip runs east, since the output port is on the
+# east edge. A chain never ends on the first stage of a synchronizer, because the crossing
+# check would then see the chain as a second path into it. Returns the chain lengths and the
+# height of the first and last flop of each chain, by port name.
 proc top_scan_stitch {clock_port first_chain chain_count chain_max} {
   set block [ord::get_db_block]
+  set strip [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
   set flops {}
   foreach inst [$block getInsts] {
@@ -65,7 +68,7 @@ proc top_scan_stitch {clock_port first_chain chain_count chain_max} {
     }
     if {[scan_clock_root [$inst findITerm CLK]] == $clock_port} {
       lassign [scan_center $inst] x y
-      lappend flops [list $inst $x $y]
+      lappend flops [list $inst $x $y [expr {$y / $strip}]]
     }
   }
   set count [llength $flops]
@@ -75,16 +78,23 @@ proc top_scan_stitch {clock_port first_chain chain_count chain_max} {
 
   set flops [lsort -integer -index 2 $flops]
   set lengths {}
+  set ends [dict create]
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set end [expr {($chain + 1) * $count / $chain_count}]
     set band [lrange $flops $start [expr {$end - 1}]]
     set start $end
 
-    set half [expr {([llength $band] + 1) / 2}]
-    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-    set order [concat $outward $inward]
+    set strips [lsort -integer -unique [lmap flop $band {lindex $flop 3}]]
+    set order {}
+    foreach strip_index $strips {
+      set members [lsearch -all -inline -integer -index 3 $band $strip_index]
+      if {([llength $strips] - [lsearch $strips $strip_index]) % 2 == 1} {
+        lappend order {*}[lsort -integer -index 1 $members]
+      } else {
+        lappend order {*}[lsort -integer -decreasing -index 1 $members]
+      }
+    }
     set last [expr {[llength $order] - 1}]
     if {$last > 0 && [string match *_sync/stage1* [[lindex $order $last 0] getName]]} {
       set order [lreplace $order [expr {$last - 1}] $last \
@@ -114,7 +124,9 @@ proc top_scan_stitch {clock_port first_chain chain_count chain_max} {
     }
     $port disconnect
     $port connect $previous
-    lappend lengths [llength $band]
+    lappend lengths [llength $order]
+    dict set ends "scan_in\[$index\]" [lindex $order 0 2]
+    dict set ends "scan_out\[$index\]" [lindex $order end 2]
   }
-  return $lengths
+  return [list $lengths $ends]
 }

@@ -66,14 +66,16 @@ place-pukeko_cce: $(TOP_BUILD)/placed.odb
 report-pukeko_cce: $(TOP_BUILD)/reports/place_timing.rpt
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v flow/pukeko_cce/floorplan.tcl \
-  flow/pukeko_cce/setup.tcl flow/pukeko_cce/scan.tcl flow/common/scan.tcl $(TOP_SDC)
+  flow/pukeko_cce/setup.tcl flow/pukeko_cce/pins.tcl flow/pukeko_cce/scan.tcl flow/common/scan.tcl \
+  $(TOP_SDC)
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/pukeko_cce/floorplan.tcl
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/pukeko_cce/pdn.tcl
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_pdn.log flow/pukeko_cce/pdn.tcl
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/3_pdn.odb flow/pukeko_cce/place.tcl flow/pukeko_cce/scan.tcl
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/3_pdn.odb flow/pukeko_cce/place.tcl flow/pukeko_cce/pins.tcl \
+  flow/pukeko_cce/scan.tcl
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_place.log flow/pukeko_cce/place.tcl
 	cp $(TOP_BUILD)/4_place.odb $@
 

@@ -1,0 +1,62 @@
+# Top placement: timing-driven global placement, scan chains, repair, legalization
+
+read_db $::env(TOP_BUILD)/3_pdn.odb
+source [file join [file dirname [info script]] setup.tcl]
+read_sdc $::env(TOP_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/pukeko_cce/scan.tcl
+set block [ord::get_db_block]
+
+# Global placement
+# The slices' Liberty view times every path into and out of them, so the placer pulls the
+# row taps and the update registers towards the slice pins. Synthesis buffers go first, as
+# the placer's timing weights assume a netlist without them.
+remove_buffers
+global_placement -timing_driven -density 0.60
+
+# Scan chains of the top's own flops
+# Their ports follow the slices' chains, in the order of the package: core, bus, register port.
+set package_file [open rtl/common/cce_pkg.sv]
+set package [read $package_file]
+close $package_file
+foreach name {SLICE_SCAN_CHAINS TOP_CORE_SCAN_CHAINS BUS_SCAN_CHAINS CSR_SCAN_CHAINS} {
+  regexp "localparam int $name = (\\d+);" $package -> chain_counts($name)
+}
+set slice_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr slice_count
+  }
+}
+set first_chain [expr {$chain_counts(SLICE_SCAN_CHAINS) * $slice_count}]
+set chain_ends [dict create]
+foreach {clock name} {core_clk TOP_CORE_SCAN_CHAINS bus_clk BUS_SCAN_CHAINS csr_clk CSR_SCAN_CHAINS} {
+  lassign [top_scan_stitch $clock $first_chain $chain_counts($name) 400] lengths ends
+  puts "Scan: $clock chains from $first_chain, lengths $lengths"
+  set chain_ends [dict merge $chain_ends $ends]
+  incr first_chain $chain_counts($name)
+}
+puts "Scan: [scan_remove_idle_ties] idle tie cells removed"
+
+# The top's own chain ports move from the south band to the gap nearest the chain's end, so
+# that a chain in the north band does not send its ends down the spine.
+source flow/pukeko_cce/pins.tcl
+set register_port_top 0
+foreach name [ports {^csr_}] {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set register_port_top [expr {max($register_port_top, [$box yMax] + [dbu 1.0])}]
+}
+place_scan_ports $chain_ends $register_port_top
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(TOP_BUILD)/4_place.odb
