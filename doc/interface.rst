@@ -126,7 +126,8 @@ data until the transfer completes.
 
 Timestamps count in the NIC's timestamp unit and wrap at 2^24. The window is in the scheduler's window units. Every
 send and reply whose flow is below 256 times ``NUM_SLICES`` is taken. A flow at or above that limit is accepted, counted
-as a drop on its stream and otherwise ignored. With eight slices every flow is in range.
+as a drop on its stream and otherwise ignored. The block is built with six slices, so it takes flows 0 to 1,535 and
+drops flows 1,536 to 2,047.
 
 Every reply that matches its probe with a positive delay gives exactly one window update, and every other reply gives
 none. Window updates of one flow leave in the order of that flow's replies at the ports, whichever stream they use.

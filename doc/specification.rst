@@ -7,7 +7,7 @@ reply the block updates the flow's smoothed delay, delay gradient and congestion
 the transmit scheduler. Ports, registers and reset behaviour are in the interface document. This document gives the
 function exactly, the cycle timing, the floorplan and the clocking.
 
-The block is built from ``NUM_SLICES`` copies (default 8, allowed 6 to 8) of one hardened flow-state slice,
+The block is built from ``NUM_SLICES`` copies of one hardened flow-state slice,
 ``cce_slice``, and a top level, ``pukeko_cce``, that holds the dispatch, the class table, the merge, the register port
 and two pipeline stages of a 528-bit receive bus that crosses the block on its own clock.
 
@@ -16,6 +16,13 @@ Flows and slices
 
 Flow f lives in slice f mod ``NUM_SLICES`` at local index f div ``NUM_SLICES``. Each slice keeps 256 flows, so the
 block keeps 256 times ``NUM_SLICES`` flows. A send or reply for a flow at or above that limit is accepted and dropped.
+
+``NUM_SLICES`` may be 6, 7 or 8, and the RTL, the model and the throughput hold at each. The plan sized the block at
+about 208,000 placed cells, and we set ``NUM_SLICES`` to the count that brings the placed total nearest that figure.
+Trial placement gave about 39,600 cells a slice and 35,300 at the top (built for eight slices), so the totals are
+about 273,000 at six slices,
+313,000 at seven and 352,000 at eight, and the block is built with six slices. It keeps flows 0 to 1,535, which
+is the capacity that six slices give. The run record on sizing has the counts.
 
 Each slice has these memories:
 
