@@ -20,9 +20,8 @@ block keeps 256 times ``NUM_SLICES`` flows. A send or reply for a flow at or abo
 ``NUM_SLICES`` may be 6, 7 or 8, and the RTL, the model and the throughput hold at each. The plan sized the block at
 about 208,000 placed cells, and we set ``NUM_SLICES`` to the count that brings the placed total nearest that figure.
 Trial placement gave about 39,600 cells a slice and 35,300 at the top (built for eight slices), so the totals are
-about 273,000 at six slices,
-313,000 at seven and 352,000 at eight, and the block is built with six slices. It keeps flows 0 to 1,535, which
-is the capacity that six slices give. The run record on sizing has the counts.
+about 273,000 at six slices, 313,000 at seven and 352,000 at eight, and the block is built with six slices. It keeps
+flows 0 to 1,535, which is the capacity that six slices give. The run record on sizing has the counts.
 
 Each slice has these memories:
 
