@@ -54,6 +54,17 @@ through the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 5468
      - `Placement repair <slice_place_repair.rst>`_
+   * - ci-01
+     - 129c693
+     - ``make ci-flow`` in a fresh clone
+     - placed, checks pass
+     - -31.3
+     - -527
+     - -7.5
+     - 0.10
+     - not routed
+     - 5468
+     - `Placement repair <slice_place_repair.rst>`_
    * - check-01
      - 129c693
      - floorplan and scan check with each planted fault

@@ -58,4 +58,8 @@ report 21 s and flow check 54 s. A rerun of placement after a change to a commen
 the same WNS and TNS to 0.1 ps. The global placer has no seed option in this OpenROAD, so we
 rely on the fixed thread count for runs that repeat.
 
+``make ci-flow`` in a fresh clone of the repository (ci-01) rebuilt everything from the RTL in
+12 min 41 s, passed the flow check, the floorplan check and all its planted faults, and gave the
+same netlist and the same WNS and TNS as slice-03.
+
 Not checked here: hold with a clock tree, routing, DRC, and the shift mode.

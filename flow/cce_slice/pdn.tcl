@@ -22,6 +22,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+# The M5 to M6 vias come out 34 nm apart, within V5's 33 nm rule, so they need no -cut_pitch.
+# The 45 nm rule is V6's, for the vias that the top drops onto these straps from M7.
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: their M4 supply bars meet the M5 straps that cross them
