@@ -32,6 +32,13 @@ standard cells after placement, 5,468 um2 of standard cells, 22.4% SLVT. The out
    u_recurrence/update_window[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1041.03 1072.33  -31.30 (VIOLATED)
    u_recurrence/update_window[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1040.91 1070.93  -30.02 (VIOLATED)
    u_recurrence/update_window[6]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1041.19 1070.96  -29.77 (VIOLATED)
+   u_recurrence/update_window[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1040.90 1070.36  -29.47 (VIOLATED)
+   u_recurrence/update_window[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1041.13 1070.36  -29.23 (VIOLATED)
+   u_recurrence/update_window[9]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1041.62 1070.50  -28.88 (VIOLATED)
+   u_recurrence/update_window[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1041.65 1069.63  -27.99 (VIOLATED)
+   u_recurrence/update_window[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1054.21 1081.03  -26.82 (VIOLATED)
+   u_recurrence/update_window[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1041.24 1067.89  -26.65 (VIOLATED)
+   u_recurrence/update_window[11]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1054.99 1081.27  -26.28 (VIOLATED)
 
 Slack of the recurrence by the cycle whose logic loads each register:
 
@@ -52,6 +59,22 @@ cycle with the least margin. It meets the placement target, but the clock tree, 
 hold buffers and routing still have to come out of 25 ps, so the RTL authors should move work
 out of I4 if they can do so without changing the cycle of any output. I2 and I3 have almost no
 margin either.
+
+The loop itself closes with room to spare. From the forwarding register through the record
+multiplexer, the leading-one search and the reciprocal table into the I2 registers, the worst
+path has 25 cells and 134 ps of slack. From the record SRAM's read data along the same logic
+the worst slack is 24.3 ps, an estimate, since it rests on the SRAM's typical-only view with
+its 10% derate:
+
+.. code-block:: text
+
+   Startpoint: u_recurrence/writeback_record[91]$_DFF_P_
+   Endpoint: u_recurrence/u_window/srtt_reciprocal_i2[1]$_DFF_P_
+                                134.3   slack (MET)
+   Startpoint: u_record_ram/u_sram
+   Endpoint: u_recurrence/u_filter/base_reciprocal_i2[5]$_DFF_P_
+    239.80  239.80 v u_record_ram/u_sram/rd_out[58] (fakeram_256x128)
+             24.33   slack (MET)
 
 Runtimes on 8 threads: synthesis 1.7 min, floorplan 14 s, power grid 3 s, placement 9.2 min,
 report 21 s and flow check 54 s. A rerun of placement after a change to a comment only gave

@@ -47,6 +47,7 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
 # of I4, so the worst slack of each cycle's logic shows which stage is long.
 set loop_pins {}
 set stages {}
+set registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match u_recurrence/* $name] || ![string match SDFH* [[$inst getMaster] getName]]} {
@@ -59,6 +60,7 @@ foreach inst [$block getInsts] {
     set cycle [expr {$loaded - 1}]
   }
   dict lappend stages $cycle [get_property $pin slack_max]
+  dict lappend registers $cycle $name
 }
 if {$loop_pins eq ""} {
   error "report: no registers under u_recurrence"
@@ -75,6 +77,12 @@ foreach cycle [lsort -integer [dict keys $stages]] {
 close $out
 report_checks -path_delay max -to $loop_pins -group_path_count 10 -endpoint_path_count 1 -format end >> $loop_report
 report_checks -path_delay max -to $loop_pins -fields {fanout cap slew} -digits 1 >> $loop_report
+
+# The loop's closing step: from the forwarding register through the record multiplexer and the
+# match into the I2 registers
+set forward_pins [lmap name [dict get $registers 4] {get_pins $name/CLK}]
+set match_pins [lmap name [dict get $registers 1] {get_pins $name/D}]
+report_checks -path_delay max -from $forward_pins -to $match_pins -fields {fanout cap slew} -digits 1 >> $loop_report
 
 report_tns
 report_wns
