@@ -31,20 +31,19 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
      - cycles
      - exact
    * - ``workload``
-     - Two replies and two sends every cycle. The first 2,000 cycles go round robin over all 2,048 flows, the next
-       2,000 use random flows. Each reply comes 96 cycles after its probe's send. The bench prints
-       ``FIGURE replies_per_cycle`` and ``FIGURE sends_per_cycle`` from cycle 200 on, and the model gives 2.000 for
-       both.
-     - 4,151
+     - Two replies and two sends every cycle. The first 2,000 cycles go round robin over all 1,536 flows in range,
+       the next 2,000 use random flows. Each reply comes 96 cycles after its probe's send. The bench prints
+       ``FIGURE replies_per_cycle`` and ``FIGURE sends_per_cycle`` from cycle 200 on (see below for the figures).
+     - 4,154
      - all
    * - ``latency``
-     - One isolated reply to each slice on each stream, then eight pairs of replies in the same cycle, so that both
+     - One isolated reply to each slice on each stream, then six pairs of replies in the same cycle, so that both
        ``wup`` ports fire together. Every update is valid 16 cycles after its reply was taken, and the bench prints
        ``FIGURE idle_reply_latency_cycles``.
-     - 1,140
+     - 900
      - all
    * - ``same_flow``
-     - Twenty replies of flow 363 in groups of four with spacings of 0 to 7 cycles, on one stream and across both,
+     - Twenty replies of flow 273 in groups of four with spacings of 0 to 7 cycles, on one stream and across both,
        with one reply whose tag does not match. Each update comes 16 cycles after its reply or 5 cycles after the
        previous one.
      - 1,047
@@ -64,7 +63,7 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
      - all
    * - ``order``
      - With both ``wup`` ports held, slice 4 stops issuing and ``rpl0`` stalls with A1 waiting for a slice 4 credit,
-       while A2 and A3 of the same flow arrive on ``rpl1`` and must wait behind it. Then flows B and C in slice 6:
+       while A2 and A3 of the same flow arrive on ``rpl1`` and must wait behind it. Then flows B and C in slice 0:
        B0 issues, reply queue 0 holds B1 and C1, and C2 arrives on stream 1 after C1. Last, same-cycle replies of one
        flow on both streams, where stream 0 goes first.
      - 1,055
@@ -77,16 +76,18 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
      - all
    * - ``classes``
      - Reads of ``ID``, ``CONFIG`` and ``STATUS``. Words 0 to 2 of class 1 are written while class 1 traffic runs,
-       which must keep the old entry, then word 3 commits the new one. Counters of every slice and stream are read at
-       idle, and writes to read-only and unused addresses change nothing.
-     - 4,829
+       which must keep the old entry, then word 3 commits the new one. Sends and replies of flows 1,536 to 2,047 on
+       both streams, one of them on both streams in one cycle, are taken and dropped, and flow 1,535 beside them is
+       answered. Counters of every slice, and the transfer and drop counters of every stream, are read at idle, and
+       writes to read-only and unused addresses change nothing.
+     - 5,334
      - no
    * - ``backpressure``
      - Both ``wup`` ports held low for 300 cycles under two replies a cycle, so that merge queues, update queues and
        reply queues fill and both reply ports stall. Then 30 short holds that alternate between the ports while the
        backlog drains, and finally ``wup1`` held for 250 cycles while the updates leave on ``wup0``, except one of
-       slice 7 that waits in ``wup1`` and holds back its slice.
-     - 1,991
+       slice 1 that waits in ``wup1`` and holds back its slice.
+     - 2,030
      - all
    * - ``reset_core``
      - A core reset right after 400 cycles of traffic on a rewritten class. Right after it a reply to a probe from
@@ -181,11 +182,19 @@ sends can fall short because a burst to one slice can take all 8 credits of its 
 to come back (dispatched in t, in the queue at the end of t+4, written at the earliest in t+5, usable at the top from
 t+9). Such bursts are most likely at six slices, where they stretch the 2,000 cycles of sends by 8 cycles.
 
+The ``workload`` run of the bench is built at six slices and draws its random half differently from the model test, so
+its figures include other bursts. For the whole run the model gives 1.998 replies and 1.994 sends per cycle, and the
+bench, which cuts the figure to three decimals, prints 1.997 and 1.993. The even half alone gives 2.000 on both. In the
+random half a burst of replies to one slice empties the top's credits for one of its reply queues (a slice issues at
+most one reply every two cycles and is offered one every three on average at six slices), which costs about 4 cycles on
+the reply ports and 12 on the send ports. Both figures are therefore below the goal of 2.0 per cycle, although the
+block holds 2.000 with flows spread evenly.
+
 Case files
 ----------
 
 Each case NAME has two files in ``tests/cases/``, both readable by ``$readmemh``. Every one of them is written by
-``model/gen_cases.py`` at ``NUM_SLICES`` = 8, the RTL's default, and must not be edited by hand.
+``model/gen_cases.py`` at ``NUM_SLICES`` = 6, the RTL's default, and must not be edited by hand.
 
 ``NAME.stim`` holds one 128-bit word per line, 32 hex digits, no comments.
 
@@ -285,9 +294,9 @@ The model replays a stimulus file and prints the figures that the bench prints f
 .. code-block:: console
 
    $ python3 model/cce_model.py tests/cases/workload.stim
-   cycles 4151  updates 8000
-   replies_per_cycle 2.000
-   sends_per_cycle 2.000
+   cycles 4154  updates 8000
+   replies_per_cycle 1.998
+   sends_per_cycle 1.994
 
 Without a file it runs the workload alone, with ``--slices 6``, ``7`` or ``8`` and ``--flows even`` or ``random``.
 ``--trace`` prints one line per cycle with the replies and sends taken and the updates that become valid (flow and

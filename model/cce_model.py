@@ -12,6 +12,9 @@ HALF_TIME = 1 << 23
 WINDOW_MASK = (1 << 21) - 1
 EMPTY_BASE = 0xFFFFFF
 LOCAL_FLOWS = 256
+ALL_FLOWS = 2048
+# Slice count of the RTL's default build
+DEFAULT_SLICES = 6
 REPLY_QUEUE_DEPTH = 8
 SEND_QUEUE_DEPTH = 8
 UPDATE_QUEUE_DEPTH = 8
@@ -179,12 +182,12 @@ def process_reply(record, entry, delay, rx, eco=False):
 # Port words
 
 def send_word(flow, seq, time):
-    assert 0 <= flow < 2048
+    assert 0 <= flow < ALL_FLOWS
     return (flow << 37) | ((seq & 0x1FFF) << 24) | (time & TIME_MASK)
 
 
 def reply_word(flow, class_index, seq, rx, dwell):
-    assert 0 <= flow < 2048 and 0 <= class_index < 16 and 0 <= dwell < 0x1000
+    assert 0 <= flow < ALL_FLOWS and 0 <= class_index < 16 and 0 <= dwell < 0x1000
     return (flow << 53) | (class_index << 49) | ((seq & 0x1FFF) << 36) | ((rx & TIME_MASK) << 12) | dwell
 
 
@@ -386,7 +389,7 @@ class Slice:
 # Block
 
 class Engine:
-    def __init__(self, num_slices=8, eco=False, start=0):
+    def __init__(self, num_slices=DEFAULT_SLICES, eco=False, start=0):
         assert 6 <= num_slices <= 8
         self.num_slices = num_slices
         self.flows = LOCAL_FLOWS * num_slices
@@ -642,7 +645,7 @@ class Result:
 class Runner:
     """Replays a case as the testbench presents it and collects the updates in output order."""
 
-    def __init__(self, items, num_slices=8, eco=False, limit=1_000_000):
+    def __init__(self, items, num_slices=DEFAULT_SLICES, eco=False, limit=1_000_000):
         self.items = items
         self.num_slices = num_slices
         self.eco = eco
@@ -781,7 +784,7 @@ class Runner:
             self.access_free = now
 
 
-def run_case(items, num_slices=8, eco=False):
+def run_case(items, num_slices=DEFAULT_SLICES, eco=False):
     return Runner(items, num_slices, eco).run()
 
 
@@ -798,7 +801,7 @@ def throughput(result, first=200):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Replay a case file on the Pukeko-CCE model.")
     parser.add_argument("stim", nargs="?", help="case stimulus (.stim); without it, the standard workload")
-    parser.add_argument("--slices", type=int, default=8, choices=(6, 7, 8))
+    parser.add_argument("--slices", type=int, default=DEFAULT_SLICES, choices=(6, 7, 8))
     parser.add_argument("--eco", action="store_true", help="immediate decrease of the ECO revision")
     parser.add_argument("--flows", choices=("even", "random"), default="even", help="workload flow pattern")
     parser.add_argument("--cycles", type=int, default=2000, help="workload length")

@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cce_model import (BARRIER, LOCAL_FLOWS, OP_DRAIN, OP_END, OP_HOLD, OP_READ, OP_REPLY, OP_RESET, OP_SEND,
+from cce_model import (ALL_FLOWS, BARRIER, DEFAULT_SLICES, LOCAL_FLOWS, OP_DRAIN, OP_END, OP_HOLD, OP_READ, OP_REPLY, OP_RESET, OP_SEND,
                        OP_WRITE, RESET_BUS, RESET_CORE, RESET_CSR, TIME_MASK, ClassEntry, Stim, reply_word, run_case,
                        send_word, write_exp, write_stim)
 
@@ -35,17 +35,19 @@ def stream_counter_address(stream, kind):
     return 0x180 + 2 * stream + kind
 
 
-def flow_of(slice_index, local, num_slices=8):
+def flow_of(slice_index, local, num_slices=DEFAULT_SLICES):
+    assert 0 <= slice_index < num_slices and 0 <= local < LOCAL_FLOWS
     return slice_index + num_slices * local
 
 
 class Case:
     """Stimulus under construction, with the flows' sequence numbers and the send times of their probes."""
 
-    def __init__(self, name, seed=1, num_slices=8, clock_origin=0x200000, timed=False):
+    def __init__(self, name, seed=1, num_slices=DEFAULT_SLICES, clock_origin=0x200000, timed=False):
         self.name = name
         self.timed = timed
         self.num_slices = num_slices
+        self.flows = LOCAL_FLOWS * num_slices
         self.random = random.Random(seed)
         self.clock_origin = clock_origin
         self.items = []
@@ -139,10 +141,10 @@ def sorted_by_cycle(events):
 
 # Workload
 
-def workload_case(num_slices=8, pattern="both", cycles=2000, seed=11, lag=96, name="workload"):
+def workload_case(num_slices=DEFAULT_SLICES, pattern="both", cycles=2000, seed=11, lag=96, name="workload"):
     """Two sends and two replies every cycle, each reply lag cycles after its probe's send."""
     case = Case(name, seed, num_slices, timed=True)
-    flows = LOCAL_FLOWS * num_slices
+    flows = case.flows
     patterns = ("even", "random") if pattern == "both" else (pattern,)
     rtt = [case.random.randrange(1200, 2600) for _ in range(flows)]
     last_send = {}
@@ -177,7 +179,7 @@ def workload_case(num_slices=8, pattern="both", cycles=2000, seed=11, lag=96, na
     return case
 
 
-def workload_items(num_slices=8, pattern="even", cycles=2000):
+def workload_items(num_slices=DEFAULT_SLICES, pattern="even", cycles=2000):
     return workload_case(num_slices, pattern, cycles).items
 
 
@@ -192,7 +194,8 @@ def build_workload():
 def build_latency():
     """Isolated replies to every slice on both streams, then pairs that leave on both wup ports together."""
     case = Case("latency", seed=2, timed=True)
-    flows = [flow_of(slice_index, (37 * slice_index + 101 * stream) % 256) for slice_index in range(8) for stream in (0, 1)]
+    flows = [flow_of(slice_index, (37 * slice_index + 101 * stream) % 256)
+             for slice_index in range(case.num_slices) for stream in (0, 1)]
     for position, flow in enumerate(flows):
         case.send(FIRST_CYCLE + position, flow, stream=position & 1)
         case.send(FIRST_CYCLE + 20 + position, flow, stream=position & 1)
@@ -378,7 +381,7 @@ def build_order():
     cycle = FIRST_CYCLE
     full_slice = 4
     a_flow = flow_of(full_slice, 30)
-    b_flow, c_flow, d_flow = flow_of(6, 50), flow_of(6, 51), flow_of(6, 52)
+    b_flow, c_flow, d_flow = flow_of(0, 50), flow_of(0, 51), flow_of(0, 52)
     clog_flows = [flow_of(full_slice, 100 + position) for position in range(40)]
 
     # Warm the flows up so that every later reply changes the window
@@ -418,7 +421,7 @@ def build_order():
     case.drain(cycle)
     cycle += 50
 
-    # C and B share slice 6. B0 issues, reply queue 0 holds B1 and then C1, and C2 arrives on stream 1
+    # C and B share slice 0. B0 issues, reply queue 0 holds B1 and then C1, and C2 arrives on stream 1
     # after C1 was accepted. C1 must issue before C2.
     b_seqs = [case.send(cycle, b_flow), case.send(cycle + 1, b_flow)]
     c_seqs = [case.send(cycle + 2, c_flow), case.send(cycle + 3, c_flow)]
@@ -541,7 +544,7 @@ def build_classes():
 
     events = []
     traffic_end = 1600
-    for slice_index in range(8):
+    for slice_index in range(case.num_slices):
         flow = flow_of(slice_index, 20 + slice_index)
         seq = case.random.randrange(0x2000)
         cycle = FIRST_CYCLE + 4 * slice_index
@@ -555,24 +558,67 @@ def build_classes():
                                              reply_word(flow, class_index, seq, time + delay + 0x80, 0x80))))
             seq = (seq + 1) & 0x1FFF
             cycle += 41
+    out_of_range_traffic(case, events, 300, traffic_end - 200)
     case.items = sorted_by_cycle(events) + case.items
 
-    # Counters of every slice (counter k of slice k, so every k is read once) and of every stream, with
-    # writes to read-only and unused addresses in between that must change nothing
+    # Counters of every slice (counter k of slice k mod N, so every k is read once) and of every stream,
+    # with writes to read-only and unused addresses in between that must change nothing
     case.write(traffic_end + 300, slice_counter_address(3, 3), 0x1234)
     case.write(0, stream_counter_address(2, 0), 0x55)
-    for slice_index in range(8):
-        case.read(0, slice_counter_address(slice_index, slice_index))
+    for counter in range(8):
+        case.read(0, slice_counter_address(counter % case.num_slices, counter))
     case.read(0, slice_counter_address(0, 1))
     for stream in range(6):
         case.read(0, stream_counter_address(stream, 0))
-    case.read(0, stream_counter_address(3, 1))
+        case.read(0, stream_counter_address(stream, 1))
     for address, value in ((ID, 0xFFFFFFFF), (STATUS, 0), (0x003, 0xABCD), (0x0C0, 0x1), (0x3FF, 0xFFFFFFFF)):
         case.write(0, address, value)
     for address in (ID, STATUS, 0x003, 0x0C0, 0x3FF, 0x1C0):
         case.read(0, address)
     case.finish()
     return case
+
+
+def out_of_range_traffic(case, events, start, end):
+    """Sends and replies of flows above the last slice's range on both streams, which the block takes and
+    drops, and the last flow in range beside them, which is answered."""
+    if case.flows >= ALL_FLOWS:
+        return
+    busy = {(item.op, item.stream, cycle) for cycle, item in events}
+
+    def free_cycle(cycle, streams):
+        while any((op, stream, cycle) in busy for op in (OP_SEND, OP_REPLY) for stream in streams):
+            cycle += 1
+        for op in (OP_SEND, OP_REPLY):
+            for stream in streams:
+                busy.add((op, stream, cycle))
+        return cycle
+
+    span = ALL_FLOWS - case.flows
+    dropped = [case.flows, ALL_FLOWS - 1] + [case.flows + (131 * k) % span for k in range(1, 10)]
+    step = (end - start) // len(dropped)
+    for position, flow in enumerate(dropped):
+        stream = position & 1
+        cycle = free_cycle(start + step * position, (stream,))
+        time = case.timestamp(cycle)
+        events.append((cycle, Stim(cycle, OP_SEND, stream, 0, send_word(flow, position, time))))
+        events.append((cycle, Stim(cycle, OP_REPLY, stream, 0,
+                                   reply_word(flow, position & 15, position, time + 1500, 0x40))))
+
+    # One dropped flow on both streams of each kind in one cycle, which the order rule must not hold
+    cycle = free_cycle(start + step // 2, (0, 1))
+    flow = ALL_FLOWS - 2
+    for stream in (0, 1):
+        events.append((cycle, Stim(cycle, OP_SEND, stream, 0, send_word(flow, stream, 0))))
+        events.append((cycle, Stim(cycle, OP_REPLY, stream, 0, reply_word(flow, 0, stream, 0x1000, 0))))
+
+    # The last flow in range is taken and answered
+    last = case.flows - 1
+    cycle = free_cycle(start + step, (0,))
+    events.append((cycle, Stim(cycle, OP_SEND, 0, 0, send_word(last, 7, case.timestamp(cycle)))))
+    reply_cycle = free_cycle(cycle + 90, (1,))
+    events.append((reply_cycle, Stim(reply_cycle, OP_REPLY, 1, 0,
+                                     reply_word(last, 0, 7, case.timestamp(cycle) + 1700, 0x40))))
 
 
 # Window-update backpressure
@@ -594,7 +640,7 @@ def backpressure_traffic(case, events, flows, start, cycles, probes):
 def build_backpressure():
     """Both wup ports held low for long stretches, then toggled, then one port held while the other runs."""
     case = Case("backpressure", seed=9, timed=True)
-    flows = case.random.sample(range(2048), 320)
+    flows = case.random.sample(range(case.flows), 320)
     probes = {}
     events = []
     cycle = FIRST_CYCLE
@@ -655,7 +701,7 @@ def build_reset_core():
     marked = ClassEntry(target=0x400, gain=1, a=0x0400, beta=0x20, fmax=0x20, wmin=4, gth=-512, wmax=0x10000)
     case.write_class(FIRST_CYCLE, 2, marked, spacing=150)
     case.read(700, class_address(2, 0))
-    flows = case.random.sample(range(2048), 97)
+    flows = case.random.sample(range(case.flows), 97)
     events = []
     mixed_traffic(case, events, flows, 700, 400, class_index=2)
     case.items.extend(sorted_by_cycle(events))
@@ -681,7 +727,7 @@ def build_reset_bus():
     case = Case("reset_bus", seed=12)
     marked = ClassEntry(target=0x480, gain=2, a=0x0C00, beta=0x60, fmax=0x30, wmin=2, gth=-700, wmax=0x40000)
     case.write_class(FIRST_CYCLE, 3, marked, spacing=150)
-    flows = case.random.sample(range(2048), 89)
+    flows = case.random.sample(range(case.flows), 89)
     events = []
     mixed_traffic(case, events, flows, 700, 300, class_index=3)
     case.items.extend(sorted_by_cycle(events))
@@ -703,7 +749,7 @@ def build_reset_csr():
     case = Case("reset_csr", seed=13)
     marked = ClassEntry(target=0x380, gain=3, a=0x0900, beta=0x50, fmax=0x50, wmin=3, gth=-800, wmax=0x20000)
     case.write_class(FIRST_CYCLE, 4, marked, spacing=150)
-    flows = case.random.sample(range(2048), 83)
+    flows = case.random.sample(range(case.flows), 83)
     events = []
     mixed_traffic(case, events, flows, 700, 300, class_index=4)
     case.items.extend(sorted_by_cycle(events))

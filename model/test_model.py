@@ -191,7 +191,7 @@ def test_send_reaches_ring_at_k_plus_6():
 
 # Issue rules
 
-def backlog_issues(first_offsets, num_slices=8):
+def backlog_issues(first_offsets, num_slices=model.DEFAULT_SLICES):
     """Issue cycles of slice 5 for replies of distinct flows taken at the given cycles on alternate streams."""
     items = []
     for position, offset in enumerate(first_offsets):
@@ -236,7 +236,7 @@ def test_no_write_back_collision_and_no_issue_three_after():
 # Order
 
 def test_same_cycle_replies_stream_0_first():
-    flow = flow_of(6, 12)
+    flow = flow_of(5, 12)
     items = [Stim(32, OP_SEND, 0, 0, send_word(flow, 0, 0x1000)), Stim(33, OP_SEND, 0, 0, send_word(flow, 1, 0x1000))]
     items += [Stim(200, OP_REPLY, 1, 0, reply_word(flow, 0, 1, 0x1000 + 3000, 0)),
               Stim(200, OP_REPLY, 0, 0, reply_word(flow, 0, 0, 0x1000 + 1000, 0))]

@@ -5,7 +5,7 @@
 module pukeko_cce
   import cce_pkg::*;
 #(
-  parameter int NUM_SLICES = 8,
+  parameter int NUM_SLICES = 6,
   localparam int SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + BUS_SCAN_CHAINS + CSR_SCAN_CHAINS
 ) (
   input  logic core_clk,
