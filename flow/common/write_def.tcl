@@ -1,0 +1,3 @@
+# DEF of a database, for pictures
+read_db $::env(DEF_ODB)
+write_def $::env(DEF_OUT)
