@@ -229,9 +229,14 @@ foreach group $south_groups {
   set x [expr {[place_edge_pins $group south $x] + $gap}]
 }
 
-# North edge: window updates on both sides of the outgoing bus
-set north_groups [list [ports {^wup0_}] [ports {^bus_out}] [ports {^wup1_}]]
-set width [expr {2 * $gap}]
+# North edge, centred on the spine: the outgoing bus's low half, both window-update streams,
+# the bus's high half. Both readies steer the same merge decision, so their pins sit next to
+# each other in the middle of the north band.
+set bus_out [ports {^bus_out}]
+set half [expr {[llength $bus_out] / 2}]
+set north_groups [list [lrange $bus_out 0 [expr {$half - 1}]] [ports {^wup0_}] [ports {^wup1_}] \
+  [lrange $bus_out $half end]]
+set width [expr {3 * $gap}]
 foreach group $north_groups {
   incr width [span [llength $group]]
 }

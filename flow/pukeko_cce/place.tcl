@@ -49,8 +49,16 @@ foreach name [ports {^csr_}] {
 place_scan_ports $chain_ends $register_port_top
 
 # Repair and legalization
+# Setup repair buffers the long crossings that repair_design leaves alone, such as a west
+# slice's chain output on its way through a channel to the east edge. Buffers that it drops
+# into a channel or over a slice are legalized into the spine or a band, up to 120 um from
+# their wire, so a second setup repair sizes them where they have landed.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_last_gasp
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
