@@ -35,6 +35,11 @@ start=$$SECONDS; LEVEL=$(1) SDC=$(SDC_$(1)) $(OPENROAD) -exit -no_init -threads 
   echo "elapsed $$((SECONDS - start)) s" >> build/$(1)/logs/$(3).log
 endef
 
+KIT := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_128x64.lef
+KLAYOUT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # Stages of one level
 define level_rules
 build/$(1)/synth.sha: flow/$(1)/config.mk flow/$(1)/sources.mk $(SOURCES_$(1)) flow/common/synth_cells.py FORCE
@@ -79,12 +84,71 @@ build/$(1)/report.sha: build/$(1)/placed.odb flow/$(1)/report.tcl flow/common/as
 build/$(1)/reports/place_timing.rpt: build/$(1)/report.sha
 	$$(call run_openroad,$(1),flow/$(1)/report.tcl,4_report)
 
+BACKEND_$(1) := flow/$(1)/backend_settings.tcl flow/$(1)/settings.tcl flow/$(1)/stage_report.tcl flow/$(1)/flow_timing.tcl \
+  flow/common/corners.tcl $(CONSTRAINTS_$(1))
+
+build/$(1)/cts.sha: build/$(1)/4_place.odb flow/$(1)/cts.tcl $$(BACKEND_$(1)) FORCE
+	$$(update_hash)
+
+build/$(1)/5_cts.odb: build/$(1)/cts.sha
+	$$(call run_openroad,$(1),flow/$(1)/cts.tcl,5_cts)
+
+build/$(1)/grt.sha: build/$(1)/5_cts.odb flow/$(1)/grt.tcl $$(BACKEND_$(1)) FORCE
+	$$(update_hash)
+
+build/$(1)/6_grt.odb: build/$(1)/grt.sha
+	$$(call run_openroad,$(1),flow/$(1)/grt.tcl,6_grt)
+
+build/$(1)/route.sha: build/$(1)/6_grt.odb flow/$(1)/route.tcl $$(BACKEND_$(1)) FORCE
+	$$(update_hash)
+
+build/$(1)/7_route.odb: build/$(1)/route.sha
+	$$(call run_openroad,$(1),flow/$(1)/route.tcl,7_route)
+
+build/$(1)/final.sha: build/$(1)/7_route.odb flow/$(1)/final.tcl $$(BACKEND_$(1)) FORCE
+	$$(update_hash)
+
+build/$(1)/8_final.odb: build/$(1)/final.sha
+	$$(call run_openroad,$(1),flow/$(1)/final.tcl,8_final)
+
+build/$(1)/final.odb: build/$(1)/8_final.odb
+	ln -sf 8_final.odb $$@
+
+# GDS from the final DEF and the kit's cells. The SRAMs have no layout in the kit and stay
+# empty cells, which the merge allows by name.
+build/$(1)/final.gds: build/$(1)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+	  --lef-files $(KLAYOUT_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/9_gds.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/9_gds.log; exit 1; }
+
+# Views of the routed level for the level above: abstract LEF, Liberty at each corner in a
+# session of its own, and the GDS
+.PHONY: final-views-$(1)
+final-views-$(1): build/$(1)/final.gds
+	SLICE_ODB=build/$(1)/final.odb VIEW_OUT=build/$(1)/$(1).lef $(OPENROAD) -exit -no_init \
+	  flow/slice_views/write_lef.tcl > build/$(1)/logs/10_lef.log 2>&1
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$$$corner $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/views.tcl \
+	    > build/$(1)/logs/10_lib_$$$$corner.log 2>&1 || { tail -20 build/$(1)/logs/10_lib_$$$$corner.log; exit 1; }; \
+	done
+	cp build/$(1)/final.gds build/$(1)/$(1).gds
+
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) report-$(1) check-flow-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/placed.odb
 report-$(1): build/$(1)/reports/place_timing.rpt
+cts-$(1): build/$(1)/5_cts.odb
+grt-$(1): build/$(1)/6_grt.odb
+route-$(1): build/$(1)/7_route.odb
+final-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
 
 check-flow-$(1): build/$(1)/placed.odb
 	$$(call run_openroad,$(1),flow/common/check_flow.tcl,check_flow)

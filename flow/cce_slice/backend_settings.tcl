@@ -1,0 +1,26 @@
+# Settings of the stages after placement. They live apart from settings.tcl so that a change
+# here does not rebuild the floorplan and placement.
+
+source flow/cce_slice/settings.tcl
+
+# Clock tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set min_clock_routing_layer M4
+
+# Timing repair. Every SRAM input needs 50 ps of hold at each corner, about four buffers, so
+# hold repair gets more than the stock 20% of the cell count.
+set hold_margin 15
+set setup_margin 0
+set hold_buffer_percent 40
+
+# Global route
+set layer_adjustment 0.25
+set antenna_iterations 3
+
+# Detailed route
+set route_end_iteration 64
+
+# Fill, decaps first
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

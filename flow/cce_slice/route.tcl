@@ -1,0 +1,20 @@
+# Slice fill and detailed route. Decaps and fillers go in first, so that the router sees every
+# cell that the final layout holds and nothing is placed beside finished wires.
+
+source flow/cce_slice/backend_settings.tcl
+set_thread_count $thread_count
+read_db build/cce_slice/6_grt.odb
+
+# Fill
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+detailed_route -output_drc build/cce_slice/reports/7_route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file build/cce_slice/reports/7_antenna.rpt
+
+write_db build/cce_slice/7_route.odb
