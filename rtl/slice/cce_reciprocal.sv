@@ -1,10 +1,11 @@
-// Reciprocal R(x) = floor(2^23 / (257 + 2m)), m the seven bits below the leading one p, so 1/x is about R / 2^(p + 15)
+// Reciprocal R(x) = floor(2^23 / (257 + 2m)), m the seven bits below the leading one, with that one's position
 module cce_reciprocal #(
   parameter int WIDTH = 24
 ) (
   input  logic [WIDTH-1:0] value,
-  output logic [14:0] reciprocal,
-  output logic [4:0] index
+  output logic [WIDTH-1:0] lead,
+  output logic [WIDTH-1:0] reach,
+  output logic [14:0] reciprocal
 );
 
   typedef logic [127:0][14:0] table_t;
@@ -19,20 +20,28 @@ module cce_reciprocal #(
 
   localparam table_t TABLE = build_table();
 
-  logic [WIDTH-1:0] normalized;
   logic [6:0] mantissa;
-  logic unused_leading;
-  logic [WIDTH-9:0] unused_trailing;
 
   cce_leading_one #(
     .WIDTH(WIDTH)
   ) u_leading_one (
     .value(value),
-    .index(index),
-    .normalized(normalized)
+    .lead(lead),
+    .reach(reach)
   );
 
-  assign {unused_leading, mantissa, unused_trailing} = normalized;
+  // Seven bits below the leading one, zero filled
+  always_comb begin
+    mantissa = '0;
+    for (int position = 1; position < WIDTH; position++) begin
+      for (int offset = 0; offset < 7; offset++) begin
+        if (position - 1 - offset >= 0) begin
+          mantissa[6 - offset] = mantissa[6 - offset] | (lead[position] & value[position - 1 - offset]);
+        end
+      end
+    end
+  end
+
   assign reciprocal = TABLE[mantissa];
 
 endmodule

@@ -132,9 +132,9 @@ module cce_recurrence
 
   // Match
   logic hit_i1;
-  logic positive_i1;
   logic [TIME_W-1:0] delay_i1;
-  logic matched_i1;
+  logic [22:0] excess_low_i1;
+  logic signed [TIME_W:0] change_i1;
   logic first_i1;
 
   cce_match u_match (
@@ -143,12 +143,14 @@ module cce_recurrence
     .high_half(local_i1[0]),
     .rx(rx_i1),
     .dwell(dwell_i1),
+    .target_low(class_i1.target[22:0]),
+    .prev(record_i1.prev),
     .hit(hit_i1),
-    .positive(positive_i1),
-    .delay(delay_i1)
+    .delay(delay_i1),
+    .excess_low(excess_low_i1),
+    .change(change_i1)
   );
 
-  assign matched_i1 = hit_i1 && positive_i1;
   assign first_i1 = record_i1.base == '1;
 
   // Slot clear of a hit, even one with a delay of zero or less
@@ -156,6 +158,23 @@ module cce_recurrence
   assign clear_ring = seq_i1[1:0];
   assign clear_word = local_i1[LOCAL_W-1:1];
   assign clear_high_half = local_i1[0];
+
+  // I2 registers shared by the filter and the window
+  logic [LOCAL_W-1:0] local_i2;
+  logic hit_i2;
+  logic first_i2;
+  logic [TIME_W-1:0] delay_i2;
+  logic matched_i2;
+
+  always_ff @(posedge clk_i2) begin
+    local_i2 <= local_i1;
+    hit_i2 <= hit_i1;
+    first_i2 <= first_i1;
+    delay_i2 <= delay_i1;
+  end
+
+  // A hit counts only with 0 < delay < 2^23
+  assign matched_i2 = hit_i2 && delay_i2 != '0 && !delay_i2[TIME_W-1];
 
   // Filter
   logic [TIME_W-1:0] srtt_next;
@@ -168,14 +187,15 @@ module cce_recurrence
     .clk_i2(clk_i2),
     .clk_i3(clk_i3),
     .clk_i4(clk_i4),
-    .matched(matched_i1),
-    .first(first_i1),
-    .delay(delay_i1),
+    .change(change_i1),
     .gain(class_i1.g),
     .srtt(record_i1.srtt),
     .base(record_i1.base),
     .prev(record_i1.prev),
     .grad(record_i1.grad),
+    .matched(matched_i2),
+    .first(first_i2),
+    .delay(delay_i2),
     .srtt_next(srtt_next),
     .base_next(base_next),
     .prev_next(prev_next),
@@ -196,9 +216,7 @@ module cce_recurrence
     .clk_i2(clk_i2),
     .clk_i3(clk_i3),
     .clk_i4(clk_i4),
-    .matched(matched_i1),
-    .first(first_i1),
-    .delay(delay_i1),
+    .excess_low(excess_low_i1),
     .rx(rx_i1),
     .window(record_i1.win),
     .srtt(record_i1.srtt),
@@ -210,6 +228,9 @@ module cce_recurrence
     .wmin(class_i1.wmin),
     .wmax(class_i1.wmax),
     .gth(class_i1.gth),
+    .matched(matched_i2),
+    .first(first_i2),
+    .delay(delay_i2),
     .gradient_sum(gradient_sum),
     .window_next(window_next),
     .tdec_next(tdec_next),
@@ -218,18 +239,11 @@ module cce_recurrence
     .guard_hold(guard_hold_i4)
   );
 
-  // Local index and outcome through I2 to I4
-  logic [LOCAL_W-1:0] local_i2;
+  // Local index and outcome through I3 and I4
   logic [LOCAL_W-1:0] local_i3;
   logic [LOCAL_W-1:0] local_i4;
-  logic matched_i2;
   logic matched_i3;
   logic matched_i4;
-
-  always_ff @(posedge clk_i2) begin
-    local_i2 <= local_i1;
-    matched_i2 <= matched_i1;
-  end
 
   always_ff @(posedge clk_i3) begin
     local_i3 <= local_i2;

@@ -1,8 +1,8 @@
 // Window update of one reply over I1 to I4: additive increase a/W, or a decrease by the factor
 // f = min(excess * beta / srtt, fmax), at most once per round trip, then the class clamp.
-// R(W) and R(srtt) are formed in I1 from the record, so after the match the decrease chain holds
-// excess * R(srtt) in I2, times beta with its shift in I3, and W times the factor with the clamp in I4.
-// Every other candidate window is ready by I3, so I4 only selects.
+// R(W) and R(srtt) are formed in I1 as Booth digits with the one-hot position of their leading
+// one, so after the match the decrease chain holds excess * R(srtt) in I2, times beta and the
+// shift in I3, and W * (256 - f) with the clamp in I4. Every other candidate window is ready by I3.
 module cce_window
   import cce_pkg::*;
 #(
@@ -13,9 +13,7 @@ module cce_window
   input  logic clk_i4,
 
   // I1
-  input  logic matched,
-  input  logic first,
-  input  logic [TIME_W-1:0] delay,
+  input  logic [22:0] excess_low,
   input  logic [TIME_W-1:0] rx,
   input  logic [WIN_W-1:0] window,
   input  logic [TIME_W-1:0] srtt,
@@ -28,6 +26,11 @@ module cce_window
   input  logic [WIN_W-1:0] wmax,
   input  logic signed [GRAD_W-1:0] gth,
 
+  // I2
+  input  logic matched,
+  input  logic first,
+  input  logic [TIME_W-1:0] delay,
+
   // I4
   input  logic signed [GRAD_W:0] gradient_sum,
   output logic [WIN_W-1:0] window_next,
@@ -37,95 +40,129 @@ module cce_window
   output logic guard_hold
 );
 
-  function automatic logic [WIN_W-1:0] clamp(
-    input logic [WIN_W:0] value,
-    input logic [WIN_W-1:0] minimum,
-    input logic [WIN_W-1:0] maximum
-  );
-    logic [WIN_W:0] limited;
-    limited = value > {1'b0, maximum} ? {1'b0, maximum} : value;
-    return limited < {1'b0, minimum} ? minimum : limited[WIN_W-1:0];
-  endfunction
-
   // I1: reciprocals of the window and the smoothed delay
+  logic [WIN_W-1:0] window_lead;
+  logic [WIN_W-1:0] unused_window_reach;
   logic [14:0] window_reciprocal;
-  logic [4:0] window_index;
+  logic [7:0][2:0] window_digits;
+  logic [TIME_W-1:0] srtt_lead;
+  logic [TIME_W-1:0] srtt_reach_full;
   logic [14:0] srtt_reciprocal;
-  logic [4:0] srtt_index;
-  logic [22:0] excess_low;
+  logic [7:0][2:0] srtt_digits;
 
   cce_reciprocal #(
     .WIDTH(WIN_W)
   ) u_window_reciprocal (
     .value(window),
-    .reciprocal(window_reciprocal),
-    .index(window_index)
+    .lead(window_lead),
+    .reach(unused_window_reach),
+    .reciprocal(window_reciprocal)
+  );
+
+  cce_booth_encoder #(
+    .WIDTH(15)
+  ) u_window_digits (
+    .value(window_reciprocal),
+    .digits(window_digits)
   );
 
   cce_reciprocal #(
     .WIDTH(TIME_W)
   ) u_srtt_reciprocal (
     .value(srtt),
-    .reciprocal(srtt_reciprocal),
-    .index(srtt_index)
+    .lead(srtt_lead),
+    .reach(srtt_reach_full),
+    .reciprocal(srtt_reciprocal)
   );
 
-  // A decrease needs 0 < excess < 2^23, so the low 23 bits are the whole excess there
-  assign excess_low = delay[22:0] - target[22:0];
+  cce_booth_encoder #(
+    .WIDTH(15)
+  ) u_srtt_digits (
+    .value(srtt_reciprocal),
+    .digits(srtt_digits)
+  );
+
+  // I1: the factor overflows when a product bit j + 23 is set with p_srtt <= j
+  logic [22:0] srtt_reach;
+  logic unused_srtt_top;
+
+  assign {unused_srtt_top, srtt_reach} = srtt_reach_full;
+
+  // I1: class factors as Booth digits, time since the last decrease
+  logic [4:0][2:0] beta_digits;
+  logic [8:0] full_multiplier;
+  logic [4:0][2:0] full_digits;
+  logic [TIME_W-1:0] since;
+
+  cce_booth_encoder #(
+    .WIDTH(8)
+  ) u_beta_digits (
+    .value(beta),
+    .digits(beta_digits)
+  );
+
+  assign full_multiplier = 9'd256 - {1'b0, fmax};
+
+  cce_booth_encoder #(
+    .WIDTH(9)
+  ) u_full_digits (
+    .value(full_multiplier),
+    .digits(full_digits)
+  );
+
+  assign since = rx - tdec;
 
   // I2 registers
-  logic matched_i2;
-  logic first_i2;
-  logic [TIME_W-1:0] delay_i2;
+  logic [22:0] excess_low_i2;
   logic [TIME_W-1:0] rx_i2;
   logic [WIN_W-1:0] window_i2;
   logic [TIME_W-1:0] srtt_i2;
   logic [TIME_W-1:0] tdec_i2;
+  logic [TIME_W-1:0] since_i2;
   logic [TIME_W-1:0] target_i2;
   logic [15:0] increase_step_i2;
-  logic [7:0] beta_i2;
   logic [7:0] fmax_i2;
   logic [WIN_W-1:0] wmin_i2;
   logic [WIN_W-1:0] wmax_i2;
   logic signed [GRAD_W-1:0] gth_i2;
-  logic [14:0] window_reciprocal_i2;
-  logic [4:0] window_index_i2;
-  logic [14:0] srtt_reciprocal_i2;
-  logic [4:0] srtt_index_i2;
-  logic [22:0] excess_low_i2;
+  logic [WIN_W-1:0] window_lead_i2;
+  logic [7:0][2:0] window_digits_i2;
+  logic [TIME_W-1:0] srtt_lead_i2;
+  logic [22:0] srtt_reach_i2;
+  logic [7:0][2:0] srtt_digits_i2;
+  logic [4:0][2:0] beta_digits_i2;
+  logic [4:0][2:0] full_digits_i2;
 
   always_ff @(posedge clk_i2) begin
-    matched_i2 <= matched;
-    first_i2 <= first;
-    delay_i2 <= delay;
+    excess_low_i2 <= excess_low;
     rx_i2 <= rx;
     window_i2 <= window;
     srtt_i2 <= srtt;
     tdec_i2 <= tdec;
+    since_i2 <= since;
     target_i2 <= target;
     increase_step_i2 <= increase_step;
-    beta_i2 <= beta;
     fmax_i2 <= fmax;
     wmin_i2 <= wmin;
     wmax_i2 <= wmax;
     gth_i2 <= gth;
-    window_reciprocal_i2 <= window_reciprocal;
-    window_index_i2 <= window_index;
-    srtt_reciprocal_i2 <= srtt_reciprocal;
-    srtt_index_i2 <= srtt_index;
-    excess_low_i2 <= excess_low;
+    window_lead_i2 <= window_lead;
+    window_digits_i2 <= window_digits;
+    srtt_lead_i2 <= srtt_lead;
+    srtt_reach_i2 <= srtt_reach;
+    srtt_digits_i2 <= srtt_digits;
+    beta_digits_i2 <= beta_digits;
+    full_digits_i2 <= full_digits;
   end
 
   // I2: case conditions
   logic no_excess;
   logic immediate;
-  logic [TIME_W-1:0] since;
   logic guarded;
 
-  assign no_excess = delay_i2 <= target_i2;
-  assign immediate = ECO_DECREASE && {1'b0, delay_i2} > {target_i2, 1'b0};
-  assign since = rx_i2 - tdec_i2;
-  assign guarded = since < srtt_i2;
+  assign no_excess = delay <= target_i2;
+  assign immediate = ECO_DECREASE && {1'b0, delay} > {target_i2, 1'b0};
+  assign guarded = since_i2 < srtt_i2;
 
   // I2: products with the reciprocals
   logic [37:0] excess_product;
@@ -133,19 +170,73 @@ module cce_window
   logic [15:0] increase_high;
   logic [14:0] unused_increase_fraction;
 
-  assign excess_product = excess_low_i2 * srtt_reciprocal_i2;
-  assign increase_product = increase_step_i2 * window_reciprocal_i2;
+  cce_booth_multiplier #(
+    .MULTIPLICAND_W(23),
+    .DIGITS(8),
+    .WIDTH(38)
+  ) u_excess_product (
+    .multiplicand(excess_low_i2),
+    .digits(srtt_digits_i2),
+    .addend('0),
+    .product(excess_product)
+  );
+
+  cce_booth_multiplier #(
+    .MULTIPLICAND_W(16),
+    .DIGITS(8),
+    .WIDTH(31)
+  ) u_increase_product (
+    .multiplicand(increase_step_i2),
+    .digits(window_digits_i2),
+    .addend('0),
+    .product(increase_product)
+  );
+
   assign {increase_high, unused_increase_fraction} = increase_product;
 
   // I2: decrease at the full factor, W - floor(W * fmax / 256) = (W * (256 - fmax) + 255) >> 8
-  logic [8:0] full_multiplier;
   logic [WIN_W+7:0] full_product;
   logic [WIN_W-1:0] full_decrease;
   logic [7:0] unused_full_fraction;
 
-  assign full_multiplier = 9'd256 - {1'b0, fmax_i2};
-  assign full_product = window_i2 * full_multiplier + (WIN_W + 8)'(255);
+  cce_booth_multiplier #(
+    .MULTIPLICAND_W(WIN_W),
+    .DIGITS(5),
+    .WIDTH(WIN_W + 8)
+  ) u_full_product (
+    .multiplicand(window_i2),
+    .digits(full_digits_i2),
+    .addend((WIN_W + 8)'(255)),
+    .product(full_product)
+  );
+
   assign {full_decrease, unused_full_fraction} = full_product;
+
+  // I2: window clamp terms shared by the later stages
+  logic [WIN_W+1:0] triple_window;
+  logic inverted;
+  logic signed [WIN_W+1:0] headroom_high;
+  logic signed [WIN_W+1:0] headroom_low;
+  logic [WIN_W+9:0] limit_high;
+  logic [WIN_W+9:0] limit_low;
+  logic [WIN_W-1:0] hold_window;
+
+  assign triple_window = {1'b0, window_i2, 1'b0} + (WIN_W + 2)'(window_i2);
+  assign inverted = wmax_i2 < wmin_i2;
+  assign headroom_high = signed'((WIN_W + 2)'(wmax_i2)) - signed'((WIN_W + 2)'(window_i2));
+  assign headroom_low = signed'((WIN_W + 2)'(wmin_i2)) - signed'((WIN_W + 2)'(window_i2));
+  assign limit_high = -(((WIN_W + 10)'(wmax_i2) + 1'b1) << 8);
+  assign limit_low = -((WIN_W + 10)'(wmin_i2) << 8);
+
+  cce_window_clamp u_hold_clamp (
+    .value(window_i2),
+    .above(window_i2 > wmax_i2),
+    .below(window_i2 < wmin_i2),
+    .inverted(inverted),
+    .wmin(wmin_i2),
+    .wmax(wmax_i2),
+    .clamped(hold_window)
+  );
 
   // I3 registers
   logic matched_i3;
@@ -153,67 +244,124 @@ module cce_window
   logic [TIME_W-1:0] rx_i3;
   logic [WIN_W-1:0] window_i3;
   logic [TIME_W-1:0] tdec_i3;
-  logic [7:0] beta_i3;
   logic [7:0] fmax_i3;
   logic [WIN_W-1:0] wmin_i3;
   logic [WIN_W-1:0] wmax_i3;
   logic signed [GRAD_W-1:0] gth_i3;
-  logic [4:0] window_index_i3;
-  logic [4:0] srtt_index_i3;
   logic [37:0] excess_product_i3;
-  logic [15:0] increase_product_i3;
+  logic [4:0][2:0] beta_digits_i3;
+  logic [TIME_W-1:0] srtt_lead_i3;
+  logic [22:0] srtt_reach_i3;
+  logic [15:0] increase_high_i3;
+  logic [WIN_W-1:0] window_lead_i3;
   logic [WIN_W-1:0] full_decrease_i3;
+  logic [WIN_W+1:0] triple_window_i3;
+  logic inverted_i3;
+  logic signed [WIN_W+1:0] headroom_high_i3;
+  logic signed [WIN_W+1:0] headroom_low_i3;
+  logic [WIN_W+9:0] limit_high_i3;
+  logic [WIN_W+9:0] limit_low_i3;
+  logic [WIN_W-1:0] hold_window_i3;
   logic no_excess_i3;
   logic immediate_i3;
   logic guarded_i3;
 
   always_ff @(posedge clk_i3) begin
-    matched_i3 <= matched_i2;
-    first_i3 <= first_i2;
+    matched_i3 <= matched;
+    first_i3 <= first;
     rx_i3 <= rx_i2;
     window_i3 <= window_i2;
     tdec_i3 <= tdec_i2;
-    beta_i3 <= beta_i2;
     fmax_i3 <= fmax_i2;
     wmin_i3 <= wmin_i2;
     wmax_i3 <= wmax_i2;
     gth_i3 <= gth_i2;
-    window_index_i3 <= window_index_i2;
-    srtt_index_i3 <= srtt_index_i2;
     excess_product_i3 <= excess_product;
-    increase_product_i3 <= increase_high;
+    beta_digits_i3 <= beta_digits_i2;
+    srtt_lead_i3 <= srtt_lead_i2;
+    srtt_reach_i3 <= srtt_reach_i2;
+    increase_high_i3 <= increase_high;
+    window_lead_i3 <= window_lead_i2;
     full_decrease_i3 <= full_decrease;
+    triple_window_i3 <= triple_window;
+    inverted_i3 <= inverted;
+    headroom_high_i3 <= headroom_high;
+    headroom_low_i3 <= headroom_low;
+    limit_high_i3 <= limit_high;
+    limit_low_i3 <= limit_low;
+    hold_window_i3 <= hold_window;
     no_excess_i3 <= no_excess;
     immediate_i3 <= immediate;
     guarded_i3 <= guarded;
   end
 
-  // I3: decrease factor before the cap, kept as its low byte and an overflow flag
+  // I3: factor before the cap, bits 7..0 of product >> (p_srtt + 15) and whether any bit above is set
   logic [45:0] factor_product;
-  logic [30:0] factor_high;
-  logic [14:0] unused_factor_fraction;
-  logic [30:0] factor_shifted;
   logic [7:0] factor_low;
   logic factor_over;
 
-  assign factor_product = excess_product_i3 * beta_i3;
-  assign {factor_high, unused_factor_fraction} = factor_product;
-  assign factor_shifted = factor_high >> srtt_index_i3;
-  assign factor_low = factor_shifted[7:0];
-  assign factor_over = factor_shifted[30:8] != '0;
+  cce_booth_multiplier #(
+    .MULTIPLICAND_W(38),
+    .DIGITS(5),
+    .WIDTH(46)
+  ) u_factor_product (
+    .multiplicand(excess_product_i3),
+    .digits(beta_digits_i3),
+    .addend('0),
+    .product(factor_product)
+  );
 
-  // I3: increase and the windows that need no factor
+  always_comb begin
+    factor_low = '0;
+    for (int position = 0; position < TIME_W; position++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        factor_low[bit_index] = factor_low[bit_index] | (srtt_lead_i3[position] & factor_product[bit_index + position + 15]);
+      end
+    end
+  end
+
+  assign factor_over = (factor_product[45:23] & srtt_reach_i3) != '0;
+
+  // I3: increase a * R(W) >> (p_W + 15), clamped through compares against the headroom
   logic [15:0] increment;
-  logic [WIN_W:0] increased;
+  logic [WIN_W-1:0] increased;
+  logic unused_increase_carry;
   logic [WIN_W-1:0] increase_window;
-  logic [WIN_W-1:0] hold_window;
   logic [WIN_W-1:0] full_window;
 
-  assign increment = increase_product_i3 >> window_index_i3;
-  assign increased = {1'b0, window_i3} + (WIN_W + 1)'(increment);
-  assign increase_window = clamp(increased, wmin_i3, wmax_i3);
-  assign hold_window = clamp({1'b0, window_i3}, wmin_i3, wmax_i3);
-  assign full_window = clamp({1'b0, full_decrease_i3}, wmin_i3, wmax_i3);
+  always_comb begin
+    increment = '0;
+    for (int position = 0; position < WIN_W; position++) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (bit_index + position < 16) begin
+          increment[bit_index] = increment[bit_index] | (window_lead_i3[position] & increase_high_i3[bit_index + position]);
+        end
+      end
+    end
+  end
+
+  // A sum at 2^21 or above is also above wmax, so its top bit is never selected
+  assign {unused_increase_carry, increased} = {1'b0, window_i3} + (WIN_W + 1)'(increment);
+
+  cce_window_clamp u_increase_clamp (
+    .value(increased),
+    .above(signed'((WIN_W + 2)'(increment)) > headroom_high_i3),
+    .below(signed'((WIN_W + 2)'(increment)) < headroom_low_i3),
+    .inverted(inverted_i3),
+    .wmin(wmin_i3),
+    .wmax(wmax_i3),
+    .clamped(increase_window)
+  );
+
+  cce_window_clamp u_full_clamp (
+    .value(full_decrease_i3),
+    .above(full_decrease_i3 > wmax_i3),
+    .below(full_decrease_i3 < wmin_i3),
+    .inverted(inverted_i3),
+    .wmin(wmin_i3),
+    .wmax(wmax_i3),
+    .clamped(full_window)
+  );
 
   // I4 registers
   logic matched_i4;
@@ -227,8 +375,12 @@ module cce_window
   logic signed [GRAD_W-1:0] gth_i4;
   logic [7:0] factor_low_i4;
   logic factor_over_i4;
-  logic [WIN_W-1:0] increase_window_i4;
+  logic [WIN_W+1:0] triple_window_i4;
+  logic inverted_i4;
+  logic [WIN_W+9:0] limit_high_i4;
+  logic [WIN_W+9:0] limit_low_i4;
   logic [WIN_W-1:0] hold_window_i4;
+  logic [WIN_W-1:0] increase_window_i4;
   logic [WIN_W-1:0] full_window_i4;
   logic no_excess_i4;
   logic immediate_i4;
@@ -246,28 +398,106 @@ module cce_window
     gth_i4 <= gth_i3;
     factor_low_i4 <= factor_low;
     factor_over_i4 <= factor_over;
+    triple_window_i4 <= triple_window_i3;
+    inverted_i4 <= inverted_i3;
+    limit_high_i4 <= limit_high_i3;
+    limit_low_i4 <= limit_low_i3;
+    hold_window_i4 <= hold_window_i3;
     increase_window_i4 <= increase_window;
-    hold_window_i4 <= hold_window;
     full_window_i4 <= full_window;
     no_excess_i4 <= no_excess_i3;
     immediate_i4 <= immediate_i3;
     guarded_i4 <= guarded_i3;
   end
 
-  // I4: decrease by a factor below the cap, W - floor(W * f / 256) = (W * ~f + W + 255) >> 8
-  logic capped;
-  logic [7:0] factor_complement;
-  logic [WIN_W+7:0] partial_product;
+  // I4: W * (256 - f) + 255 = W * ~f + W + 255, with ~f taken two bits at a time from 0, W, 2W and 3W
+  localparam int PRODUCT_W = WIN_W + 10;
+
+  logic [7:0] complement;
+  logic [5:0][PRODUCT_W-1:0] partial_rows;
+  logic [PRODUCT_W-1:0] partial_sum;
+  logic [PRODUCT_W-1:0] partial_carry;
+
+  assign complement = ~factor_low_i4;
+
+  for (genvar digit = 0; digit < 4; digit++) begin : g_partial_row
+    logic [WIN_W+1:0] multiple;
+    always_comb begin
+      case (complement[2*digit+1 -: 2])
+        2'd0: multiple = '0;
+        2'd1: multiple = (WIN_W + 2)'(window_i4);
+        2'd2: multiple = (WIN_W + 2)'(window_i4) << 1;
+        default: multiple = triple_window_i4;
+      endcase
+    end
+    assign partial_rows[digit] = PRODUCT_W'(multiple) << (2 * digit);
+  end
+
+  assign partial_rows[4] = PRODUCT_W'(window_i4);
+  assign partial_rows[5] = PRODUCT_W'(255);
+
+  cce_carry_save #(
+    .ROWS(6),
+    .WIDTH(PRODUCT_W)
+  ) u_partial_rows (
+    .rows(partial_rows),
+    .sum(partial_sum),
+    .carry(partial_carry)
+  );
+
+  // I4: the product and its two clamp compares come from the same carry-save pair in parallel.
+  // The product is below 2^29 and each limit above -2^30, so the sign of each sum is exact.
+  logic [PRODUCT_W-1:0] partial_product;
+  logic [1:0] unused_partial_top;
   logic [WIN_W-1:0] partial_decrease;
   logic [7:0] unused_partial_fraction;
+  logic [PRODUCT_W-1:0] high_sum;
+  logic [PRODUCT_W-1:0] high_carry;
+  logic [PRODUCT_W-1:0] low_sum;
+  logic [PRODUCT_W-1:0] low_carry;
+  logic partial_above;
+  logic partial_below;
   logic [WIN_W-1:0] partial_window;
+
+  assign partial_product = partial_sum + partial_carry;
+  assign {unused_partial_top, partial_decrease, unused_partial_fraction} = partial_product;
+
+  cce_carry_save #(
+    .ROWS(3),
+    .WIDTH(PRODUCT_W)
+  ) u_high_rows (
+    .rows({limit_high_i4, partial_carry, partial_sum}),
+    .sum(high_sum),
+    .carry(high_carry)
+  );
+
+  cce_carry_save #(
+    .ROWS(3),
+    .WIDTH(PRODUCT_W)
+  ) u_low_rows (
+    .rows({limit_low_i4, partial_carry, partial_sum}),
+    .sum(low_sum),
+    .carry(low_carry)
+  );
+
+  assign partial_above = signed'(high_sum + high_carry) >= 0;
+  assign partial_below = signed'(low_sum + low_carry) < 0;
+
+  cce_window_clamp u_partial_clamp (
+    .value(partial_decrease),
+    .above(partial_above),
+    .below(partial_below),
+    .inverted(inverted_i4),
+    .wmin(wmin_i4),
+    .wmax(wmax_i4),
+    .clamped(partial_window)
+  );
+
+  // I4: the cap selects the full-factor window
+  logic capped;
   logic [WIN_W-1:0] decrease_window;
 
   assign capped = factor_over_i4 || factor_low_i4 >= fmax_i4;
-  assign factor_complement = ~factor_low_i4;
-  assign partial_product = window_i4 * factor_complement + (WIN_W + 8)'(window_i4) + (WIN_W + 8)'(255);
-  assign {partial_decrease, unused_partial_fraction} = partial_product;
-  assign partial_window = clamp({1'b0, partial_decrease}, wmin_i4, wmax_i4);
   assign decrease_window = capped ? full_window_i4 : partial_window;
 
   // I4: case select
