@@ -34,7 +34,8 @@ source flow/pukeko_cce/scan.tcl
 lassign [top_scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3} scan_en {u_*_reset/*}] \
   swapped kept
 set gates [scan_connect_clock_gates scan_en]
-puts "Scan: $swapped flops swapped, $kept reset synchronizer flops kept, $gates clock-gate test enables moved"
+puts "Scan: $swapped flops swapped, $kept reset synchronizer flops kept,\
+  $gates clock-gate test enables moved"
 
 source flow/pukeko_cce/pins.tcl
 proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
@@ -45,7 +46,8 @@ proc snap_nearest {value grid} { expr {(($value + $grid / 2) / $grid) * $grid} }
 # Slices and their outline
 set slices [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^g_slice\\?\[(\d+)\\?\]\.u_slice$} [$inst getName] -> index]} {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] && [regexp {^g_slice\\?\[(\d+)\\?\]\.u_slice$} $name -> index]} {
     dict set slices $index $inst
   }
 }
@@ -267,7 +269,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Summary
 puts [format "Die %.3f x %.3f um, slice %.3f x %.3f um" [um $die_width] [um $die_height] \
   [um $slice_width] [um $slice_height]]
-puts [format "Spine %.3f um (x %.3f to %.3f), channels %.3f um, south band %.3f um, north band %.3f um" \
+puts [format "Spine %.3f um (x %.3f to %.3f), channels %.3f um, south band %.3f um,\
+  north band %.3f um" \
   [um [expr {$spine_right - $spine_left}]] [um $spine_left] [um $spine_right] [um $channel] \
   [um $south_y] [um [expr {$die_height - $north_y}]]]
 puts [format "Grid x %.3f um, y %.3f um, row pitch %.3f um" [um $x_grid] [um $y_grid] \

@@ -77,20 +77,21 @@ proc scan_gaps {} {
   return $gaps
 }
 
-# Slice pin that a port reaches, through the buffers that placement may have added
-proc slice_pin_of_port {port} {
+# Nets from a port through the buffers that placement may have added; the last one reaches
+# a slice pin if any does
+proc nets_to_slice_pin {port} {
   set nets [list [$port getNet]]
-  set seen {}
+  set path {}
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
-    if {$net == "NULL" || [lsearch -exact $seen $net] >= 0} {
+    if {$net == "NULL" || [lsearch -exact $path $net] >= 0} {
       continue
     }
-    lappend seen $net
+    lappend path $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} {
-        return $iterm
+        return $path
       }
       if {[string match BUF* [[$inst getMaster] getName]]} {
         foreach other [$inst getITerms] {
@@ -101,7 +102,20 @@ proc slice_pin_of_port {port} {
       }
     }
   }
-  return ""
+  return {}
+}
+
+# Slice pin that a port reaches, or an empty string
+proc slice_pin_of_port {port} {
+  set path [nets_to_slice_pin $port]
+  if {[llength $path] == 0} {
+    return ""
+  }
+  foreach iterm [[lindex $path end] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
 }
 
 proc gap_middle {gaps index} {

@@ -30,7 +30,11 @@ foreach inst [$block getInsts] {
 }
 set first_chain [expr {$chain_counts(SLICE_SCAN_CHAINS) * $slice_count}]
 set chain_ends [dict create]
-foreach {clock name} {core_clk TOP_CORE_SCAN_CHAINS bus_clk BUS_SCAN_CHAINS csr_clk CSR_SCAN_CHAINS} {
+foreach {clock name} {
+  core_clk TOP_CORE_SCAN_CHAINS
+  bus_clk BUS_SCAN_CHAINS
+  csr_clk CSR_SCAN_CHAINS
+} {
   lassign [top_scan_stitch $clock $first_chain $chain_counts($name) 400] lengths ends
   puts "Scan: $clock chains from $first_chain, lengths $lengths"
   set chain_ends [dict merge $chain_ends $ends]
@@ -47,12 +51,12 @@ foreach name [ports {^csr_}] {
   set register_port_top [expr {max($register_port_top, [$box yMax] + [dbu 1.0])}]
 }
 place_scan_ports $chain_ends $register_port_top
+puts "Scan: [top_scan_crossings BUFx12f_ASAP7_75t_L] chain crossings repeated in the spine"
 
 # Repair and legalization
-# Setup repair buffers the long crossings that repair_design leaves alone, such as a west
-# slice's chain output on its way through a channel to the east edge. Buffers that it drops
-# into a channel or over a slice are legalized into the spine or a band, up to 120 um from
-# their wire, so a second setup repair sizes them where they have landed.
+# A buffer that repair drops into a channel or over a slice is legalized into the spine or
+# a band, possibly far from its wire, so a second setup repair sizes buffers where they
+# have landed.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp

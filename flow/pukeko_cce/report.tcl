@@ -13,8 +13,9 @@ set block [ord::get_db_block]
 proc unit_flops {pattern} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name == D"]
+    set name [$inst getName]
+    if {[string match $pattern $name] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend pins [get_pins -of_objects [get_cells $name] -filter "name == D"]
     }
   }
   return $pins
@@ -39,7 +40,8 @@ foreach clock {core_clk bus_clk csr_clk} {
   set hold_path [find_timing_paths -path_delay min -path_group $clock -sort_by_slack \
     -group_path_count 1]
   set hold [get_property [lindex $hold_path 0] slack]
-  lappend summary [format "%-8s  WNS %8.1f ps  TNS %10.1f ps  failing endpoints %5d  hold %7.1f ps" \
+  set line "%-8s  WNS %8.1f ps  TNS %10.1f ps  failing endpoints %5d  hold %7.1f ps"
+  lappend summary [format $line \
     $clock $slack $total $failing $hold]
 }
 

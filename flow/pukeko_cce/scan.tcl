@@ -130,3 +130,70 @@ proc top_scan_stitch {clock_port first_chain chain_count chain_max} {
   }
   return [list $lengths $ends]
 }
+
+# A slice chain whose port is on the far edge crosses the die in a channel, which holds no
+# cells, so placement drops its buffers far from the wire (up to 120 um in a trial run). We
+# give each such crossing one repeater of our own in the middle of the spine, at the height
+# of the port's channel or band, and keep repair off its two nets.
+proc top_scan_crossings {repeater} {
+  set block [ord::get_db_block]
+  set spine_left 0
+  set spine_right [[$block getDieArea] xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
+      set box [$inst getBBox]
+      if {$index % 2 == 0} {
+        set spine_left [expr {max($spine_left, [$box xMax])}]
+      } else {
+        set spine_right [expr {min($spine_right, [$box xMin])}]
+      }
+    }
+  }
+  set x [ord::dbu_to_microns [expr {($spine_left + $spine_right) / 2}]]
+
+  set count 0
+  foreach {pattern far_column} {{^scan_in\[} 1 {^scan_out\[} 0} {
+    foreach name [ports $pattern] {
+      set port [$block findBTerm $name]
+      set slice_pin [slice_pin_of_port $port]
+      if {$slice_pin == ""} {
+        continue
+      }
+      regexp {g_slice\\?\[(\d+)\\?\]} [[$slice_pin getInst] getName] -> index
+      if {$index % 2 != $far_column} {
+        continue
+      }
+
+      # Buffers from global placement come out first. Each name is checked, since
+      # remove_buffers with a name that matches nothing takes every buffer of the design.
+      set buffers {}
+      foreach net [nets_to_slice_pin $port] {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers [$inst getName]
+          }
+        }
+      }
+      set buffers [lsort -unique $buffers]
+      foreach buffer $buffers {
+        if {[llength [get_cells -quiet $buffer]] != 1} {
+          error "scan: buffer $buffer of $name not found by name"
+        }
+      }
+      if {[llength $buffers] > 0} {
+        remove_buffers {*}$buffers
+      }
+
+      set net [$port getNet]
+      set box [[lindex [$port getBPins] 0] getBBox]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $repeater -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name scan_repeater_$count -net_name scan_crossing_$count
+      set_dont_touch [get_nets [list [$net getName] scan_crossing_$count]]
+      incr count
+    }
+  }
+  return $count
+}
