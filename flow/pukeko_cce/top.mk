@@ -2,7 +2,7 @@
 # Recipes run from the repository root.
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD := build/pukeko_cce
+TOP_BUILD ?= build/pukeko_cce
 SLICE_VIEWS := build/cce_slice
 TOP_THREADS ?= 4
 TOP_SDC ?= constraints/pukeko_cce.flow.sdc
