@@ -29,6 +29,9 @@ TOP_ORFS_NETLIST := $(TOP_ORFS)/results/asap7/pukeko_cce/base/1_2_yosys.v
   report-pukeko_cce clean-pukeko_cce
 
 # Views of the placed slice
+# Once the slice is routed, its own flow writes these files from the routed database with the
+# built clock tree, and these rules stand aside so that they never overwrite them.
+ifeq ($(wildcard $(SLICE_VIEWS)/final.odb),)
 views-cce_slice: $(SLICE_VIEWS)/cce_slice.lef $(SLICE_VIEWS)/cce_slice_slow.lib \
   $(SLICE_VIEWS)/cce_slice_fast.lib
 
@@ -42,6 +45,9 @@ $(SLICE_VIEWS)/cce_slice_%.lib: $(SLICE_VIEWS)/placed.odb flow/slice_views/write
 	  VIEW_THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  VIEW_LIBS="$(strip $(call top_corner_libs,$(if $(filter slow,$*),SS,FF)))" \
 	  $(TOP_OPENROAD) -log $(SLICE_VIEWS)/views_$*.log flow/slice_views/write_lib.tcl
+else
+views-cce_slice: final-views-cce_slice
+endif
 
 # Synthesis by OpenROAD-flow-scripts. DONT_USE_CELLS goes on the command line, since the
 # platform sets it after the design's configuration.
