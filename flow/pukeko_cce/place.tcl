@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 
 # Global placement
 # The slices' Liberty view times every path into and out of them, so the placer pulls the
-# row taps and the update registers towards the slice pins. Synthesis buffers go first, as
-# the placer's timing weights assume a netlist without them.
+# row taps and the update registers towards the slice pins. Synthesis buffers go first, so
+# that the placer's own repair buffers wires by their placed length.
 remove_buffers
 global_placement -timing_driven -density 0.60
 

@@ -1,5 +1,7 @@
 # Session setup shared by the top-level stages, read once the technology is loaded
 
+# None of the stages up to placement draws a random seed, so a fixed thread count is all
+# that a run needs to repeat.
 set_thread_count $::env(TOP_THREADS)
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 

@@ -39,8 +39,8 @@ $(SLICE_VIEWS)/cce_slice.lef: $(SLICE_VIEWS)/placed.odb flow/slice_views/write_l
 	SLICE_ODB=$< VIEW_OUT=$@ $(TOP_OPENROAD) -log $(SLICE_VIEWS)/views_lef.log \
 	  flow/slice_views/write_lef.tcl
 
-$(SLICE_VIEWS)/cce_slice_%.lib: $(SLICE_VIEWS)/placed.odb flow/slice_views/write_lib.tcl \
-  $(SLICE_VIEW_SDC)
+$(SLICE_VIEWS)/cce_slice_slow.lib $(SLICE_VIEWS)/cce_slice_fast.lib: $(SLICE_VIEWS)/cce_slice_%.lib: \
+  $(SLICE_VIEWS)/placed.odb flow/slice_views/write_lib.tcl $(SLICE_VIEW_SDC)
 	SLICE_ODB=$< VIEW_OUT=$@ VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) \
 	  VIEW_THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  VIEW_LIBS="$(strip $(call top_corner_libs,$(if $(filter slow,$*),SS,FF)))" \
