@@ -45,14 +45,18 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
    * - ``same_flow``
      - Twenty replies of flow 273 in groups of four with spacings of 0 to 7 cycles, on one stream and across both,
        with one reply whose tag does not match. Each update comes 16 cycles after its reply or 5 cycles after the
-       previous one.
-     - 1,047
+       previous one. Then in every slice a walk of lift and edge pairs (see below) five cycles apart, so that each
+       edge reply takes its record and its previous gradient from the forwarding register.
+     - 2,689
      - all
    * - ``backlog``
      - Slice 5 gets a pilot reply and then a burst of 14 replies whose first could issue 1 to 7 cycles after the
-       pilot, which covers every phase of the last issue. A last scenario issues at 0, 2 and 4 and forwards at 7,
-       followed by a tail that must issue at 11, 13, 15 and so on.
-     - 2,382
+       pilot, which covers every phase of the last issue. Another scenario issues at 0, 2 and 4 and forwards at 7,
+       followed by a tail that must issue at 11, 13, 15 and so on. Then seven sends leave slice 4 one credit and
+       both send streams go on sending to it, so a pair meets a single credit with none on its way back and only
+       the stream 0 send may go. Last, slices 0 and 3 each get 40 replies on random streams faster than they
+       issue, so that either reply queue's head is sometimes the older one.
+     - 3,239
      - all
    * - ``ring``
      - A reply whose probe was never sent, a probe overwritten by the next probe of its slot, a second reply to one
@@ -64,36 +68,41 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
    * - ``order``
      - With both ``wup`` ports held, slice 4 stops issuing and ``rpl0`` stalls with A1 waiting for a slice 4 credit,
        while A2 and A3 of the same flow arrive on ``rpl1`` and must wait behind it. Then flows B and C in slice 0:
-       B0 issues, reply queue 0 holds B1 and C1, and C2 arrives on stream 1 after C1. Last, same-cycle replies of one
-       flow on both streams, where stream 0 goes first.
-     - 1,055
+       B0 issues, reply queue 0 holds B1 and C1, and C2 arrives on stream 1 after C1. Then same-cycle replies of one
+       flow on both streams, where stream 0 goes first. Last, ``rpl1`` backs up behind 30 replies to slice 2 while
+       ``rpl0`` carries replies of other flows, which must pass its older entries without a cycle of delay.
+     - 1,298
      - all
    * - ``delay``
      - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
        with a window minimum of 0, and walks on three classes that produce first samples, increases, decreases,
-       guard holds and gradient holds.
-     - 1,482
+       guard holds and gradient holds. Then the datapath walks below in every slice, about 1,800 replies each.
+     - 15,402
      - all
    * - ``classes``
      - Reads of ``ID``, ``CONFIG`` and ``STATUS``. Words 0 to 2 of class 1 are written while class 1 traffic runs,
        which must keep the old entry, then word 3 commits the new one. Sends and replies of flows 1,536 to 2,047 on
        both streams, one of them on both streams in one cycle, are taken and dropped, and flow 1,535 beside them is
-       answered. Counters of every slice, and the transfer and drop counters of every stream, are read at idle, and
+       answered. Every slice sees every counted event, with a different number of misses in each. All seven
+       counters of every slice, both counters of every stream and word 3 of all 16 classes are read at idle, and
        writes to read-only and unused addresses change nothing.
-     - 5,334
+     - 10,384
      - no
    * - ``backpressure``
      - Both ``wup`` ports held low for 300 cycles under two replies a cycle, so that merge queues, update queues and
        reply queues fill and both reply ports stall. Then 30 short holds that alternate between the ports while the
-       backlog drains, and finally ``wup1`` held for 250 cycles while the updates leave on ``wup0``, except one of
-       slice 1 that waits in ``wup1`` and holds back its slice.
-     - 2,030
+       backlog drains, then ``wup1`` held for 250 cycles while the updates leave on ``wup0``, except one of slice 1
+       that waits in ``wup1`` and holds back its slice. Last, twelve rounds that hold both ports while 40 to 55
+       cycles of replies fill the update queues, each followed by 40 holds of one to three cycles on a random port
+       while every slice has updates waiting.
+     - 5,575
      - all
    * - ``reset_core``
-     - A core reset right after 400 cycles of traffic on a rewritten class. Right after it a reply to a probe from
-       before the reset (it must miss), a read of that class (reset value) and of ``STATUS``, then 300 cycles of
-       traffic in which every flow starts again with a first sample.
-     - 2,184
+     - A core reset right after 400 cycles of traffic on a rewritten class, in which every counter of every slice and
+       stream has moved. Right after it, replies to probes of every ring slot of every slice sent before the reset
+       (all must miss), reads of that class (reset value), ``STATUS`` and every counter, then 300 cycles of traffic
+       in which every flow starts again with a first sample.
+     - 8,185
      - no
    * - ``reset_bus``
      - A bus reset after 300 cycles of traffic, then traffic and register reads that carry on unchanged.
@@ -110,6 +119,50 @@ that no ``wup`` valid, ready or ``csr_ack`` is unknown after reset.
 
 The ``backlog`` run flags every update as exact, so a slice that fell to one issue every three cycles would fail it
 in the bench as well as in the model tests below.
+
+Datapath walks
+--------------
+
+A reply's gradient reaches the window only through the hold decision, and a reciprocal only through a factor that
+is rounded down, so ordinary traffic lets most single-bit faults in the filter and the reciprocals pass. The
+``delay`` and ``same_flow`` runs therefore add walks: replies of one flow whose records and windows the generator
+works out beforehand with the model's arithmetic, each with the outcome it must have. The generator then checks
+that the model gives exactly those windows. The walks use six classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - class
+     - use
+   * - lift
+     - Gain 0, target 2^23 - 1 and window minimum 2^20, so every reply is an increase that sets the smoothed delay
+       to its own delay and the window back to 2^20. It also sets the gradient for the next reply.
+   * - cut
+     - Target 0, beta and ``fmax`` 255. The factor of a cut stays below the cap, and the window of 2^20 shows it
+       exactly (2^20 - 4,096 f).
+   * - edge
+     - Target 0 and ``fmax`` 4, with a gradient threshold of 0, +1,000 or -1,000. Each edge reply puts the sum of
+       its gradient and the previous one exactly at the threshold (a decrease) or one below it (a hold).
+   * - floor
+     - Beta 128 and a window minimum of 0xC0000, so a decrease ends below the minimum.
+
+Each edge reply follows a lift that leaves the previous gradient at -1, 0 or +1, so the edge's own gradient sets
+the decision. With gradients of 0 and -1 at both sides of the 0 threshold every bit of the gradient and of the
+previous gradient is seen set and clear. With gradients near +1,000 and -1,000 a reciprocal that is off by one
+step moves the gradient, and the generator picks the smallest delay of a gradient value at a decrease and the
+largest at a hold, so that a change of either sign crosses the threshold.
+
+Every slice gets these walks, since each slice is its own copy of the logic:
+
+* cuts at smoothed delays of every value from 1 to 127 and of every mantissa at the leading-one positions 7 to 22,
+  twice above 127, at the lowest and at the highest delay of the same factor,
+* edges at base delays of every mantissa at the leading-one positions 8 to 18 and at a random base at every
+  position from 1 to 19,
+* floor decreases below the minimum at a factor under the cap and at the cap, and one that stays above it.
+
+At base delays below 256 a gradient step is more than one unit, and the generator leaves out the edges it cannot
+place exactly.
 
 Model tests
 -----------
@@ -283,8 +336,12 @@ While it generates, each case checks that its outcome cannot depend on the bench
 with an error when an item would be held back by an op beyond its own cycle, when a reply of a class is dispatched
 within the span of that class's word 3 write, when a counter changes during its read, or when an item follows the end
 of a drain by less than 40 cycles (the bench ends a drain only after the block has been quiet for a while). Some cases
-also check their own intent, for example that every latency is 16, that A1 really waits in the input stage, and that
-the ``delay`` case reaches every window case.
+also check their own intent, for example that every latency is 16, that A1 really waits in the input stage, that
+the ``delay`` case reaches every window case, that every walk gives its planned windows, that every counter has
+moved before it is read in ``classes`` and before the reset in ``reset_core``, and that a pair of sends meets a
+single credit in ``backlog``. The model keeps two records for this alone: the pairs of sends to one slice that
+find one credit and none arriving, and the update queue slots that are written while the queue is full. The
+``backpressure`` rounds fill the update queues of every slice from five to seven of their eight slots.
 
 Running the model
 -----------------

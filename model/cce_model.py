@@ -281,6 +281,8 @@ class Slice:
         self.merge_credits = MERGE_QUEUE_DEPTH
         self.counters = [0] * 7
         self.issue_log = []
+        self.update_pushes = 0
+        self.full_tails = set()
 
     def idle(self):
         return not (self.reply_queues[0] or self.reply_queues[1] or self.send_queue or self.results
@@ -316,17 +318,26 @@ class Slice:
         # I5 and output register
         update = self.results.pop(cycle, None)
         output = None
+        pushed = False
         if self.merge_credits > 0 and (self.update_queue or update is not None):
             if self.update_queue:
                 output = self.update_queue.popleft()
                 if update is not None:
                     self.update_queue.append(update)
+                    pushed = True
             else:
                 output = update
             self.merge_credits -= 1
         elif update is not None:
             self.update_queue.append(update)
+            pushed = True
         assert len(self.update_queue) <= UPDATE_QUEUE_DEPTH
+
+        # Slots of the update queue that are written while the queue is full, for the cases' coverage
+        if pushed:
+            if len(self.update_queue) == UPDATE_QUEUE_DEPTH:
+                self.full_tails.add(self.update_pushes % UPDATE_QUEUE_DEPTH)
+            self.update_pushes += 1
         return freed_replies, freed_send, output
 
     def _choose(self, cycle):
@@ -410,6 +421,7 @@ class Engine:
         self.emitted = []
         self.watched_classes = {}
         self.class_conflicts = []
+        self.single_credit_pairs = []
 
     def ready(self, stream):
         return len(self.skid[stream]) < 2
@@ -468,6 +480,20 @@ class Engine:
         self.cycle += 1
         return taken
 
+    def _note_single_credit(self, cycle):
+        """Cycles in which both send heads go to one slice that has one credit and none arriving, for the
+        cases' coverage."""
+        if not (self.skid[SND0] and self.skid[SND1]):
+            return
+        heads = [self.skid[stream][0] for stream in (SND0, SND1)]
+        flows = [head.item.flow for head in heads]
+        if flows[0] == flows[1] or max(flows) >= self.flows or flows[0] % self.num_slices != flows[1] % self.num_slices:
+            return
+        index = flows[0] % self.num_slices
+        arriving = (index, 2) in self.credit_returns.get(cycle, [])
+        if self.credits[index][2] == 1 and not arriving:
+            self.single_credit_pairs.append((cycle, index, heads[0].stamp <= heads[1].stamp))
+
     def _older_elsewhere(self, stream, head):
         other = stream ^ 1
         rank = stream & 1
@@ -501,6 +527,7 @@ class Engine:
 
         # Sends, older first, so that one credit moves only the older
         heads = sorted((self.skid[stream][0].stamp, stream) for stream in (SND0, SND1) if self.skid[stream])
+        self._note_single_credit(cycle)
         for _, stream in heads:
             head = self.skid[stream][0]
             send = head.item

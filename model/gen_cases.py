@@ -7,9 +7,14 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cce_model import (ALL_FLOWS, BARRIER, DEFAULT_SLICES, LOCAL_FLOWS, OP_DRAIN, OP_END, OP_HOLD, OP_READ, OP_REPLY, OP_RESET, OP_SEND,
-                       OP_WRITE, RESET_BUS, RESET_CORE, RESET_CSR, TIME_MASK, ClassEntry, Stim, reply_word, run_case,
-                       send_word, write_exp, write_stim)
+from collections import deque
+from dataclasses import replace
+
+from cce_model import (ALL_FLOWS, BARRIER, DECREASE, DEFAULT_SLICES, FIRST, GUARD, HALF_TIME, HOLD, INCREASE,
+                       LOCAL_FLOWS, OP_DRAIN, OP_END, OP_HOLD, OP_READ, OP_REPLY, OP_RESET, OP_SEND, OP_WRITE,
+                       RESET_BUS, RESET_CORE, RESET_CSR, TIME_MASK, WINDOW_MASK, ClassEntry, Record, Stim,
+                       decrease_factor, gradient, process_reply, reply_word, run_case, send_word, write_exp,
+                       write_stim)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -139,6 +144,198 @@ def sorted_by_cycle(events):
     return [item for _, _, item in sorted((cycle, order, item) for order, (cycle, item) in enumerate(events))]
 
 
+def read_all_counters(case, cycle=0):
+    """Every counter of every slice, then the transfer and drop counters of every stream."""
+    addresses = [slice_counter_address(slice_index, counter)
+                 for slice_index in range(case.num_slices) for counter in range(7)]
+    addresses += [stream_counter_address(stream, kind) for stream in range(6) for kind in (0, 1)]
+    for position, address in enumerate(addresses):
+        case.read(cycle if position == 0 else 0, address)
+
+
+def check_counters_moved(case, engine):
+    """Every counter of every slice and every stream counter that can move has moved."""
+    for index, slice_ in enumerate(engine.slices):
+        assert all(slice_.counters), f"{case.name}: slice {index} counters {slice_.counters}"
+    assert all(all(counts) for counts in engine.stream_counts[:4]), f"{case.name}: {engine.stream_counts}"
+    assert all(counts[0] for counts in engine.stream_counts[4:]), f"{case.name}: {engine.stream_counts}"
+
+
+# Planned walks
+# A walk is a list of replies of one flow whose records and windows are worked out beforehand with the
+# model's arithmetic, each with the outcome it must have. The cases then check that the model, and so
+# the block, gives exactly those windows.
+
+# A receive time this far after the last decrease clears the guard for any smoothed delay
+GUARD_CLEAR = 0x800000
+
+DWELL = 0x40
+
+
+class Walk:
+    def __init__(self, flow, classes):
+        self.flow = flow
+        self.classes = classes
+        self.record = Record()
+        self.replies = []
+        self.windows = []
+
+    def add(self, class_index, delay, outcome, rx=None):
+        if rx is None:
+            rx = (self.record.tdec + GUARD_CLEAR) & TIME_MASK
+        record, result = process_reply(self.record, self.classes[class_index], delay, rx)
+        assert result == outcome, (self.flow, class_index, delay, result, outcome)
+        self.record = record
+        self.replies.append((class_index, delay, rx))
+        self.windows.append(record.win)
+        return record
+
+    def miss(self, class_index=0):
+        self.replies.append((class_index, None, 0))
+
+
+def emit_reply(case, events, walk, position, cycle, stream, lead=80):
+    """The probe of one planned reply lead cycles ahead of it, or for a planned miss a reply whose probe
+    was never sent."""
+    class_index, delay, rx = walk.replies[position]
+    seq = case.next_seq.get(walk.flow, 0)
+    if delay is None:
+        events.append((cycle, Stim(cycle, OP_REPLY, stream, 0,
+                                   reply_word(walk.flow, class_index, seq + 16, case.timestamp(cycle), DWELL))))
+        return
+    case.next_seq[walk.flow] = (seq + 1) & 0x1FFF
+    send_time = (rx - delay - DWELL) & TIME_MASK
+    events.append((cycle - lead, Stim(cycle - lead, OP_SEND, stream, 0, send_word(walk.flow, seq, send_time))))
+    events.append((cycle, Stim(cycle, OP_REPLY, stream, 0, reply_word(walk.flow, class_index, seq, rx, DWELL))))
+
+
+def emit_walk(case, events, walk, cycles, stream):
+    for position, cycle in enumerate(cycles):
+        emit_reply(case, events, walk, position, cycle, stream)
+
+
+def schedule_walks(case, events, walks, start, spacing=30, active_limit=8):
+    """Replies of many walks, one a cycle, the slices in turn, and each walk's replies at least spacing
+    cycles apart so that a probe's slot is not reused before its reply. Returns the cycle after the last."""
+    waiting = {index: deque(walk for walk in walks if walk.flow % case.num_slices == index)
+               for index in range(case.num_slices)}
+    active = {index: deque() for index in range(case.num_slices)}
+    progress = {id(walk): 0 for walk in walks}
+    allowed = {id(walk): start for walk in walks}
+    cycle = start
+    while any(waiting.values()) or any(active.values()):
+        index = cycle % case.num_slices
+        while waiting[index] and len(active[index]) < active_limit:
+            active[index].append(waiting[index].popleft())
+        for _ in range(len(active[index])):
+            walk = active[index][0]
+            active[index].rotate(-1)
+            if allowed[id(walk)] <= cycle:
+                emit_reply(case, events, walk, progress[id(walk)], cycle, (cycle // case.num_slices) & 1)
+                progress[id(walk)] += 1
+                allowed[id(walk)] = cycle + spacing
+                if progress[id(walk)] == len(walk.replies):
+                    active[index].remove(walk)
+                break
+        cycle += 1
+    return cycle
+
+
+def check_walks(case, walks):
+    """The model gives every walk exactly its planned windows."""
+    seen = {}
+    for update in case.result.updates:
+        if update is not BARRIER:
+            seen.setdefault(update.flow, []).append(update.window)
+    for walk in walks:
+        assert seen.get(walk.flow, []) == walk.windows, (case.name, walk.flow)
+
+
+def event_walk(flow, misses):
+    """A first sample, a decrease, a guard hold, an increase and some misses in the default class, which
+    move every counter of the flow's slice."""
+    walk = Walk(flow, {0: ClassEntry()})
+    walk.add(0, 1500, FIRST)
+    walk.add(0, 4000, DECREASE)
+    walk.add(0, 4200, GUARD, rx=(walk.record.tdec + 100) & TIME_MASK)
+    walk.add(0, 1000, INCREASE)
+    for _ in range(misses):
+        walk.miss()
+    return walk
+
+
+# Classes of the datapath walks. A lift reply is an increase that restores the window to 2^20 and sets
+# the smoothed delay to its own delay. A cut decreases by a factor below its cap, which the window
+# shows exactly. An edge reply has its gradient sum at the threshold or one below it, so a gradient
+# that is off by one either way changes a decrease into a hold or back. A floor decrease ends below
+# the window minimum.
+LIFT = ClassEntry(target=HALF_TIME - 1, gain=0, a=0, beta=0, fmax=0, wmin=0x100000, gth=-1024, wmax=WINDOW_MASK)
+CUT = ClassEntry(target=0, gain=0, a=0, beta=0xFF, fmax=0xFF, wmin=1, gth=-1024, wmax=WINDOW_MASK)
+EDGE_ZERO = ClassEntry(target=0, gain=0, a=0, beta=0xFF, fmax=4, wmin=1, gth=0, wmax=WINDOW_MASK)
+EDGE_HIGH = replace(EDGE_ZERO, gth=1000)
+EDGE_LOW = replace(EDGE_ZERO, gth=-1000)
+FLOOR = ClassEntry(target=0, gain=0, a=0, beta=0x80, fmax=0xFF, wmin=0xC0000, gth=-1024, wmax=WINDOW_MASK)
+
+
+def first_reaching(function, value, low, high):
+    """The first x in low to high at which a non-decreasing function reaches value, or high + 1."""
+    high += 1
+    while low < high:
+        middle = (low + high) // 2
+        if function(middle) >= value:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def gradient_delay(record, value, highest=False):
+    """The smallest (or largest) delay, not below the base delay, whose gradient on this record is value."""
+    def slope(delay):
+        return gradient(delay, record.prev, record.base)
+
+    low, high = record.base, HALF_TIME - 1
+    delay = first_reaching(slope, value, low, high)
+    if delay > high or slope(delay) != value:
+        return None
+    return first_reaching(slope, value + 1, low, high) - 1 if highest else delay
+
+
+def add_edge(walk, lift, edge, setter, value, highest=False):
+    """A lift that leaves the gradient at setter, then an edge reply with gradient value. The lift takes
+    the delay nearest the previous one, which keeps later delays clear of the base delay."""
+    delay = gradient_delay(walk.record, setter, highest=setter < 0)
+    if delay is None:
+        return False
+    walk.add(lift, delay, INCREASE)
+    delay = gradient_delay(walk.record, value, highest)
+    if delay is None:
+        return False
+    threshold = walk.classes[edge].gth
+    walk.add(edge, delay, HOLD if setter + value < threshold else DECREASE)
+    return True
+
+
+def add_cut(walk, lift, cut, srtt, highest=False, factor=200):
+    """A lift to the smoothed delay srtt, then a cut whose factor is factor or the nearest below it, at
+    the smallest (or largest) delay that gives that factor."""
+    walk.add(lift, srtt, FIRST if walk.record.base == 0xFFFFFF else INCREASE)
+    entry = walk.classes[cut]
+
+    def scaled(delay):
+        return decrease_factor(delay, entry.beta, srtt, entry.fmax)
+
+    low, high = 1, HALF_TIME - 1
+    delay = first_reaching(scaled, factor, low, high)
+    if delay > high or (scaled(delay) > factor and delay > low):
+        delay -= 1
+    value = scaled(delay)
+    delay = first_reaching(scaled, value, low, high)
+    if highest:
+        delay = first_reaching(scaled, value + 1, low, high) - 1
+    walk.add(cut, delay, DECREASE)
+
+
 # Workload
 
 def workload_case(num_slices=DEFAULT_SLICES, pattern="both", cycles=2000, seed=11, lag=96, name="workload"):
@@ -248,10 +445,37 @@ def build_same_flow():
             if not missing:
                 expected.append(issue + 10)
         cycle += 120
+
+    # In every slice a walk of lift and edge pairs five cycles apart, so that each edge reply takes its
+    # record, and the gradient that decides it, from the forwarding register
+    lift, edge = 1, 2
+    case.write_class(cycle, lift, LIFT, spacing=110)
+    cycle = case.write_class(cycle + 440, edge, EDGE_ZERO, spacing=110) + 200
+    walks = []
+    for slice_index in range(case.num_slices):
+        walk = Walk(flow_of(slice_index, 90), {lift: LIFT, edge: EDGE_ZERO})
+        walk.add(lift, 3000, FIRST)
+        for setter, value in ZERO_EDGES:
+            assert add_edge(walk, lift, edge, setter, value, highest=value < 0)
+        walks.append(walk)
+    events = []
+    position = 0
+    for size in (1, 4, 4, 2):
+        for slice_index, walk in enumerate(walks):
+            for step in range(size):
+                emit_reply(case, events, walk, position + step, cycle + slice_index // 2 + 5 * step, slice_index & 1,
+                           lead=100)
+        position += size
+        cycle += 150
+    case.items.extend(sorted_by_cycle(events))
     case.finish()
 
-    seen = [update.valid for update in case.result.updates]
+    seen = [update.valid for update in case.result.updates if update.flow == flow]
     assert seen == expected, (seen, expected)
+    check_walks(case, walks)
+    for slice_ in case.result.engines[0].slices:
+        forwarded = [local for _, local, forward in slice_.issue_log if forward and local == 90]
+        assert len(forwarded) == 7, len(forwarded)
     return case
 
 
@@ -304,8 +528,33 @@ def build_backlog():
         cycle += 150
         case.drain(cycle)
         cycle += 50
+
+    # Seven sends to slice 4 leave it one credit, and then both streams send to it in every cycle, so
+    # stream 0's send must go alone while no credit is on its way back
+    burst = [flow_of(4, 100 + position) for position in range(31)]
+    for position, flow in enumerate(burst):
+        case.send(cycle + (position // 2 if position < 7 else 4 + (position - 7) // 2), flow,
+                  stream=position & 1 if position < 7 else (position - 7) & 1)
+    cycle += 120
+    for position, flow in enumerate(burst):
+        case.reply(cycle + 2 * position, flow, 0, delay=1500 + 10 * position, stream=position & 1)
+    cycle += 200
+
+    # Replies to distinct flows of one slice on random streams, faster than the slice issues, so that
+    # the head of either reply queue is sometimes the older one
+    for mixed_slice in (0, 3):
+        flows = [flow_of(mixed_slice, 150 + position) for position in range(40)]
+        for position, flow in enumerate(flows):
+            case.send(cycle + position // 2, flow, stream=position & 1)
+        cycle += 100
+        for position, flow in enumerate(flows):
+            case.reply(cycle, flow, 0, delay=1400 + 20 * position, stream=case.random.randrange(2))
+            cycle += case.random.choice((0, 1, 1, 2))
+        cycle += 150
     case.finish()
 
+    single = [pair for pair in case.result.engines[0].single_credit_pairs if pair[1] == 4 and pair[2]]
+    assert single, "no pair of sends met a single credit"
     log = case.result.engines[0].slices[slice_index].issue_log
     for (earlier, _, _), (later, _, forward) in zip(log, log[1:]):
         assert later - earlier != 3 or forward, (earlier, later)
@@ -439,9 +688,25 @@ def build_order():
     case.reply(cycle, d_flow, d_seqs[1], delay=1100, stream=0)
     case.reply(cycle + 1, d_flow, d_seqs[2], delay=2800, stream=1)
     case.reply(cycle + 1, d_flow, d_seqs[3], delay=900, stream=0)
+    cycle += 100
+
+    # rpl1 backs up behind replies to slice 2, which issues one every two cycles, while rpl0 carries
+    # replies of other flows in other slices that must pass its older entries
+    backed = [flow_of(2, 120 + position) for position in range(30)]
+    passing = [flow_of(1 + 2 * (position % 2), 120 + position) for position in range(30)]
+    for position in range(30):
+        case.send(cycle + position, backed[position], stream=1)
+        case.send(cycle + position, passing[position], stream=0)
+    cycle += 100
+    passing_replies = []
+    for position in range(30):
+        last_backed = case.reply(cycle + position, backed[position], 0, delay=1500, stream=1)
+        passing_replies.append(case.reply(cycle + position, passing[position], 0, delay=1600, stream=0))
     case.finish()
 
     accepted = case.result.accepted
+    assert accepted[last_backed] > cycle + 40, "rpl1 must back up"
+    assert [accepted[index] for index in passing_replies] == list(range(cycle, cycle + 30)), "rpl0 must not wait"
     assert accepted[a1] < hold + 150 and accepted[a1] < accepted[a1 + 1], "A1 must wait inside the input stage"
     for flow in (a_flow, c_flow, d_flow):
         origins = [update.origin.index for update in case.result.updates if update.flow == flow]
@@ -450,6 +715,71 @@ def build_order():
 
 
 # Delay and window cases
+
+# Gradient sums of the lift and edge pairs in the zero-threshold class: each bit of the gradient set
+# and clear at both sides of the threshold, and each bit of the previous gradient as well
+ZERO_EDGES = ((1, -1), (0, 0), (-1, 0), (0, -1), (-1, 1))
+
+
+def datapath_walks(case, classes, first_local):
+    """Walks in every slice through the reciprocals, the gradient and the clamp. classes names the class
+    index of LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW and FLOOR."""
+    lift, cut, edge_zero, edge_high, edge_low, floor = classes
+    entries = dict(zip(classes, (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR)))
+    walks = []
+    for slice_index in range(case.num_slices):
+        locals_used = iter(range(first_local, LOCAL_FLOWS))
+
+        def new_walk():
+            walk = Walk(flow_of(slice_index, next(locals_used), case.num_slices), entries)
+            walks.append(walk)
+            return walk
+
+        # Smoothed delays of every value below 128 and of every mantissa at the leading-one positions 7
+        # to 22, rising within each walk. Above 127 a second cut takes the other end of the factor's step.
+        values = list(range(1, 128)) + sorted((128 + mantissa) << (mantissa % 16) for mantissa in range(128))
+        for chunk in range(0, len(values), 16):
+            walk = new_walk()
+            for value in values[chunk:chunk + 16]:
+                add_cut(walk, lift, cut, value)
+                if value >= 128:
+                    add_cut(walk, lift, cut, value, highest=True)
+
+        # Base delays of every mantissa at the leading-one positions 8 to 18, with gradients of about
+        # +1000 and -1000 at both sides of the threshold
+        for mantissa in range(128):
+            walk = new_walk()
+            walk.add(lift, (128 + mantissa) << (1 + mantissa % 11), FIRST)
+            add_edge(walk, lift, edge_high, 0, 1000)
+            add_edge(walk, lift, edge_high, 0, 999, highest=True)
+            if mantissa % 4 == 0:
+                add_edge(walk, lift, edge_low, 0, -1000)
+                add_edge(walk, lift, edge_low, 0, -1001, highest=True)
+
+        # Base delays at every leading-one position from 1 to 19, with the small gradients of the
+        # zero-threshold class and the large ones where the delay range allows them
+        for position in range(1, 20):
+            walk = new_walk()
+            walk.add(lift, (1 << position) | case.random.randrange(1 << position), FIRST)
+            for setter, value in ZERO_EDGES:
+                add_edge(walk, lift, edge_zero, setter, value, highest=value < 0)
+            add_edge(walk, lift, edge_high, 0, 1000)
+            add_edge(walk, lift, edge_low, 0, -1000)
+            add_edge(walk, lift, edge_high, 0, 999, highest=True)
+            add_edge(walk, lift, edge_low, 0, -1001, highest=True)
+
+        # Decreases that end below the window minimum, at a factor below the cap and at the cap, then
+        # one that stays above it
+        walk = new_walk()
+        walk.add(lift, 5000, FIRST)
+        for delay in (5000, 20000):
+            record = walk.add(floor, delay, DECREASE)
+            assert record.win == FLOOR.wmin
+            walk.add(lift, delay, INCREASE)
+        record = walk.add(floor, 2500, DECREASE)
+        assert record.win > FLOOR.wmin
+    return walks
+
 
 def build_delay():
     """Delays at and around zero across the timestamp wrap, a zero window minimum, and every window case."""
@@ -512,9 +842,18 @@ def build_delay():
             pairs.append((time, delay, 0x0C0, None))
         sequence(flow_of(3, local), start, pairs, class_index=class_index)
 
+    # Datapath walks in every slice on classes 7 to 12, once those are written
+    classes = (7, 8, 9, 10, 11, 12)
+    cycle = FIRST_CYCLE + 1400
+    for class_index, entry in zip(classes, (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR)):
+        cycle = case.write_class(cycle, class_index, entry, spacing=110)
+    walks = datapath_walks(case, classes, 20)
+    schedule_walks(case, events, walks, cycle + 200)
+
     registers = case.items
     case.items = sorted_by_cycle(events) + registers
     case.finish()
+    check_walks(case, walks)
 
     outcomes = {update.outcome for update in case.result.updates}
     assert outcomes == {"first", "increase", "hold", "guard", "decrease"}, outcomes
@@ -559,23 +898,31 @@ def build_classes():
             seq = (seq + 1) & 0x1FFF
             cycle += 41
     out_of_range_traffic(case, events, 300, traffic_end - 200)
+
+    # Every event of every slice, with a different number of misses in each, so that no two slices
+    # have the same counts
+    walks = [event_walk(flow_of(slice_index, 60 + slice_index), slice_index + 1)
+             for slice_index in range(case.num_slices)]
+    for slice_index, walk in enumerate(walks):
+        start = 200 + 7 * slice_index
+        emit_walk(case, events, walk, range(start, start + 30 * len(walk.replies), 30), slice_index & 1)
     case.items = sorted_by_cycle(events) + case.items
 
-    # Counters of every slice (counter k of slice k mod N, so every k is read once) and of every stream,
-    # with writes to read-only and unused addresses in between that must change nothing
+    # Every counter of every slice and stream, and word 3 of every class, of which only class 1 has
+    # changed. Writes to read-only and unused addresses in between must change nothing.
     case.write(traffic_end + 300, slice_counter_address(3, 3), 0x1234)
     case.write(0, stream_counter_address(2, 0), 0x55)
-    for counter in range(8):
-        case.read(0, slice_counter_address(counter % case.num_slices, counter))
-    case.read(0, slice_counter_address(0, 1))
-    for stream in range(6):
-        case.read(0, stream_counter_address(stream, 0))
-        case.read(0, stream_counter_address(stream, 1))
+    read_all_counters(case)
+    case.read(0, slice_counter_address(2, 7))
+    for class_index in range(16):
+        case.read(0, class_address(class_index, 3))
     for address, value in ((ID, 0xFFFFFFFF), (STATUS, 0), (0x003, 0xABCD), (0x0C0, 0x1), (0x3FF, 0xFFFFFFFF)):
         case.write(0, address, value)
     for address in (ID, STATUS, 0x003, 0x0C0, 0x3FF, 0x1C0):
         case.read(0, address)
     case.finish()
+    check_walks(case, walks)
+    check_counters_moved(case, case.result.engines[0])
     return case
 
 
@@ -675,6 +1022,39 @@ def build_backpressure():
     case.hold(cycle, 1, 250)
     backpressure_traffic(case, events, flows, cycle + 1, 100, probes)
     case.items.extend(sorted_by_cycle(events))
+    events = []
+
+    # Probes of other flows for the rounds below
+    cycle = 1960
+    others = case.random.sample([flow for flow in range(case.flows) if flow not in probes], 360)
+    for flow in others:
+        probes[flow] = []
+    for round_number in range(4):
+        for position, flow in enumerate(others):
+            seq = case.random.randrange(0x2000) if round_number == 0 else case.next_seq[flow]
+            case.next_seq[flow] = (seq + 1) & 0x1FFF
+            send_cycle = cycle + round_number * len(others) // 2 + position // 2
+            time = case.timestamp(send_cycle)
+            probes[flow].append((seq, time))
+            events.append((send_cycle, Stim(send_cycle, OP_SEND, position & 1, 0, send_word(flow, seq, time))))
+    case.items.extend(sorted_by_cycle(events))
+    events = []
+    cycle += 2 * len(others) + 100
+
+    # Rounds that fill the update queues while both ports are held, each with a different number of
+    # replies, so that the queues fill up from different slots. Between the rounds the ports are
+    # dropped for one to three cycles at random while every slice has updates waiting.
+    for round_number in range(12):
+        length = 40 + case.random.randrange(16)
+        case.hold(cycle, 0, length + 30)
+        case.hold(cycle, 1, length + 30)
+        backpressure_traffic(case, events, others, cycle, length, probes)
+        case.items.extend(sorted_by_cycle(events))
+        events = []
+        cycle += length + 30
+        for step in range(40):
+            case.hold(cycle + 3 * step, case.random.randrange(2), 1 + case.random.randrange(3))
+        cycle += 160
     case.finish()
     return case
 
@@ -696,29 +1076,58 @@ def mixed_traffic(case, events, flows, start, cycles, gap=80, class_index=0):
 
 
 def build_reset_core():
-    """Core reset in mid-traffic, a reply and register reads right after it, then traffic from a clean state."""
+    """Core reset in mid-traffic, replies and register reads right after it, then traffic from a clean state."""
     case = Case("reset_core", seed=10)
     marked = ClassEntry(target=0x400, gain=1, a=0x0400, beta=0x20, fmax=0x20, wmin=4, gth=-512, wmax=0x10000)
     case.write_class(FIRST_CYCLE, 2, marked, spacing=150)
     case.read(700, class_address(2, 0))
-    flows = case.random.sample(range(case.flows), 97)
+
+    # Every counter moves before the reset: event walks in every slice and dropped flows on every stream
+    walks = [event_walk(flow_of(slice_index, 200 + slice_index), 1) for slice_index in range(case.num_slices)]
+    stale = [flow_of(slice_index, 210 + slot) for slice_index in range(case.num_slices) for slot in range(4)]
+    reserved = {walk.flow for walk in walks} | set(stale)
+    flows = case.random.sample([flow for flow in range(case.flows) if flow not in reserved], 97)
     events = []
     mixed_traffic(case, events, flows, 700, 400, class_index=2)
+    for slice_index, walk in enumerate(walks):
+        start = 720 + 5 * slice_index
+        emit_walk(case, events, walk, range(start, start + 30 * len(walk.replies), 30), slice_index & 1)
+    out_of_range_traffic(case, events, 700, 1050)
+
+    # Probes of every ring slot in every slice that are answered only after the reset
+    for position, flow in enumerate(stale):
+        cycle = 900 + 3 * position
+        events.append((cycle, Stim(cycle, OP_SEND, position & 1, 0,
+                                   send_word(flow, position % 4, case.timestamp(cycle)))))
     case.items.extend(sorted_by_cycle(events))
     case.reset(1100 + 80, RESET_CORE, 8)
 
-    # The first reply answers a probe sent before the reset, which the ring clear has removed
-    case.reply(0, flows[0], case.next_seq[flows[0]] - 1, delay=1500, stream=0)
+    # Right after the reset the answers to those probes, which the ring clear has removed, the marked
+    # class and STATUS, and then every counter, which must read 0 apart from the answers' misses
+    events = []
+    for position, flow in enumerate(stale):
+        cycle = position // 2
+        events.append((cycle, Stim(cycle, OP_REPLY, position & 1, 0,
+                                   reply_word(flow, 0, position % 4, case.timestamp(900 + 1500), 0x40))))
+    case.items.extend(sorted_by_cycle(events))
     case.read(0, class_address(2, 0))
     case.read(0, STATUS)
+    read_all_counters(case)
+
+    # Traffic from a clean state once the reads are done
     events = []
-    mixed_traffic(case, events, flows, FIRST_CYCLE, 300, class_index=2)
+    traffic_start = 6000
+    mixed_traffic(case, events, flows, traffic_start, 300, class_index=2)
     case.items.extend(sorted_by_cycle(events))
-    case.read(600, stream_counter_address(2, 0))
+    case.read(traffic_start + 600, stream_counter_address(2, 0))
     case.read(0, stream_counter_address(3, 0))
     case.read(0, slice_counter_address(0, 0))
     case.read(0, slice_counter_address(0, 6))
     case.finish()
+
+    before, after = case.result.engines
+    check_counters_moved(case, before)
+    assert not any(update is not BARRIER and update.flow in stale for update in case.result.updates)
     return case
 
 
