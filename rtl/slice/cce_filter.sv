@@ -1,6 +1,6 @@
 // Delay filter of one reply: smoothed delay, base delay and the delay gradient over I1 to I3.
 // The gradient divides the delay change by the record's base delay through R(base), formed in I1
-// as Booth digits and the one-hot position of the leading one. I2 holds the multiply, and I3
+// as Booth digits with the one-hot position of the leading one. I2 holds the multiply, and I3
 // picks the scaled bits with that one-hot position, saturates them and adds the previous gradient.
 module cce_filter
   import cce_pkg::*;
@@ -22,18 +22,19 @@ module cce_filter
   input  logic first,
   input  logic [TIME_W-1:0] delay,
 
+  // I3
+  output logic signed [GRAD_W:0] gradient_sum,
+
   // I4
   output logic [TIME_W-1:0] srtt_next,
   output logic [TIME_W-1:0] base_next,
   output logic [TIME_W-1:0] prev_next,
-  output logic signed [GRAD_W-1:0] grad_next,
-  output logic signed [GRAD_W:0] gradient_sum
+  output logic signed [GRAD_W-1:0] grad_next
 );
 
   // I1: R(base) and srtt * 2^gain
   logic [TIME_W-1:0] base_lead;
   logic [TIME_W-1:0] base_reach_full;
-  logic [14:0] base_reciprocal;
   logic [7:0][2:0] base_digits;
   logic [TIME_W+6:0] srtt_scaled;
 
@@ -43,13 +44,6 @@ module cce_filter
     .value(base),
     .lead(base_lead),
     .reach(base_reach_full),
-    .reciprocal(base_reciprocal)
-  );
-
-  cce_booth_encoder #(
-    .WIDTH(15)
-  ) u_base_digits (
-    .value(base_reciprocal),
     .digits(base_digits)
   );
 
@@ -126,7 +120,6 @@ module cce_filter
   ) u_change_product (
     .multiplicand(change_i2),
     .digits(base_digits_i2),
-    .addend('0),
     .product(change_product)
   );
 
@@ -174,7 +167,6 @@ module cce_filter
 
   logic signed [GRAD_W-1:0] gradient;
   logic signed [GRAD_W-1:0] grad_next_i3;
-  logic signed [GRAD_W:0] gradient_sum_i3;
 
   always_comb begin
     if (fits) begin
@@ -195,8 +187,8 @@ module cce_filter
     end
   end
 
-  // The window unit compares the sum of the two latest gradients in I4
-  assign gradient_sum_i3 = gradient + grad_i3;
+  // The window unit compares the sum of the two latest gradients with the threshold in I3
+  assign gradient_sum = gradient + grad_i3;
 
   // I4 registers
   always_ff @(posedge clk_i4) begin
@@ -204,7 +196,6 @@ module cce_filter
     base_next <= base_i3;
     prev_next <= prev_i3;
     grad_next <= grad_next_i3;
-    gradient_sum <= gradient_sum_i3;
   end
 
 endmodule

@@ -31,8 +31,10 @@ module cce_window
   input  logic first,
   input  logic [TIME_W-1:0] delay,
 
-  // I4
+  // I3
   input  logic signed [GRAD_W:0] gradient_sum,
+
+  // I4
   output logic [WIN_W-1:0] window_next,
   output logic [TIME_W-1:0] tdec_next,
   output logic increase,
@@ -40,14 +42,23 @@ module cce_window
   output logic guard_hold
 );
 
+  // One level of full adders: three rows in, a sum row and a carry row out, modulo 2^(WIN_W + 10)
+  function automatic logic [1:0][WIN_W+9:0] compress(
+    input logic [WIN_W+9:0] row_a,
+    input logic [WIN_W+9:0] row_b,
+    input logic [WIN_W+9:0] row_c
+  );
+    logic [WIN_W+9:0] majority;
+    majority = (row_a & row_b) | (row_a & row_c) | (row_b & row_c);
+    return {majority << 1, row_a ^ row_b ^ row_c};
+  endfunction
+
   // I1: reciprocals of the window and the smoothed delay
   logic [WIN_W-1:0] window_lead;
   logic [WIN_W-1:0] unused_window_reach;
-  logic [14:0] window_reciprocal;
   logic [7:0][2:0] window_digits;
   logic [TIME_W-1:0] srtt_lead;
   logic [TIME_W-1:0] srtt_reach_full;
-  logic [14:0] srtt_reciprocal;
   logic [7:0][2:0] srtt_digits;
 
   cce_reciprocal #(
@@ -56,13 +67,6 @@ module cce_window
     .value(window),
     .lead(window_lead),
     .reach(unused_window_reach),
-    .reciprocal(window_reciprocal)
-  );
-
-  cce_booth_encoder #(
-    .WIDTH(15)
-  ) u_window_digits (
-    .value(window_reciprocal),
     .digits(window_digits)
   );
 
@@ -72,13 +76,6 @@ module cce_window
     .value(srtt),
     .lead(srtt_lead),
     .reach(srtt_reach_full),
-    .reciprocal(srtt_reciprocal)
-  );
-
-  cce_booth_encoder #(
-    .WIDTH(15)
-  ) u_srtt_digits (
-    .value(srtt_reciprocal),
     .digits(srtt_digits)
   );
 
@@ -88,11 +85,10 @@ module cce_window
 
   assign {unused_srtt_top, srtt_reach} = srtt_reach_full;
 
-  // I1: class factors as Booth digits, time since the last decrease
+  // I1: class factors as Booth digits
   logic [4:0][2:0] beta_digits;
   logic [8:0] full_multiplier;
   logic [4:0][2:0] full_digits;
-  logic [TIME_W-1:0] since;
 
   cce_booth_encoder #(
     .WIDTH(8)
@@ -110,15 +106,12 @@ module cce_window
     .digits(full_digits)
   );
 
-  assign since = rx - tdec;
-
   // I2 registers
   logic [22:0] excess_low_i2;
   logic [TIME_W-1:0] rx_i2;
   logic [WIN_W-1:0] window_i2;
   logic [TIME_W-1:0] srtt_i2;
   logic [TIME_W-1:0] tdec_i2;
-  logic [TIME_W-1:0] since_i2;
   logic [TIME_W-1:0] target_i2;
   logic [15:0] increase_step_i2;
   logic [7:0] fmax_i2;
@@ -139,7 +132,6 @@ module cce_window
     window_i2 <= window;
     srtt_i2 <= srtt;
     tdec_i2 <= tdec;
-    since_i2 <= since;
     target_i2 <= target;
     increase_step_i2 <= increase_step;
     fmax_i2 <= fmax;
@@ -158,11 +150,13 @@ module cce_window
   // I2: case conditions
   logic no_excess;
   logic immediate;
+  logic [TIME_W-1:0] since;
   logic guarded;
 
   assign no_excess = delay <= target_i2;
   assign immediate = ECO_DECREASE && {1'b0, delay} > {target_i2, 1'b0};
-  assign guarded = since_i2 < srtt_i2;
+  assign since = rx_i2 - tdec_i2;
+  assign guarded = since < srtt_i2;
 
   // I2: products with the reciprocals
   logic [37:0] excess_product;
@@ -177,7 +171,6 @@ module cce_window
   ) u_excess_product (
     .multiplicand(excess_low_i2),
     .digits(srtt_digits_i2),
-    .addend('0),
     .product(excess_product)
   );
 
@@ -188,7 +181,6 @@ module cce_window
   ) u_increase_product (
     .multiplicand(increase_step_i2),
     .digits(window_digits_i2),
-    .addend('0),
     .product(increase_product)
   );
 
@@ -202,11 +194,11 @@ module cce_window
   cce_booth_multiplier #(
     .MULTIPLICAND_W(WIN_W),
     .DIGITS(5),
-    .WIDTH(WIN_W + 8)
+    .WIDTH(WIN_W + 8),
+    .ADDEND(255)
   ) u_full_product (
     .multiplicand(window_i2),
     .digits(full_digits_i2),
-    .addend((WIN_W + 8)'(255)),
     .product(full_product)
   );
 
@@ -307,7 +299,6 @@ module cce_window
   ) u_factor_product (
     .multiplicand(excess_product_i3),
     .digits(beta_digits_i3),
-    .addend('0),
     .product(factor_product)
   );
 
@@ -363,16 +354,52 @@ module cce_window
     .clamped(full_window)
   );
 
+  // I3: the case is known here, only the factor of a decrease is still open
+  logic gradient_low;
+  logic take_full;
+  logic take_increase;
+  logic take_hold;
+  logic take_decrease;
+  logic guard_case;
+  logic [TIME_W-1:0] tdec_next_i3;
+
+  assign gradient_low = gradient_sum < (GRAD_W + 1)'(gth_i3);
+
+  always_comb begin
+    take_full = 1'b0;
+    take_increase = 1'b0;
+    take_hold = 1'b0;
+    take_decrease = 1'b0;
+    guard_case = 1'b0;
+    if (first_i3) begin
+      take_hold = 1'b1;
+    end else if (immediate_i3) begin
+      take_full = 1'b1;
+    end else if (no_excess_i3) begin
+      take_increase = 1'b1;
+    end else if (gradient_low) begin
+      take_hold = 1'b1;
+    end else if (guarded_i3) begin
+      take_hold = 1'b1;
+      guard_case = 1'b1;
+    end else begin
+      take_decrease = 1'b1;
+    end
+  end
+
+  assign tdec_next_i3 = matched_i3 && (take_full || take_decrease) ? rx_i3 : tdec_i3;
+
   // I4 registers
   logic matched_i4;
-  logic first_i4;
-  logic [TIME_W-1:0] rx_i4;
+  logic take_full_i4;
+  logic take_increase_i4;
+  logic take_hold_i4;
+  logic take_decrease_i4;
+  logic guard_case_i4;
   logic [WIN_W-1:0] window_i4;
-  logic [TIME_W-1:0] tdec_i4;
   logic [7:0] fmax_i4;
   logic [WIN_W-1:0] wmin_i4;
   logic [WIN_W-1:0] wmax_i4;
-  logic signed [GRAD_W-1:0] gth_i4;
   logic [7:0] factor_low_i4;
   logic factor_over_i4;
   logic [WIN_W+1:0] triple_window_i4;
@@ -382,20 +409,19 @@ module cce_window
   logic [WIN_W-1:0] hold_window_i4;
   logic [WIN_W-1:0] increase_window_i4;
   logic [WIN_W-1:0] full_window_i4;
-  logic no_excess_i4;
-  logic immediate_i4;
-  logic guarded_i4;
 
   always_ff @(posedge clk_i4) begin
     matched_i4 <= matched_i3;
-    first_i4 <= first_i3;
-    rx_i4 <= rx_i3;
+    take_full_i4 <= take_full;
+    take_increase_i4 <= take_increase;
+    take_hold_i4 <= take_hold;
+    take_decrease_i4 <= take_decrease;
+    guard_case_i4 <= guard_case;
+    tdec_next <= tdec_next_i3;
     window_i4 <= window_i3;
-    tdec_i4 <= tdec_i3;
     fmax_i4 <= fmax_i3;
     wmin_i4 <= wmin_i3;
     wmax_i4 <= wmax_i3;
-    gth_i4 <= gth_i3;
     factor_low_i4 <= factor_low;
     factor_over_i4 <= factor_over;
     triple_window_i4 <= triple_window_i3;
@@ -405,22 +431,17 @@ module cce_window
     hold_window_i4 <= hold_window_i3;
     increase_window_i4 <= increase_window;
     full_window_i4 <= full_window;
-    no_excess_i4 <= no_excess_i3;
-    immediate_i4 <= immediate_i3;
-    guarded_i4 <= guarded_i3;
   end
 
   // I4: W * (256 - f) + 255 = W * ~f + W + 255, with ~f taken two bits at a time from 0, W, 2W and 3W
   localparam int PRODUCT_W = WIN_W + 10;
 
   logic [7:0] complement;
-  logic [5:0][PRODUCT_W-1:0] partial_rows;
-  logic [PRODUCT_W-1:0] partial_sum;
-  logic [PRODUCT_W-1:0] partial_carry;
+  logic [3:0][PRODUCT_W-1:0] digit_rows;
 
   assign complement = ~factor_low_i4;
 
-  for (genvar digit = 0; digit < 4; digit++) begin : g_partial_row
+  for (genvar digit = 0; digit < 4; digit++) begin : g_digit_row
     logic [WIN_W+1:0] multiple;
     always_comb begin
       case (complement[2*digit+1 -: 2])
@@ -430,20 +451,23 @@ module cce_window
         default: multiple = triple_window_i4;
       endcase
     end
-    assign partial_rows[digit] = PRODUCT_W'(multiple) << (2 * digit);
+    assign digit_rows[digit] = PRODUCT_W'(multiple) << (2 * digit);
   end
 
-  assign partial_rows[4] = PRODUCT_W'(window_i4);
-  assign partial_rows[5] = PRODUCT_W'(255);
+  // Carry-save reduction of the six rows in three levels of full adders
+  logic [PRODUCT_W-1:0] level1_sum_a;
+  logic [PRODUCT_W-1:0] level1_carry_a;
+  logic [PRODUCT_W-1:0] level1_sum_b;
+  logic [PRODUCT_W-1:0] level1_carry_b;
+  logic [PRODUCT_W-1:0] level2_sum;
+  logic [PRODUCT_W-1:0] level2_carry;
+  logic [PRODUCT_W-1:0] partial_sum;
+  logic [PRODUCT_W-1:0] partial_carry;
 
-  cce_carry_save #(
-    .ROWS(6),
-    .WIDTH(PRODUCT_W)
-  ) u_partial_rows (
-    .rows(partial_rows),
-    .sum(partial_sum),
-    .carry(partial_carry)
-  );
+  assign {level1_carry_a, level1_sum_a} = compress(digit_rows[0], digit_rows[1], digit_rows[2]);
+  assign {level1_carry_b, level1_sum_b} = compress(digit_rows[3], PRODUCT_W'(window_i4), PRODUCT_W'(255));
+  assign {level2_carry, level2_sum} = compress(level1_sum_a, level1_carry_a, level1_sum_b);
+  assign {partial_carry, partial_sum} = compress(level2_sum, level2_carry, level1_carry_b);
 
   // I4: the product and its two clamp compares come from the same carry-save pair in parallel.
   // The product is below 2^29 and each limit above -2^30, so the sign of each sum is exact.
@@ -457,81 +481,48 @@ module cce_window
   logic [PRODUCT_W-1:0] low_carry;
   logic partial_above;
   logic partial_below;
-  logic [WIN_W-1:0] partial_window;
 
   assign partial_product = partial_sum + partial_carry;
   assign {unused_partial_top, partial_decrease, unused_partial_fraction} = partial_product;
 
-  cce_carry_save #(
-    .ROWS(3),
-    .WIDTH(PRODUCT_W)
-  ) u_high_rows (
-    .rows({limit_high_i4, partial_carry, partial_sum}),
-    .sum(high_sum),
-    .carry(high_carry)
-  );
-
-  cce_carry_save #(
-    .ROWS(3),
-    .WIDTH(PRODUCT_W)
-  ) u_low_rows (
-    .rows({limit_low_i4, partial_carry, partial_sum}),
-    .sum(low_sum),
-    .carry(low_carry)
-  );
+  assign {high_carry, high_sum} = compress(partial_sum, partial_carry, limit_high_i4);
+  assign {low_carry, low_sum} = compress(partial_sum, partial_carry, limit_low_i4);
 
   assign partial_above = signed'(high_sum + high_carry) >= 0;
   assign partial_below = signed'(low_sum + low_carry) < 0;
 
-  cce_window_clamp u_partial_clamp (
-    .value(partial_decrease),
-    .above(partial_above),
-    .below(partial_below),
-    .inverted(inverted_i4),
-    .wmin(wmin_i4),
-    .wmax(wmax_i4),
-    .clamped(partial_window)
-  );
-
-  // I4: the cap selects the full-factor window
+  // I4: one AND-OR level after the product, every select but the clamp's is ready at the start
   logic capped;
-  logic [WIN_W-1:0] decrease_window;
+  logic partial_case;
+  logic raise;
+  logic use_full;
+  logic use_wmin;
+  logic use_wmax;
+  logic use_product;
 
   assign capped = factor_over_i4 || factor_low_i4 >= fmax_i4;
-  assign decrease_window = capped ? full_window_i4 : partial_window;
-
-  // I4: case select
-  logic gradient_low;
-
-  assign gradient_low = gradient_sum < (GRAD_W + 1)'(gth_i4);
+  assign partial_case = take_decrease_i4 && !capped;
+  assign raise = partial_above ? inverted_i4 : partial_below;
+  assign use_full = take_full_i4 || (take_decrease_i4 && capped);
+  assign use_wmin = partial_case && raise;
+  assign use_wmax = partial_case && !raise && partial_above;
+  assign use_product = partial_case && !raise && !partial_above;
 
   always_comb begin
-    window_next = window_i4;
-    tdec_next = tdec_i4;
-    increase = 1'b0;
-    decrease = 1'b0;
-    guard_hold = 1'b0;
     if (matched_i4) begin
-      if (first_i4) begin
-        window_next = hold_window_i4;
-      end else if (immediate_i4) begin
-        window_next = full_window_i4;
-        tdec_next = rx_i4;
-        decrease = 1'b1;
-      end else if (no_excess_i4) begin
-        window_next = increase_window_i4;
-        increase = 1'b1;
-      end else if (gradient_low) begin
-        window_next = hold_window_i4;
-      end else if (guarded_i4) begin
-        window_next = hold_window_i4;
-        guard_hold = 1'b1;
-      end else begin
-        window_next = decrease_window;
-        tdec_next = rx_i4;
-        decrease = 1'b1;
-      end
+      window_next = ({WIN_W{take_hold_i4}} & hold_window_i4)
+          | ({WIN_W{take_increase_i4}} & increase_window_i4)
+          | ({WIN_W{use_full}} & full_window_i4)
+          | ({WIN_W{use_wmin}} & wmin_i4)
+          | ({WIN_W{use_wmax}} & wmax_i4)
+          | ({WIN_W{use_product}} & partial_decrease);
+    end else begin
+      window_next = window_i4;
     end
   end
+
+  assign increase = matched_i4 && take_increase_i4;
+  assign decrease = matched_i4 && (take_full_i4 || take_decrease_i4);
+  assign guard_hold = matched_i4 && guard_case_i4;
 
 endmodule
