@@ -2,7 +2,8 @@
 // f = min(excess * beta / srtt, fmax), at most once per round trip, then the class clamp.
 // R(W) and R(srtt) are formed in I1 as Booth digits with the one-hot position of their leading
 // one, so after the match the decrease chain holds excess * R(srtt) in I2, times beta and the
-// shift in I3, and W * (256 - f) with the clamp in I4. Every other candidate window is ready by I3.
+// shift in I3, and W * (256 - f) with the clamp in I4. The case and every other candidate window
+// are settled in I3, so I4 ends in one AND-OR select.
 module cce_window
   import cce_pkg::*;
 #(
