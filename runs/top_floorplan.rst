@@ -60,6 +60,20 @@ every shape connected:
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
-Not checked here: static IR drop, routing of the pins and channels, and the DRC of the
-M6-M7 via arrays, whose cut pitch of 0.078 um follows the rule deck's 45 nm spacing but has
-not been through the deck.
+The first grids (up to top-07) left the stacked vias from the rails up to M7 with pdngen's
+default arrays, whose V6 cuts stand 34 nm apart, against the 45 nm of the rule deck:
+
+.. code-block:: text
+
+   via6 544x54 name=via6_7_544_54_1_8_66_66 cuts=8 ... cutsize=32
+
+From top-08 every array of that stack uses a cut pitch of 78 nm, as the arrays onto the
+slices already did, and the placed timing is unchanged:
+
+.. code-block:: text
+
+   via6 544x54 name=via6_7_544_54_1_7_78_78 cuts=7 ... cutsize=32
+   via6 544x288 name=via6_7_544_288_4_7_78_78 cuts=28 ... cutsize=32
+
+Not checked here: static IR drop, routing of the pins and channels, and the rule deck on
+the grid's vias.

@@ -6,3 +6,4 @@ top-04,8b86da9 (eight slices),"slice view without insertion delay, window-update
 top-05,8b86da9 (eight slices),second setup repair after legalization,placed,-48.6 (bus_clk +46.9),-258,11.2,0.10,not routed,5986,top_slice_view.rst
 top-06,8b8271b (six slices),six slices by default,placed,-72.1 (bus_clk +129.8),-398,11.4,0.10,not routed,5366,top_chain_crossings.rst
 top-07,8b8271b (six slices),a repeater in the spine for each slice chain that crosses the die,placed,+3.4 (bus_clk +129.8),0,11.4,0.10,not routed,5366,top_chain_crossings.rst
+top-08,8b8271b (six slices),via arrays of the rail stacks at a 78 nm cut pitch,placed,+3.4 (bus_clk +129.8),0,11.4,0.10,not routed,5366,top_floorplan.rst

@@ -10,21 +10,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
 # Rows exist only in the spine and the bands, so the followpin rails stay there. They are
-# strapped straight up to M7 by stacked vias. The M7 straps are 0.544 um wide and alternate
-# between VDD and VSS every 5.44 um (85 M7 tracks), which takes about a tenth of M7 and
-# leaves the rest to the top's north-south wires over the slices and in the spine.
+# strapped straight up to M7 by stacked vias. Every via array up to M7 gets a cut pitch of
+# 0.078 um, since the default V6 array puts cuts 34 nm apart and the rules ask for 45. The M7
+# straps are 0.544 um wide and alternate between VDD and VSS every 5.44 um (85 M7 tracks),
+# which takes about a tenth of M7 and leaves the rest to the top's north-south wires over
+# the slices and in the spine.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.72 \
   -extend_to_boundary -snap_to_grid
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 
 # Slices
 # Each slice's supply pins are its M6 straps, and the M7 straps that pass over it land on
-# them. The via arrays between M6 and M7 need a cut pitch of 0.078 um, since the default
-# array puts cuts 34 nm apart and the rules ask for 45.
+# them.
 define_pdn_grid -macro -name slices -cells cce_slice -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
