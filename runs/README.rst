@@ -1,11 +1,13 @@
 Implementation runs
 ===================
 
-Each row is one run of the slice flow from synthesis to the placed database. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with the flow constraints, which carry 5% OCV, the 10% SRAM
-derate and 33 ps of setup uncertainty, on placement parasitics and ideal clocks. Hold is
-therefore only indicative. No run was routed, so no DRC count exists yet. Figures that pass
-through the SRAMs rest on their typical-only views and are estimates.
+Each row is one run of the slice flow. Up to placement, timing is at the slow corner (SS,
+0.63 V, 100 C) on placement parasitics with ideal clocks, so hold there is only indicative.
+From the clock tree on, clocks are propagated and setup and hold are given at SS and FF, on
+placement parasitics after the tree, global-route parasitics after global route and extracted
+parasitics after detailed route. Every figure carries 5% OCV, the 10% SRAM derate and 33 ps of
+setup uncertainty, and figures that pass through the SRAMs rest on their typical-only views,
+so they are estimates. Hold columns give SS / FF.
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +18,8 @@ through the SRAMs rest on their typical-only views and are estimates.
      - stage reached
      - WNS (ps)
      - TNS (ps)
-     - hold, ideal clocks (ps)
-     - placement overflow
+     - hold (ps)
+     - overflow
      - DRC
      - standard-cell area (um2)
      - record
@@ -65,6 +67,28 @@ through the SRAMs rest on their typical-only views and are estimates.
      - not routed
      - 5468
      - `Placement repair <slice_place_repair.rst>`_
+   * - slice-04
+     - 129c693, placed as slice-03
+     - clock tree, SRAM clocks hung on the nearest register leaf net
+     - clock tree, stopped in hold repair
+     - -237.5 before repair
+     - 
+     - -12.7 at stop (RSZ-0060)
+     - 
+     - not routed
+     - 
+     - `Clock tree <slice_clock_tree.rst>`_
+   * - slice-05
+     - 129c693, placed as slice-03
+     - SRAM clocks on their own buffers, hold margin 15 ps, scan_en setup dropped
+     - global route
+     - -95.5
+     - -1966
+     - +35.3 / +15.0
+     - 0 (global route)
+     - not routed
+     - 6279
+     - `Clock tree <slice_clock_tree.rst>`_
    * - check-01
      - 129c693
      - floorplan and scan check with each planted fault
