@@ -33,7 +33,7 @@ module cce_filter
 );
 
   // I1: R(base) and srtt * 2^gain
-  logic [TIME_W-1:0] base_lead;
+  logic [TIME_W-1:0] unused_base_lead;
   logic [TIME_W-1:0] base_reach_full;
   logic [7:0][2:0] base_digits;
   logic [TIME_W+6:0] srtt_scaled;
@@ -42,14 +42,14 @@ module cce_filter
     .WIDTH(TIME_W)
   ) u_base_reciprocal (
     .value(base),
-    .lead(base_lead),
+    .lead(unused_base_lead),
     .reach(base_reach_full),
     .digits(base_digits)
   );
 
   assign srtt_scaled = (TIME_W + 7)'(srtt) << gain;
 
-  // I1: the gradient saturates when a product bit j + 17 differs from the sign with p_base <= j
+  // I1: p_base <= j, kept instead of the one-hot position, which I3 takes back from its edge
   logic [22:0] base_reach;
   logic unused_base_top;
 
@@ -63,7 +63,6 @@ module cce_filter
   logic [TIME_W-1:0] base_i2;
   logic [TIME_W-1:0] prev_i2;
   logic signed [GRAD_W-1:0] grad_i2;
-  logic [TIME_W-1:0] base_lead_i2;
   logic [22:0] base_reach_i2;
   logic [7:0][2:0] base_digits_i2;
 
@@ -75,7 +74,6 @@ module cce_filter
     base_i2 <= base;
     prev_i2 <= prev;
     grad_i2 <= grad;
-    base_lead_i2 <= base_lead;
     base_reach_i2 <= base_reach;
     base_digits_i2 <= base_digits;
   end
@@ -131,7 +129,6 @@ module cce_filter
   logic [TIME_W-1:0] prev_i3;
   logic signed [GRAD_W-1:0] grad_i3;
   logic [39:0] change_product_i3;
-  logic [TIME_W-1:0] base_lead_i3;
   logic [22:0] base_reach_i3;
 
   always_ff @(posedge clk_i3) begin
@@ -142,16 +139,18 @@ module cce_filter
     prev_i3 <= prev_next_i2;
     grad_i3 <= grad_i2;
     change_product_i3 <= change_product;
-    base_lead_i3 <= base_lead_i2;
     base_reach_i3 <= base_reach_i2;
   end
 
   // I3: bits 10..0 of product >>> (p_base + 7), selected by the one-hot leading-one position
+  // The saturation check takes the product bits j + 17 with p_base <= j.
+  logic [TIME_W-1:0] base_lead_i3;
   logic [46:0] extended;
   logic [22:0] sign_differs;
   logic [GRAD_W-1:0] scaled;
   logic fits;
 
+  assign base_lead_i3 = {1'b1, base_reach_i3} & ~{base_reach_i3, 1'b0};
   assign extended = {{7{change_product_i3[39]}}, change_product_i3};
   assign sign_differs = change_product_i3[39:17] ^ {23{change_product_i3[39]}};
   assign fits = (sign_differs & base_reach_i3) == '0;

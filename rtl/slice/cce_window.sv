@@ -58,7 +58,7 @@ module cce_window
   logic [WIN_W-1:0] window_lead;
   logic [WIN_W-1:0] unused_window_reach;
   logic [7:0][2:0] window_digits;
-  logic [TIME_W-1:0] srtt_lead;
+  logic [TIME_W-1:0] unused_srtt_lead;
   logic [TIME_W-1:0] srtt_reach_full;
   logic [7:0][2:0] srtt_digits;
 
@@ -75,12 +75,12 @@ module cce_window
     .WIDTH(TIME_W)
   ) u_srtt_reciprocal (
     .value(srtt),
-    .lead(srtt_lead),
+    .lead(unused_srtt_lead),
     .reach(srtt_reach_full),
     .digits(srtt_digits)
   );
 
-  // I1: the factor overflows when a product bit j + 23 is set with p_srtt <= j
+  // I1: p_srtt <= j, kept instead of the one-hot position, which I3 takes back from its edge
   logic [22:0] srtt_reach;
   logic unused_srtt_top;
 
@@ -121,7 +121,6 @@ module cce_window
   logic signed [GRAD_W-1:0] gth_i2;
   logic [WIN_W-1:0] window_lead_i2;
   logic [7:0][2:0] window_digits_i2;
-  logic [TIME_W-1:0] srtt_lead_i2;
   logic [22:0] srtt_reach_i2;
   logic [7:0][2:0] srtt_digits_i2;
   logic [4:0][2:0] beta_digits_i2;
@@ -141,7 +140,6 @@ module cce_window
     gth_i2 <= gth;
     window_lead_i2 <= window_lead;
     window_digits_i2 <= window_digits;
-    srtt_lead_i2 <= srtt_lead;
     srtt_reach_i2 <= srtt_reach;
     srtt_digits_i2 <= srtt_digits;
     beta_digits_i2 <= beta_digits;
@@ -243,7 +241,6 @@ module cce_window
   logic signed [GRAD_W-1:0] gth_i3;
   logic [37:0] excess_product_i3;
   logic [4:0][2:0] beta_digits_i3;
-  logic [TIME_W-1:0] srtt_lead_i3;
   logic [22:0] srtt_reach_i3;
   logic [15:0] increase_high_i3;
   logic [WIN_W-1:0] window_lead_i3;
@@ -271,7 +268,6 @@ module cce_window
     gth_i3 <= gth_i2;
     excess_product_i3 <= excess_product;
     beta_digits_i3 <= beta_digits_i2;
-    srtt_lead_i3 <= srtt_lead_i2;
     srtt_reach_i3 <= srtt_reach_i2;
     increase_high_i3 <= increase_high;
     window_lead_i3 <= window_lead_i2;
@@ -288,7 +284,9 @@ module cce_window
     guarded_i3 <= guarded;
   end
 
-  // I3: factor before the cap, bits 7..0 of product >> (p_srtt + 15) and whether any bit above is set
+  // I3: factor before the cap, bits 7..0 of product >> (p_srtt + 15) and whether any bit above is set.
+  // The overflow check takes the product bits j + 23 with p_srtt <= j.
+  logic [TIME_W-1:0] srtt_lead_i3;
   logic [45:0] factor_product;
   logic [7:0] factor_low;
   logic factor_over;
@@ -302,6 +300,8 @@ module cce_window
     .digits(beta_digits_i3),
     .product(factor_product)
   );
+
+  assign srtt_lead_i3 = {1'b1, srtt_reach_i3} & ~{srtt_reach_i3, 1'b0};
 
   always_comb begin
     factor_low = '0;
