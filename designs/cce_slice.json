@@ -5,7 +5,6 @@
     "rtl/common/cce_clock_gate.sv",
     "rtl/slice/cce_leading_one.sv",
     "rtl/slice/cce_reciprocal.sv",
-    "rtl/slice/cce_carry_save.sv",
     "rtl/slice/cce_booth_encoder.sv",
     "rtl/slice/cce_booth_multiplier.sv",
     "rtl/slice/cce_window_clamp.sv",
