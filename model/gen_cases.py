@@ -13,8 +13,8 @@ from dataclasses import replace
 from cce_model import (ALL_FLOWS, BARRIER, DECREASE, DEFAULT_SLICES, FIRST, GUARD, HALF_TIME, HOLD, INCREASE,
                        LOCAL_FLOWS, OP_DRAIN, OP_END, OP_HOLD, OP_READ, OP_REPLY, OP_RESET, OP_SEND, OP_WRITE,
                        RESET_BUS, RESET_CORE, RESET_CSR, TIME_MASK, WINDOW_MASK, ClassEntry, Record, Stim,
-                       decrease_factor, gradient, process_reply, reply_word, run_case, send_word, write_exp,
-                       write_stim)
+                       decrease_factor, gradient, leading_one, process_reply, reciprocal, reply_word, run_case,
+                       send_word, write_exp, write_stim)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -275,6 +275,13 @@ EDGE_ZERO = ClassEntry(target=0, gain=0, a=0, beta=0xFF, fmax=4, wmin=1, gth=0, 
 EDGE_HIGH = replace(EDGE_ZERO, gth=1000)
 EDGE_LOW = replace(EDGE_ZERO, gth=-1000)
 FLOOR = ClassEntry(target=0, gain=0, a=0, beta=0x80, fmax=0xFF, wmin=0xC0000, gth=-1024, wmax=WINDOW_MASK)
+HALVE = ClassEntry(target=0, gain=0, a=0, beta=0xFF, fmax=0x80, wmin=1, gth=-1024, wmax=WINDOW_MASK)
+
+# Increase steps a and windows W at which the product a * R(W) ends within four units of a step of the
+# increment (a * R(W)) >> (p_W + 15), on one side or the other. A product that is off by a little then
+# changes the window. The six pairs were picked from all such pairs below 256 by how many single-bit
+# faults of the Booth rows and the Wallace tree of the increase multiplier they show.
+INCREASE_EDGES = ((15241, 3), (63534, 33), (61359, 9), (41159, 31), (44027, 23), (1143, 3))
 
 
 def first_reaching(function, value, low, high):
@@ -721,11 +728,17 @@ def build_order():
 ZERO_EDGES = ((1, -1), (0, 0), (-1, 0), (0, -1), (-1, 1))
 
 
-def datapath_walks(case, classes, first_local):
-    """Walks in every slice through the reciprocals, the gradient and the clamp. classes names the class
-    index of LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW and FLOOR."""
-    lift, cut, edge_zero, edge_high, edge_low, floor = classes
-    entries = dict(zip(classes, (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR)))
+def grow_class(step):
+    return ClassEntry(target=HALF_TIME - 1, gain=0, a=step, beta=0, fmax=0, wmin=1, gth=-1024, wmax=WINDOW_MASK)
+
+
+def datapath_walks(case, classes, grows, first_local):
+    """Walks in every slice through the reciprocals, the gradient, the increase and the clamps. classes
+    names the class index of LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR and HALVE, and grows those
+    of the increase steps of INCREASE_EDGES."""
+    lift, cut, edge_zero, edge_high, edge_low, floor, halve = classes
+    entries = dict(zip(classes, (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR, HALVE)))
+    entries.update((index, grow_class(step)) for index, (step, _) in zip(grows, INCREASE_EDGES))
     walks = []
     for slice_index in range(case.num_slices):
         locals_used = iter(range(first_local, LOCAL_FLOWS))
@@ -778,6 +791,20 @@ def datapath_walks(case, classes, first_local):
             walk.add(lift, delay, INCREASE)
         record = walk.add(floor, 2500, DECREASE)
         assert record.win > FLOOR.wmin
+
+        # A cut to 4096 W and twelve halvings give the small window W exactly. A guard hold there must
+        # keep it, and the increase of the pair's class must give the planned step.
+        for index, (step, window) in zip(grows, INCREASE_EDGES):
+            modulus = 1 << (15 + leading_one(window))
+            assert min(step * reciprocal(window) % modulus, -step * reciprocal(window) % modulus) <= 4
+            walk = new_walk()
+            add_cut(walk, lift, cut, 100000, factor=256 - window)
+            assert walk.record.win == 4096 * window
+            for _ in range(12):
+                walk.add(halve, 100000, DECREASE)
+            assert walk.record.win == window
+            walk.add(halve, 100000, GUARD, rx=(walk.record.tdec + 1) & TIME_MASK)
+            walk.add(index, 100000, INCREASE)
     return walks
 
 
@@ -842,12 +869,15 @@ def build_delay():
             pairs.append((time, delay, 0x0C0, None))
         sequence(flow_of(3, local), start, pairs, class_index=class_index)
 
-    # Datapath walks in every slice on classes 7 to 12, once those are written
-    classes = (7, 8, 9, 10, 11, 12)
+    # Datapath walks in every slice on classes 1 to 4 and 7 to 15, once those are written
+    classes = (7, 8, 9, 10, 11, 12, 15)
+    grows = (1, 2, 3, 4, 13, 14)
     cycle = FIRST_CYCLE + 1400
-    for class_index, entry in zip(classes, (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR)):
+    for class_index, entry in zip(classes, (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR, HALVE)):
         cycle = case.write_class(cycle, class_index, entry, spacing=110)
-    walks = datapath_walks(case, classes, 20)
+    for class_index, (step, _) in zip(grows, INCREASE_EDGES):
+        cycle = case.write_class(cycle, class_index, grow_class(step), spacing=110)
+    walks = datapath_walks(case, classes, grows, 20)
     schedule_walks(case, events, walks, cycle + 200)
 
     registers = case.items
