@@ -5,8 +5,14 @@ source flow/cce_slice/backend_settings.tcl
 set_thread_count $thread_count
 read_db build/cce_slice/6_grt.odb
 
-# Fill
-filler_placement $fill_cells
+# Fill. A gap beside a cell takes a filler of that cell's Vt, so every Vt's set is given.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
