@@ -19,7 +19,6 @@ global_connect
 # Route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 detailed_route -output_drc build/cce_slice/reports/7_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file build/cce_slice/reports/7_antenna.rpt
 
