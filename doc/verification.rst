@@ -76,8 +76,8 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
    * - ``delay``
      - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
        with a window minimum of 0, and walks on three classes that produce first samples, increases, decreases,
-       guard holds and gradient holds. Then the datapath walks below in every slice, about 1,800 replies each.
-     - 15,402
+       guard holds and gradient holds. Then the datapath walks below in every slice, about 2,000 replies each.
+     - 21,191
      - all
    * - ``classes``
      - Reads of ``ID``, ``CONFIG`` and ``STATUS``. Words 0 to 2 of class 1 are written while class 1 traffic runs,
@@ -123,11 +123,12 @@ in the bench as well as in the model tests below.
 Datapath walks
 --------------
 
-A reply's gradient reaches the window only through the hold decision, and a reciprocal only through a factor that
-is rounded down, so ordinary traffic lets most single-bit faults in the filter and the reciprocals pass. The
-``delay`` and ``same_flow`` runs therefore add walks: replies of one flow whose records and windows the generator
-works out beforehand with the model's arithmetic, each with the outcome it must have. The generator then checks
-that the model gives exactly those windows. The walks use six classes:
+A reply's gradient reaches the window only through the hold decision, and a reciprocal only through a product that
+is rounded down, so ordinary traffic lets most single-bit faults in the filter, the reciprocals and the multipliers
+pass. The ``delay`` and ``same_flow`` runs therefore add walks: replies of one flow whose records and windows the
+generator works out beforehand with the model's arithmetic, each with the outcome it must have. The generator then
+checks that the model gives exactly those windows. The walks use these classes (the ``delay`` run writes classes 0, 5 and 6 again for the last three, once their
+first walks are over):
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,16 @@ that the model gives exactly those windows. The walks use six classes:
        its gradient and the previous one exactly at the threshold (a decrease) or one below it (a hold).
    * - floor
      - Beta 128 and a window minimum of 0xC0000, so a decrease ends below the minimum.
+   * - halve
+     - ``fmax`` 128, so every decrease halves the window (rounded up).
+   * - trim
+     - Like halve with ``fmax`` 254 and 248.
+   * - cut above target
+     - Target 0x1B5A5, beta 0x9B and ``fmax`` 224, so the delay and excess arithmetic runs on a target and a beta
+       of mixed bits. With the halve and trim classes, 256 - ``fmax`` has a Booth digit of -2 in each of the
+       four positions where one can occur.
+   * - grow
+     - Six classes, each an increase with its own step ``a``.
 
 Each edge reply follows a lift that leaves the previous gradient at -1, 0 or +1, so the edge's own gradient sets
 the decision. With gradients of 0 and -1 at both sides of the 0 threshold every bit of the gradient and of the
@@ -159,7 +170,20 @@ Every slice gets these walks, since each slice is its own copy of the logic:
   twice above 127, at the lowest and at the highest delay of the same factor,
 * edges at base delays of every mantissa at the leading-one positions 8 to 18 and at a random base at every
   position from 1 to 19,
-* floor decreases below the minimum at a factor under the cap and at the cap, and one that stays above it.
+* floor decreases below the minimum at a factor under the cap and at the cap, and one that stays above it,
+* for each grow class a small window W set exactly (a cut to 4,096 W and twelve halvings), a guard hold that must
+  keep it, and the class's increase,
+* 48 cuts above the target at smoothed delays of random leading-one positions from 8 to 20, and a decrease at
+  each cap of 254, 248 and 224.
+
+The replies of the ``delay`` walks have random dwells and receive times, so that the carry-save sums of the delay,
+the excess and the delay change see many bit patterns.
+
+The six pairs of step and window are chosen so that the product a R(W) lies within four units of a multiple of
+2^(p+15), the step of the increment, three just below one and three just above. A product that is off by a few
+units, as a fault in a low Booth row or in the Wallace tree gives, then moves the increment. Of all such pairs
+with windows below 256, these six show the most single-bit faults of the increase multiplier in a bit-level copy
+of its rows and tree.
 
 At base delays below 256 a gradient step is more than one unit, and the generator leaves out the edges it cannot
 place exactly.

@@ -173,40 +173,46 @@ DWELL = 0x40
 
 
 class Walk:
-    def __init__(self, flow, classes):
+    """With noise (a random generator) every reply gets a random dwell and a receive time up to 2^22 later
+    than the guard needs, so that the bits of the delay arithmetic vary from reply to reply."""
+
+    def __init__(self, flow, classes, noise=None):
         self.flow = flow
         self.classes = classes
+        self.noise = noise
         self.record = Record()
         self.replies = []
         self.windows = []
 
     def add(self, class_index, delay, outcome, rx=None):
+        dwell = self.noise.randrange(0x1000) if self.noise else DWELL
         if rx is None:
-            rx = (self.record.tdec + GUARD_CLEAR) & TIME_MASK
+            rx = self.record.tdec + GUARD_CLEAR + (self.noise.randrange(1 << 22) if self.noise else 0)
+        rx &= TIME_MASK
         record, result = process_reply(self.record, self.classes[class_index], delay, rx)
         assert result == outcome, (self.flow, class_index, delay, result, outcome)
         self.record = record
-        self.replies.append((class_index, delay, rx))
+        self.replies.append((class_index, delay, rx, dwell))
         self.windows.append(record.win)
         return record
 
     def miss(self, class_index=0):
-        self.replies.append((class_index, None, 0))
+        self.replies.append((class_index, None, 0, DWELL))
 
 
 def emit_reply(case, events, walk, position, cycle, stream, lead=80):
     """The probe of one planned reply lead cycles ahead of it, or for a planned miss a reply whose probe
     was never sent."""
-    class_index, delay, rx = walk.replies[position]
+    class_index, delay, rx, dwell = walk.replies[position]
     seq = case.next_seq.get(walk.flow, 0)
     if delay is None:
         events.append((cycle, Stim(cycle, OP_REPLY, stream, 0,
-                                   reply_word(walk.flow, class_index, seq + 16, case.timestamp(cycle), DWELL))))
+                                   reply_word(walk.flow, class_index, seq + 16, case.timestamp(cycle), dwell))))
         return
     case.next_seq[walk.flow] = (seq + 1) & 0x1FFF
-    send_time = (rx - delay - DWELL) & TIME_MASK
+    send_time = (rx - delay - dwell) & TIME_MASK
     events.append((cycle - lead, Stim(cycle - lead, OP_SEND, stream, 0, send_word(walk.flow, seq, send_time))))
-    events.append((cycle, Stim(cycle, OP_REPLY, stream, 0, reply_word(walk.flow, class_index, seq, rx, DWELL))))
+    events.append((cycle, Stim(cycle, OP_REPLY, stream, 0, reply_word(walk.flow, class_index, seq, rx, dwell))))
 
 
 def emit_walk(case, events, walk, cycles, stream):
@@ -277,6 +283,11 @@ EDGE_LOW = replace(EDGE_ZERO, gth=-1000)
 FLOOR = ClassEntry(target=0, gain=0, a=0, beta=0x80, fmax=0xFF, wmin=0xC0000, gth=-1024, wmax=WINDOW_MASK)
 HALVE = ClassEntry(target=0, gain=0, a=0, beta=0xFF, fmax=0x80, wmin=1, gth=-1024, wmax=WINDOW_MASK)
 
+# A cut with a target and beta of mixed bits, whose cap of 224 and those of the two trims give 256 - fmax
+# every Booth digit pattern of the full decrease that a cap can
+CUT_TARGET = ClassEntry(target=0x1B5A5, gain=0, a=0, beta=0x9B, fmax=224, wmin=1, gth=-1024, wmax=WINDOW_MASK)
+TRIMS = (replace(HALVE, fmax=254), replace(HALVE, fmax=248))
+
 # Increase steps a and windows W at which the product a * R(W) ends within four units of a step of the
 # increment (a * R(W)) >> (p_W + 15), on one side or the other. A product that is off by a little then
 # changes the window. The six pairs were picked from all such pairs below 256 by how many single-bit
@@ -330,9 +341,9 @@ def add_cut(walk, lift, cut, srtt, highest=False, factor=200):
     entry = walk.classes[cut]
 
     def scaled(delay):
-        return decrease_factor(delay, entry.beta, srtt, entry.fmax)
+        return decrease_factor(delay - entry.target, entry.beta, srtt, entry.fmax)
 
-    low, high = 1, HALF_TIME - 1
+    low, high = entry.target + 1, HALF_TIME - 1
     delay = first_reaching(scaled, factor, low, high)
     if delay > high or (scaled(delay) > factor and delay > low):
         delay -= 1
@@ -732,19 +743,22 @@ def grow_class(step):
     return ClassEntry(target=HALF_TIME - 1, gain=0, a=step, beta=0, fmax=0, wmin=1, gth=-1024, wmax=WINDOW_MASK)
 
 
+DATAPATH_CLASSES = (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR, HALVE, CUT_TARGET) + TRIMS
+
+
 def datapath_walks(case, classes, grows, first_local):
-    """Walks in every slice through the reciprocals, the gradient, the increase and the clamps. classes
-    names the class index of LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR and HALVE, and grows those
-    of the increase steps of INCREASE_EDGES."""
-    lift, cut, edge_zero, edge_high, edge_low, floor, halve = classes
-    entries = dict(zip(classes, (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR, HALVE)))
+    """Walks in every slice through the reciprocals, the gradient, the delay arithmetic, the multipliers
+    and the clamps. classes names the class index of each of DATAPATH_CLASSES, and grows those of the
+    increase steps of INCREASE_EDGES."""
+    lift, cut, edge_zero, edge_high, edge_low, floor, halve, cut_target, trim_high, trim_low = classes
+    entries = dict(zip(classes, DATAPATH_CLASSES))
     entries.update((index, grow_class(step)) for index, (step, _) in zip(grows, INCREASE_EDGES))
     walks = []
     for slice_index in range(case.num_slices):
         locals_used = iter(range(first_local, LOCAL_FLOWS))
 
         def new_walk():
-            walk = Walk(flow_of(slice_index, next(locals_used), case.num_slices), entries)
+            walk = Walk(flow_of(slice_index, next(locals_used), case.num_slices), entries, case.random)
             walks.append(walk)
             return walk
 
@@ -805,6 +819,21 @@ def datapath_walks(case, classes, grows, first_local):
             assert walk.record.win == window
             walk.add(halve, 100000, GUARD, rx=(walk.record.tdec + 1) & TIME_MASK)
             walk.add(index, 100000, INCREASE)
+
+        # Cuts above a target, with smoothed delays at random leading-one positions from 8 to 20
+        for _ in range(3):
+            walk = new_walk()
+            for _ in range(16):
+                position = case.random.randrange(8, 21)
+                add_cut(walk, lift, cut_target, (1 << position) | case.random.randrange(1 << position),
+                        highest=case.random.randrange(2))
+
+        # Decreases at the caps of 254, 248 and 224
+        walk = new_walk()
+        for trim in (trim_high, trim_low, cut_target):
+            walk.add(lift, 50000, FIRST if walk.record.base == 0xFFFFFF else INCREASE)
+            record = walk.add(trim, walk.classes[trim].target + 150000, DECREASE)
+            assert record.win == LIFT.wmin - (LIFT.wmin * walk.classes[trim].fmax >> 8)
     return walks
 
 
@@ -869,11 +898,12 @@ def build_delay():
             pairs.append((time, delay, 0x0C0, None))
         sequence(flow_of(3, local), start, pairs, class_index=class_index)
 
-    # Datapath walks in every slice on classes 1 to 4 and 7 to 15, once those are written
-    classes = (7, 8, 9, 10, 11, 12, 15)
+    # Datapath walks in every slice, once their classes are written. Classes 0, 5 and 6 are written
+    # again, since their walks above are over by then.
+    classes = (7, 8, 9, 10, 11, 12, 15, 0, 5, 6)
     grows = (1, 2, 3, 4, 13, 14)
-    cycle = FIRST_CYCLE + 1400
-    for class_index, entry in zip(classes, (LIFT, CUT, EDGE_ZERO, EDGE_HIGH, EDGE_LOW, FLOOR, HALVE)):
+    cycle = FIRST_CYCLE + 1500
+    for class_index, entry in zip(classes, DATAPATH_CLASSES):
         cycle = case.write_class(cycle, class_index, entry, spacing=110)
     for class_index, (step, _) in zip(grows, INCREASE_EDGES):
         cycle = case.write_class(cycle, class_index, grow_class(step), spacing=110)
