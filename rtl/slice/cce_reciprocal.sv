@@ -9,26 +9,21 @@ module cce_reciprocal #(
 );
 
   // The table holds the Booth digits of R, {negative, double, single} each, so that no encoder
-  // follows the lookup in the cycle of the SRAM data
-  typedef logic [127:0][7:0][2:0] table_t;
+  // follows the lookup in the cycle of the SRAM data. Each entry is a constant of its generate
+  // block, which every simulator evaluates, where a constant function over the packed table is not.
+  logic [127:0][7:0][2:0] table_digits;
 
-  function automatic table_t build_table();
-    table_t entries;
-    for (int mantissa = 0; mantissa < 128; mantissa++) begin
-      logic [16:0] padded;
-      padded = {1'b0, 15'((1 << 23) / (257 + 2 * mantissa)), 1'b0};
-      for (int digit = 0; digit < 8; digit++) begin
-        logic [2:0] window;
-        window = padded[2*digit+2 -: 3];
-        entries[mantissa][digit][2] = window[2];
-        entries[mantissa][digit][1] = window == 3'b100 || window == 3'b011;
-        entries[mantissa][digit][0] = window[1] ^ window[0];
-      end
+  for (genvar index = 0; index < 128; index++) begin : g_table
+    localparam logic [16:0] PADDED = {1'b0, 15'((1 << 23) / (257 + 2 * index)), 1'b0};
+
+    for (genvar digit = 0; digit < 8; digit++) begin : g_digit
+      localparam logic [2:0] WINDOW = PADDED[2*digit+2 -: 3];
+
+      assign table_digits[index][digit][2] = WINDOW[2];
+      assign table_digits[index][digit][1] = WINDOW == 3'b100 || WINDOW == 3'b011;
+      assign table_digits[index][digit][0] = WINDOW[1] ^ WINDOW[0];
     end
-    return entries;
-  endfunction
-
-  localparam table_t TABLE = build_table();
+  end
 
   logic [6:0] mantissa;
 
@@ -52,6 +47,6 @@ module cce_reciprocal #(
     end
   end
 
-  assign digits = TABLE[mantissa];
+  assign digits = table_digits[mantissa];
 
 endmodule
