@@ -77,7 +77,7 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
      - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
        with a window minimum of 0, and walks on three classes that produce first samples, increases, decreases,
        guard holds and gradient holds. Then the datapath walks below in every slice, about 2,000 replies each.
-     - 21,191
+     - 21,312
      - all
    * - ``classes``
      - Reads of ``ID``, ``CONFIG`` and ``STATUS``. Words 0 to 2 of class 1 are written while class 1 traffic runs,
@@ -167,14 +167,19 @@ largest at a hold, so that a change of either sign crosses the threshold.
 Every slice gets these walks, since each slice is its own copy of the logic:
 
 * cuts at smoothed delays of every value from 1 to 127 and of every mantissa at the leading-one positions 7 to 22,
-  twice above 127, at the lowest and at the highest delay of the same factor,
-* edges at base delays of every mantissa at the leading-one positions 8 to 18 and at a random base at every
-  position from 1 to 19,
+  each at a random factor, twice above 127, at the lowest and at the highest delay of the same factor,
+* edges at base delays of every mantissa at the leading-one positions 8 to 18, at a random base at every position
+  from 1 to 19, and at a base of 1, where one unit of delay moves the gradient by 255,
 * floor decreases below the minimum at a factor under the cap and at the cap, and one that stays above it,
 * for each grow class a small window W set exactly (a cut to 4,096 W and twelve halvings), a guard hold that must
   keep it, and the class's increase,
-* 48 cuts above the target at smoothed delays of random leading-one positions from 8 to 20, and a decrease at
-  each cap of 254, 248 and 224.
+* 48 cuts above the target at smoothed delays of random leading-one positions from 8 to 20 and random factors,
+  six cuts whose product excess R(srtt) beta lies less than beta below (three) or above (three) a step of the
+  factor, so that an excess product off by one unit moves the factor, and a decrease at each cap of 254, 248
+  and 224.
+
+Where the two gradients of a cut would hold it, the walk puts a second lift at the same delay ahead of it, which
+leaves the previous gradient at 0.
 
 The replies of the ``delay`` walks have random dwells and receive times, so that the carry-save sums of the delay,
 the excess and the delay change see many bit patterns.

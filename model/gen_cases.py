@@ -288,6 +288,39 @@ HALVE = ClassEntry(target=0, gain=0, a=0, beta=0xFF, fmax=0x80, wmin=1, gth=-102
 CUT_TARGET = ClassEntry(target=0x1B5A5, gain=0, a=0, beta=0x9B, fmax=224, wmin=1, gth=-1024, wmax=WINDOW_MASK)
 TRIMS = (replace(HALVE, fmax=254), replace(HALVE, fmax=248))
 
+
+def cut_edges(count):
+    """Smoothed delays and excesses of CUT_TARGET whose product excess * R(srtt) * beta lies less than beta
+    below a step of the factor, or less than beta above one, below the cap. The excess comes from solving
+    the congruence for each residue in the window, and count of each side are taken, each at another
+    mantissa of srtt."""
+    found = {"below": [], "above": []}
+    mantissas = set()
+    for position in range(8, 23):
+        for mantissa in range(128):
+            srtt = (128 + mantissa) << (position - 7)
+            modulus = 1 << (position + 15)
+            step = reciprocal(srtt) * CUT_TARGET.beta
+            shift = min((step & -step).bit_length() - 1, position + 15)
+            inverse = pow(step >> shift, -1, modulus >> shift)
+            windows = {"below": range(modulus - CUT_TARGET.beta, modulus), "above": range(0, CUT_TARGET.beta)}
+            for side, residues in windows.items():
+                if len(found[side]) >= count or mantissa in mantissas:
+                    continue
+                for residue in residues:
+                    if residue % (1 << shift):
+                        continue
+                    excess = (residue >> shift) * inverse % (modulus >> shift)
+                    if modulus <= excess * step < (CUT_TARGET.fmax - 1) * modulus:
+                        found[side].append((srtt, excess))
+                        mantissas.add(mantissa)
+                        break
+    assert all(len(pairs) == count for pairs in found.values()), found
+    return sorted(found["below"] + found["above"])
+
+
+CUT_EDGES = cut_edges(3)
+
 # Increase steps a and windows W at which the product a * R(W) ends within four units of a step of the
 # increment (a * R(W)) >> (p_W + 15), on one side or the other. A product that is off by a little then
 # changes the window. The six pairs were picked from all such pairs below 256 by how many single-bit
@@ -351,7 +384,16 @@ def add_cut(walk, lift, cut, srtt, highest=False, factor=200):
     delay = first_reaching(scaled, value, low, high)
     if highest:
         delay = first_reaching(scaled, value + 1, low, high) - 1
+    settle(walk, lift, cut, delay)
     walk.add(cut, delay, DECREASE)
+
+
+def settle(walk, lift, cut, delay):
+    """A second lift at the same delay when the gradients would hold the cut, since it leaves the
+    previous gradient at 0."""
+    _, outcome = process_reply(walk.record, walk.classes[cut], delay, (walk.record.tdec + GUARD_CLEAR) & TIME_MASK)
+    if outcome == HOLD:
+        walk.add(lift, walk.record.prev, INCREASE)
 
 
 # Workload
@@ -763,14 +805,16 @@ def datapath_walks(case, classes, grows, first_local):
             return walk
 
         # Smoothed delays of every value below 128 and of every mantissa at the leading-one positions 7
-        # to 22, rising within each walk. Above 127 a second cut takes the other end of the factor's step.
+        # to 22, rising within each walk, each at a random factor. Above 127 a second cut takes the other
+        # end of the factor's step.
         values = list(range(1, 128)) + sorted((128 + mantissa) << (mantissa % 16) for mantissa in range(128))
         for chunk in range(0, len(values), 16):
             walk = new_walk()
             for value in values[chunk:chunk + 16]:
-                add_cut(walk, lift, cut, value)
+                factor = case.random.randrange(1, 255)
+                add_cut(walk, lift, cut, value, factor=factor)
                 if value >= 128:
-                    add_cut(walk, lift, cut, value, highest=True)
+                    add_cut(walk, lift, cut, value, highest=True, factor=factor)
 
         # Base delays of every mantissa at the leading-one positions 8 to 18, with gradients of about
         # +1000 and -1000 at both sides of the threshold
@@ -782,6 +826,12 @@ def datapath_walks(case, classes, grows, first_local):
             if mantissa % 4 == 0:
                 add_edge(walk, lift, edge_low, 0, -1000)
                 add_edge(walk, lift, edge_low, 0, -1001, highest=True)
+
+        # A base delay of 1, where a gradient step is 255 units
+        walk = new_walk()
+        walk.add(lift, 1, FIRST)
+        for setter, value in ((255, -255), (1023, -1024), (0, 0), (-255, 255)):
+            add_edge(walk, lift, edge_zero, setter, value, highest=value < 0)
 
         # Base delays at every leading-one position from 1 to 19, with the small gradients of the
         # zero-threshold class and the large ones where the delay range allows them
@@ -826,7 +876,15 @@ def datapath_walks(case, classes, grows, first_local):
             for _ in range(16):
                 position = case.random.randrange(8, 21)
                 add_cut(walk, lift, cut_target, (1 << position) | case.random.randrange(1 << position),
-                        highest=case.random.randrange(2))
+                        highest=case.random.randrange(2), factor=case.random.randrange(1, 224))
+
+        # Cuts above the target whose product excess * R(srtt) * beta ends just below or just above a
+        # step of the factor, so that an excess product that is off by one unit moves the factor
+        walk = new_walk()
+        for srtt, excess in CUT_EDGES:
+            walk.add(lift, srtt, FIRST if walk.record.base == 0xFFFFFF else INCREASE)
+            settle(walk, lift, cut_target, CUT_TARGET.target + excess)
+            walk.add(cut_target, CUT_TARGET.target + excess, DECREASE)
 
         # Decreases at the caps of 254, 248 and 224
         walk = new_walk()
