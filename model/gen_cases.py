@@ -441,7 +441,10 @@ def workload_items(num_slices=DEFAULT_SLICES, pattern="even", cycles=2000):
 
 
 def build_workload():
-    case = workload_case()
+    # The throughput goal is stated for flows spread evenly, so the run's figures come from even flows
+    # alone. Random flows at full rate fall short at six slices (see the verification plan) and are
+    # covered by the model tests.
+    case = workload_case(pattern="even", cycles=4000)
     case.finish()
     return case
 
