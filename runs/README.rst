@@ -89,6 +89,17 @@ so they are estimates. Hold columns give SS / FF.
      - not routed
      - 6279
      - `Clock tree <slice_clock_tree.rst>`_
+   * - slice-06
+     - 9b23a91, restructured recurrence
+     - synthesis to GDS in a clean clone, every Vt's fillers before detailed route
+     - routed, 0 router violations, GDS and views written
+     - -15.3
+     - -204
+     - +30.2 / +7.5
+     - 0 (global route)
+     - 0 (router)
+     - 7220
+     - `Slice route <slice_route.rst>`_
    * - check-01
      - 129c693
      - floorplan and scan check with each planted fault
