@@ -193,6 +193,71 @@ of its rows and tree.
 At base delays below 256 a gradient step is more than one unit, and the generator leaves out the edges it cannot
 place exactly.
 
+Mutants
+-------
+
+The sign-off tool draws mutants of the RTL at each level, 30 over all modules and 20 more in control logic, and
+counts a mutant as caught when a run fails or hangs. The slice level draws from slice 0 of the top, where the slice
+is tested, and the top draws from any slice. Slice 0 therefore takes part in the stale probes after a core reset,
+the mixed reply ages, the forwarded edges and the walks, and the walks run in every slice. The figures below are for
+the twelve runs before and after the walks, reads and scenarios that were added for the mutants, on the same RTL.
+At the slice level one mutant of the full-decrease digits was proved equivalent and replaced by the tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - before
+     - after
+     - bar
+   * - ``pukeko_cce``
+     - all
+     - 21 of 30
+     - 28 of 30
+     - 26
+   * - ``pukeko_cce``
+     - control
+     - 17 of 20
+     - 18 of 20
+     - 14
+   * - ``cce_slice``
+     - all
+     - 20 of 30
+     - 30 of 30
+     - 26
+   * - ``cce_slice``
+     - control
+     - 17 of 20
+     - 18 of 20
+     - 14
+
+These survivors remain, and no short test can catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - reason
+   * - input stage, one slice's started flag stuck at 1 in the AND that opens the ports
+     - Every slice leaves reset in the same cycle and initializes for the same 264 cycles, so the flags always rise
+       together.
+   * - row tap, the credit register of row 1 without its reset
+     - The register loads the slice's credit output every cycle, and the slice takes its reset one edge later, so
+       the register holds 0 from the third edge of the reset on. The stage after it stays in reset for the whole
+       pulse of at least four cycles.
+   * - register-port reset synchronizer, third stage stuck at 1
+     - The register port then never resets and opens one ``csr_clk`` edge early. The master drops its request when
+       the reset is asserted, and the core answers within about three ``csr_clk`` cycles, so the handshake is idle
+       again inside the pulse. No access can be acknowledged at the early edge, since a new one starts only once
+       the port is open.
+   * - slice counter, bit 17 of the increment stuck at 0 (top), bit 29 of a counter stuck at 0 (slice)
+     - It takes 2^17 or 2^29 events of one kind in one slice.
+   * - issue history without its reset (slice)
+     - The history shifts in the issue flag every cycle, and no reply issues during the reset or the 264 cycles of
+       initialization after it, so it is empty long before the first issue.
+
 Model tests
 -----------
 
