@@ -46,3 +46,7 @@ We build six slices. The slice is about 65% above the plan's estimate of 24,000 
 which hold each reply with its 112-bit class entry (2 x 8 x 165 flops), and from the timing repair of the recurrence.
 At six slices the block keeps 1,536 flows and still carries two replies and two sends a cycle, which the model tests
 show at 6, 7 and 8 slices.
+
+The restructured recurrence (commit 134de39 and later) made the slice larger: run slice-06 placed 46,689 cells and
+carried 56,512 after the clock tree and repair. With the top's 32,468 placed cells at six slices (run top-07) the
+total is about 371,000, and six slices remains the count nearest 208,000. The count stays an open item.
