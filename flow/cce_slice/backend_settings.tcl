@@ -9,9 +9,11 @@ set clock_wire_layer M5
 set min_clock_routing_layer M4
 
 # Timing repair. Every SRAM input needs 50 ps of hold at each corner, about four buffers, so
-# hold repair gets more than the stock 20% of the cell count.
+# hold repair gets more than the stock 20% of the cell count. Setup is repaired to 20 ps
+# beyond zero, since the routed and extracted slice read 16 ps worse than its global route
+# (slice-06).
 set hold_margin 15
-set setup_margin 0
+set setup_margin 20
 set hold_buffer_percent 40
 
 # Global route
