@@ -18,6 +18,6 @@ ci-function:
 	signoff run signoff/cce_slice.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/cce_slice-function
 
-ci-early: ci-flow synth-pukeko_cce
+ci-early: ci-flow synth-pukeko_cce views-cce_slice
 	signoff run signoff/cce_slice.toml -j 8 --early build/cce_slice/placed.odb --out $(CI_OUT)/cce_slice-early
 	signoff run signoff/pukeko_cce.toml -j 8 --early build/pukeko_cce/synth.v --out $(CI_OUT)/pukeko_cce-early

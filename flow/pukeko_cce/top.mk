@@ -31,19 +31,24 @@ TOP_ORFS_NETLIST := $(TOP_ORFS)/results/asap7/pukeko_cce/base/1_2_yosys.v
 # Views of the placed slice
 # Once the slice is routed, its own flow writes these files from the routed database with the
 # built clock tree, and these rules stand aside so that they never overwrite them.
+view_process_slow := SS
+view_process_typical := TT
+view_process_fast := FF
+
 ifeq ($(wildcard $(SLICE_VIEWS)/final.odb),)
 views-cce_slice: $(SLICE_VIEWS)/cce_slice.lef $(SLICE_VIEWS)/cce_slice_slow.lib \
-  $(SLICE_VIEWS)/cce_slice_fast.lib
+  $(SLICE_VIEWS)/cce_slice_typical.lib $(SLICE_VIEWS)/cce_slice_fast.lib
 
 $(SLICE_VIEWS)/cce_slice.lef: $(SLICE_VIEWS)/placed.odb flow/slice_views/write_lef.tcl
 	SLICE_ODB=$< VIEW_OUT=$@ $(TOP_OPENROAD) -log $(SLICE_VIEWS)/views_lef.log \
 	  flow/slice_views/write_lef.tcl
 
-$(SLICE_VIEWS)/cce_slice_slow.lib $(SLICE_VIEWS)/cce_slice_fast.lib: $(SLICE_VIEWS)/cce_slice_%.lib: \
+$(SLICE_VIEWS)/cce_slice_slow.lib $(SLICE_VIEWS)/cce_slice_typical.lib $(SLICE_VIEWS)/cce_slice_fast.lib: \
+  $(SLICE_VIEWS)/cce_slice_%.lib: \
   $(SLICE_VIEWS)/placed.odb flow/slice_views/write_lib.tcl $(SLICE_VIEW_SDC)
 	SLICE_ODB=$< VIEW_OUT=$@ VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEW_SDC) \
 	  VIEW_THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) \
-	  VIEW_LIBS="$(strip $(call top_corner_libs,$(if $(filter slow,$*),SS,FF)))" \
+	  VIEW_LIBS="$(strip $(call top_corner_libs,$(view_process_$*)))" \
 	  $(TOP_OPENROAD) -log $(SLICE_VIEWS)/views_$*.log flow/slice_views/write_lib.tcl
 else
 views-cce_slice: final-views-cce_slice
