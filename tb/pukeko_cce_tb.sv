@@ -818,8 +818,13 @@ module pukeko_cce_tb;
   // Core domain, sampled just before each rising edge
   task automatic core_sample();
     bit closed;
+    bit powering_up;
     int kind;
     closed = core_cycle >= core_closed_from && core_cycle <= core_closed_to;
+
+    // Flops hold their power-on values until the first edge with the reset low, so the window
+    // updates are not judged before the reset has reached the ports.
+    powering_up = !core_started && core_cycle < core_closed_from;
 
     if (core_cycle >= 3 && $isunknown({in_ready, wup_valid})) begin
       report_error($sformatf("core_clk %0d: unknown ready or valid (ready %b, wup valid %b)", core_cycle,
@@ -867,12 +872,12 @@ module pukeko_cce_tb;
     end
 
     // Window updates
-    if (wup_valid == 2'b11 && wup_data[0][31:21] == wup_data[1][31:21] && !closed) begin
+    if (wup_valid == 2'b11 && wup_data[0][31:21] == wup_data[1][31:21] && !closed && !powering_up) begin
       report_error($sformatf("%s: wup0 and wup1 both valid with flow %0d", core_when(core_cycle),
                              wup_data[0][31:21]));
     end
     for (int p = 0; p < 2; p++) begin
-      if (closed) begin
+      if (closed || powering_up) begin
         wup_pending[p] = 1'b0;
         continue;
       end

@@ -17,6 +17,46 @@ source flow/common/scan.tcl
 set lengths [scan_stitch_chains $scan_clock 0 $scan_chain_count $scan_chain_max]
 puts "scan: [llength $lengths] chains of [join $lengths {, }] flops, [scan_remove_idle_ties] tie cells removed"
 
+# Port buffers
+# Every signal port meets a buffer of its own, so that the wire across the boundary sees the
+# buffer and not the logic. Timing-driven placement has buffered most ports already.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$port getName] == $scan_clock} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set inner [odb::dbNet_create $block "[string map {[ _ ] {}} [$port getName]]_port"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "[string map {[ _ ] {}} [$port getName]]_port_buffer"]
+  if {[$port getIoType] == "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "ports: $buffered ports buffered"
+
 # Repair on placement parasitics
 estimate_parasitics -placement
 repair_design

@@ -165,15 +165,55 @@ proc scan_stitch_chains {clock_port first_chain chain_count chain_max} {
       }
     }
 
-    set port [$block findBTerm "scan_out\[$index\]"]
-    if {$port == "NULL"} {
-      error "scan: no port scan_out\[$index\]"
-    }
-    $port disconnect
-    $port connect $previous
+    scan_drive_port "scan_out\[$index\]" $previous [lindex $flop 0]
     lappend lengths [llength $band]
   }
   return $lengths
+}
+
+# Drive a scan output port from the end of its chain through a buffer of its own. Before the
+# chains, the port hangs on a tie buffer whose net carries the port's name. That net and its
+# buffer go with the port: left in place, the written netlist gives the net the port's name
+# and two drivers, which ties the chain's last flop output to 0 in every reader.
+proc scan_drive_port {port_name chain_net last_flop} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  if {$port == "NULL"} {
+    error "scan: no port $port_name"
+  }
+
+  set old_net [$port getNet]
+  if {$old_net != "NULL"} {
+    $port disconnect
+    set drivers {}
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+      foreach inst $drivers {
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $old_net
+    } else {
+      $old_net rename "[$old_net getName]_tied"
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] \
+    "[string map {[ _ ] {}} $port_name]_buffer"]
+  set net [odb::dbNet_create $block $port_name]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $net
+  $port connect $net
+  $buffer setLocation [[$last_flop getBBox] xMin] [[$last_flop getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # Tie cells left driving nothing once the scan outputs have their chains

@@ -118,12 +118,7 @@ proc top_scan_stitch {clock_port first_chain chain_count chain_max} {
       }
     }
 
-    set port [$block findBTerm "scan_out\[$index\]"]
-    if {$port == "NULL"} {
-      error "scan: no port scan_out\[$index\]"
-    }
-    $port disconnect
-    $port connect $previous
+    scan_drive_port "scan_out\[$index\]" $previous [lindex $order end 0]
     lappend lengths [llength $order]
     dict set ends "scan_in\[$index\]" [lindex $order 0 2]
     dict set ends "scan_out\[$index\]" [lindex $order end 2]
