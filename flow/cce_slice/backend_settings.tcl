@@ -16,6 +16,11 @@ set hold_margin 15
 set setup_margin 20
 set hold_buffer_percent 40
 
+# Slew and capacitance are repaired with a margin, since extraction gave up to 12% more slew
+# than the global route's estimate on the window unit's wide fanouts.
+set slew_margin 15
+set cap_margin 10
+
 # Global route
 set layer_adjustment 0.25
 set antenna_iterations 3

@@ -135,7 +135,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair at both corners
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -20,7 +20,7 @@ global_route -congestion_report_file build/cce_slice/reports/6_congestion.rpt -v
 estimate_parasitics -global_routing
 
 # Repair, with the moved cells routed again
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
