@@ -1,0 +1,35 @@
+# Settings and corners of the top's stages from the clock tree on
+
+set top_build $::env(TOP_BUILD)
+set slice_views $::env(SLICE_VIEWS)
+set_thread_count $::env(TOP_THREADS)
+
+# Clock tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+
+# Timing repair
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 30
+
+# Routing
+# The slices block M1 to M6 over their outlines, so the top crosses them on M7 alone.
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+set layer_adjustment 0.25
+set antenna_iterations 3
+set route_end_iteration 64
+
+# Fill, decaps first
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Slow and fast corners of the kit, then the slice's view of each corner
+source flow/common/corners.tcl
+foreach corner {slow fast} {
+  read_liberty -corner $corner $slice_views/cce_slice_$corner.lib
+}

@@ -1,0 +1,273 @@
+# Top clock tree: register trees by the tree builder, the slices' clock on a trunk of its own up
+# the spine, balanced against the slice's insertion delay; then port budgets from the built tree,
+# setup and hold repair at both corners, legalization
+
+source flow/pukeko_cce/backend.tcl
+source flow/pukeko_cce/stage_report.tcl
+read_db $top_build/4_place.odb
+read_sdc $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Slice clock pins off the tree
+# With the slices on its net, the builder splits core_clk into a tree for cells with an
+# insertion delay and one for registers. It counts the clock gates among the former and then
+# delays the registers behind them by chains of up to 80 buffers (1.9 ns of latency in a trial).
+# The slices get their own trunk below instead, and the builder sees registers and gates only.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm core_clk]
+    lappend slice_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $slice_pins] slice clock pins taken off the tree"
+
+# Register trees
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+  -repair_clock_nets -no_insertion_delay
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gates
+# The builder balances each gated tree on its own and hangs the gate on a leaf like a register,
+# so the registers behind a gate (class table, merge queue entries, counters) came about 100 ps
+# after the rest, and the input stage 65 ps before the mean. Each gate moves up the tree one
+# level per pass while its registers stay more than 20 ps behind the ungated ones at the slow
+# corner.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc registers_behind {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential]} {
+        lappend found [plain_name [$inst getName]]
+      }
+    }
+  }
+  return $found
+}
+
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    foreach name [registers_behind [[$inst findITerm GCLK] getNet]] {
+      dict set gated $name $inst
+    }
+  }
+}
+
+set gate_moves 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set arrivals [dict create]
+  set plain {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set name [plain_name [sta::get_full_name [$pin instance]]]
+    set time [expr {1e12 * [dict get $corners slow]}]
+    if {[dict exists $gated $name]} {
+      dict lappend arrivals [[dict get $gated $name] getName] $time
+    } else {
+      lappend plain $time
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$plain] / [llength $plain]}]
+  set moved 0
+  foreach gate $gates {
+    set times [dict get $arrivals [$gate getName]]
+    set excess [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    set clock_pin [$gate findITerm CLK]
+    set output [[$clock_pin getNet] getFirstOutput]
+    if {$excess < 20.0 || $output == "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+      continue
+    }
+    set driver [$output getInst]
+    set parent [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr moved
+  }
+  puts [format "cts: pass %d, ungated registers at %.1f ps, %d clock gates moved up" $pass $target $moved]
+  incr gate_moves $moved
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Slice trunk
+# A buffer at the foot of the spine drives a trunk up its middle, and a tap in each row drives
+# the clock pins of that row's two slices. The slice's registers see the clock its insertion
+# delay after the pin (the view's clock tree paths), so the pins must lead the top's registers
+# by that much. The tree builder reads only the view's maximum, so we balance to the middle of
+# the minimum and maximum.
+proc top_insertion_ps {corner} {
+  lassign [top_slice_insertion $corner] low high
+  return [expr {($low + $high) / 2.0}]
+}
+
+set spine_left 0
+set spine_right [[$block getDieArea] xMax]
+set rows [dict create]
+foreach iterm $slice_pins {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
+  if {$index % 2 == 0} {
+    set spine_left [expr {max($spine_left, [$box xMax])}]
+  } else {
+    set spine_right [expr {min($spine_right, [$box xMin])}]
+  }
+  dict lappend rows [expr {$index / 2}] $iterm
+}
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set buffer_width [$buffer_master getWidth]
+
+proc clock_buffer {name input x y} {
+  global block buffer_master buffer_width
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - $buffer_width / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# The trunk has a repeater every 70 um, as the tree builder spaces its own, and a tap leaves it
+# at each row's clock pins.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set trunk_step [expr {70 * $dbu}]
+set trunk_y [expr {[$port_box yMax] + 6 * $dbu}]
+set trunk [clock_buffer clkbuf_slice_trunk_0 [$block findNet core_clk] $spine_middle $trunk_y]
+set segment 0
+set taps [dict create]
+foreach row [lsort -integer [dict keys $rows]] {
+  set iterms [dict get $rows $row]
+  lassign [[lindex $iterms 0] getAvgXY] - - pin_y
+  set pin_y [expr {int($pin_y)}]
+  while {$pin_y - $trunk_y > $trunk_step} {
+    set trunk_y [expr {$trunk_y + $trunk_step}]
+    set trunk [clock_buffer clkbuf_slice_trunk_[incr segment] $trunk $spine_middle $trunk_y]
+  }
+  set tap [clock_buffer clkbuf_slice_row$row $trunk $spine_middle $pin_y]
+  foreach iterm $iterms {
+    $iterm connect $tap
+  }
+  dict set taps $row [$block findInst clkbuf_slice_row$row]
+}
+estimate_parasitics -placement
+
+# Rows
+# The rows further up the trunk get the clock later, so each lower tap gets the delay buffers
+# that bring its slices level with the top row's at the slow corner.
+set step_ps 17.0
+set delay_index 0
+proc pin_arrival_ps {iterm corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/core_clk]
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk $corner]}]
+}
+
+proc delay_ahead_of {driver count} {
+  global delay_index
+  set input [[$driver findITerm A] getNet]
+  lassign [[$driver findITerm A] getAvgXY] - x y
+  for {set index 0} {$index < $count} {incr index} {
+    set input [clock_buffer clkbuf_balance_$delay_index $input [expr {int($x)}] [expr {int($y)}]]
+    incr delay_index
+  }
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $input
+}
+
+set row_arrivals [dict create]
+dict for {row iterms} $rows {
+  dict set row_arrivals $row [tcl::mathfunc::max {*}[lmap iterm $iterms {pin_arrival_ps $iterm slow}]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $row_arrivals]]
+dict for {row arrival} $row_arrivals {
+  set count [expr {int(round(($latest - $arrival) / $step_ps))}]
+  puts [format "cts: row %d slices at %.1f ps, %d delay buffers" $row $arrival $count]
+  if {$count > 0} {
+    delay_ahead_of [dict get $taps $row] $count
+  }
+}
+estimate_parasitics -placement
+
+# Balance
+# Either the trunk gets delay buffers at its foot, when the slices' registers would come early,
+# or the register trees get them at their root, when the slices' registers would come late.
+# Each step adds the buffers that the remaining difference at the slow corner calls for.
+proc slice_register_lead_ps {} {
+  set corner slow
+  set mean [mean_clock_arrival core_clk $corner]
+  set sum 0.0
+  set count 0
+  foreach iterm $::slice_pins {
+    set sum [expr {$sum + [pin_arrival_ps $iterm $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count + [top_insertion_ps $corner] - $mean}]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set difference [slice_register_lead_ps]
+  puts [format "cts: slice registers %+.1f ps from the top's mean" $difference]
+  set count [expr {int(round(abs($difference) / $step_ps))}]
+  if {$count == 0} {
+    break
+  }
+  if {$difference < 0} {
+    delay_ahead_of [$block findInst clkbuf_slice_trunk_0] $count
+  } else {
+    delay_ahead_of [$block findInst clkbuf_0_core_clk] $count
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $delay_index balance buffers"
+detailed_placement
+estimate_parasitics -placement
+top_stage_report 5_cts_tree
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+top_stage_report 5_cts_before_repair
+
+# Repair at both corners
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew
+top_stage_report 5_cts
+write_db $top_build/5_cts.odb
