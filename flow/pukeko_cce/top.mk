@@ -1,4 +1,4 @@
-# Top level: views of the placed slice, synthesis, floorplan, power grid and placement.
+# Top level: views of the placed slice, and every stage of the top from synthesis to its views.
 # Recipes run from the repository root.
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -90,3 +90,65 @@ $(TOP_BUILD)/reports/place_timing.rpt: $(TOP_BUILD)/placed.odb flow/pukeko_cce/r
 
 clean-pukeko_cce:
 	rm -rf $(TOP_BUILD)
+
+# Stages after placement, at both corners on the slice's slow and fast views
+TOP_CONSTRAINTS := $(wildcard constraints/pukeko_cce.*.sdc)
+TOP_BACKEND := flow/pukeko_cce/backend.tcl flow/pukeko_cce/stage_report.tcl flow/common/corners.tcl \
+  $(TOP_CONSTRAINTS) $(SLICE_VIEWS)/cce_slice_slow.lib $(SLICE_VIEWS)/cce_slice_fast.lib
+top_stage = start=$$SECONDS; $(3) $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1).log $(2) \
+  || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
+  echo "elapsed $$((SECONDS - start)) s" >> $(TOP_BUILD)/logs/$(1).log
+
+.PHONY: cts-pukeko_cce grt-pukeko_cce route-pukeko_cce final-pukeko_cce gds-pukeko_cce views-pukeko_cce
+cts-pukeko_cce: $(TOP_BUILD)/5_cts.odb
+grt-pukeko_cce: $(TOP_BUILD)/6_grt.odb
+route-pukeko_cce: $(TOP_BUILD)/7_route.odb
+final-pukeko_cce: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/8_final_func.rpt \
+  $(TOP_BUILD)/reports/8_final_shift.rpt
+gds-pukeko_cce: $(TOP_BUILD)/final.gds
+views-pukeko_cce: $(TOP_BUILD)/pukeko_cce.lef $(TOP_BUILD)/pukeko_cce_slow.lib \
+  $(TOP_BUILD)/pukeko_cce_typical.lib $(TOP_BUILD)/pukeko_cce_fast.lib
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/placed.odb flow/pukeko_cce/cts.tcl $(TOP_BACKEND)
+	$(call top_stage,5_cts,flow/pukeko_cce/cts.tcl)
+
+$(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb flow/pukeko_cce/grt.tcl $(TOP_BACKEND)
+	$(call top_stage,6_grt,flow/pukeko_cce/grt.tcl)
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/pukeko_cce/route.tcl flow/pukeko_cce/backend.tcl
+	$(call top_stage,7_route,flow/pukeko_cce/route.tcl)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
+	$(call top_stage,8_final,flow/pukeko_cce/final.tcl)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_final.odb
+	ln -sf 8_final.odb $@
+
+# Timing in each sign-off mode's constraints, a session each
+$(TOP_BUILD)/reports/8_final_%.rpt: $(TOP_BUILD)/8_final.odb flow/pukeko_cce/mode_timing.tcl $(TOP_BACKEND)
+	$(call top_stage,8_final_$*,flow/pukeko_cce/mode_timing.tcl,TOP_MODE=$*)
+
+# GDS from the final DEF, the kit's cells and the slice's own GDS. The SRAMs inside the slice
+# have no layout in the kit and stay empty cells, which the merge allows by name.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_KLAYOUT_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_KIT)/lef/fakeram_256x128.lef $(TOP_KIT)/lef/fakeregfile_128x64.lef $(abspath $(SLICE_VIEWS)/cce_slice.lef)
+TOP_KLAYOUT_GDS := $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_VIEWS)/cce_slice.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_VIEWS)/cce_slice.gds $(SLICE_VIEWS)/cce_slice.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --lef-files $(TOP_KLAYOUT_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pukeko_cce -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TOP_KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/9_gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/9_gds.log; exit 1; }
+
+# Hand-off views: the abstract, and the Liberty view of each corner in a session of its own
+$(TOP_BUILD)/pukeko_cce.lef: $(TOP_BUILD)/final.odb flow/pukeko_cce/views.tcl
+	$(call top_stage,10_lef,flow/pukeko_cce/views.tcl,VIEW_CORNER=lef)
+
+$(TOP_BUILD)/pukeko_cce_%.lib: $(TOP_BUILD)/final.odb flow/pukeko_cce/views.tcl flow/pukeko_cce/view.sdc \
+  $(SLICE_VIEWS)/cce_slice_%.lib $(TOP_CONSTRAINTS)
+	$(call top_stage,10_lib_$*,flow/pukeko_cce/views.tcl,VIEW_CORNER=$*)
+
