@@ -34,9 +34,10 @@ module cce_issue
   // age matrix
   // older[i][j] is 1 when entry i of queue 0 arrived before entry j of queue 1, and a pair that
   // arrives in one cycle counts stream 0 as older. A bit is only read while both entries are valid,
-  // and the later of the two arrivals has written it, so the matrix needs no reset.
-  logic [DEPTH-1:0] older [DEPTH];
-  logic [DEPTH-1:0] older_next [DEPTH];
+  // and the later of the two arrivals has written it, so the matrix needs no reset. It is a
+  // packed array, so that synthesis keeps it as flops and every bit keeps its RTL name.
+  logic [DEPTH-1:0][DEPTH-1:0] older;
+  logic [DEPTH-1:0][DEPTH-1:0] older_next;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
     for (genvar j = 0; j < DEPTH; j++) begin : g_age_bit
