@@ -19,6 +19,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
 set layer_adjustment 0.25
+set crossing_buffer BUFx12f_ASAP7_75t_L
 set antenna_iterations 3
 set route_end_iteration 64
 

@@ -9,6 +9,66 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
+# Slice chains that cross the die
+# A slice chain whose port is on the far edge leaves or enters the slice on its outer edge,
+# 120 um from the nearest row. Repair and legalization left up to eight buffers on such a
+# crossing, stacked along the spine's edge (scan_out[35] took 300 ps in them and missed its
+# budget by 89 ps at global route). They come out, and each crossing gets one buffer at the
+# spine's edge level with the slice pin, ahead of its repeater in the middle of the spine. The
+# placement stage keeps repair off the crossing nets, and so do we.
+source flow/pukeko_cce/pins.tcl
+set block [ord::get_db_block]
+set crossing_buffers {}
+set crossings {}
+foreach name [ports {^scan_(in|out)\[}] {
+  set port [$block findBTerm $name]
+  set slice_pin [slice_pin_of_port $port]
+  if {$slice_pin == ""} {
+    continue
+  }
+  regexp {g_slice\\?\[(\d+)\\?\]} [[$slice_pin getInst] getName] -> index
+  set output [string match scan_out* $name]
+  if {$index % 2 == $output} {
+    continue
+  }
+  foreach net [nets_to_slice_pin $port] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_repeater_* [$inst getName]]} {
+        lappend crossing_buffers [$inst getName]
+      }
+    }
+  }
+  lappend crossings $port $slice_pin
+}
+set crossing_buffers [lsort -unique $crossing_buffers]
+foreach buffer $crossing_buffers {
+  if {[llength [get_cells -quiet $buffer]] != 1} {
+    utl::error FLW 22 "Crossing buffer $buffer not found by name."
+  }
+}
+if {[llength $crossing_buffers] > 0} {
+  remove_buffers {*}$crossing_buffers
+}
+set count 0
+foreach {port slice_pin} $crossings {
+  set box [[$slice_pin getInst] getBBox]
+  lassign [$slice_pin getAvgXY] - - pin_y
+  if {[string match scan_out* [$port getName]]} {
+    set x [expr {[$box xMax] + [dbu 2.0]}]
+  } else {
+    set x [expr {[$box xMin] - [dbu 3.0]}]
+  }
+  set net [get_nets [[$slice_pin getNet] getName]]
+  unset_dont_touch $net
+  insert_buffer -buffer_cell $crossing_buffer -net $net -location [list [um $x] [um $pin_y]] \
+    -buffer_name crossing_buffer_$count -net_name crossing_net_$count
+  set_dont_touch [get_nets -of_objects [get_cells crossing_buffer_$count]]
+  incr count
+}
+detailed_placement
+puts "grt: [llength $crossing_buffers] buffers taken off $count chain crossings, one each put back"
+
 # Route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
@@ -23,6 +83,14 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_build/reports/6_congestion_repair.rpt
+
+# A repair buffer that lands in a channel or over a slice is legalized into the spine or a
+# band, away from its wire, so a second setup repair sizes the buffers where they stand.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $top_build/reports/6_congestion_repair.rpt
 check_placement -verbose
