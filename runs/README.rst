@@ -100,6 +100,28 @@ so they are estimates. Hold columns give SS / FF.
      - 0 (router)
      - 7220
      - `Slice route <slice_route.rst>`_
+   * - slice-07
+     - 4572df5
+     - setup repair to 20 ps beyond zero at the tree and global route; first whole sign-off run
+     - routed, signed-off run: equivalence, gate-level bench, slew and port buffers fail
+     - +28.4
+     - 0
+     - +29.5 / +6.5
+     - 0 (global route)
+     - 0 (router), 0 (DRC deck)
+     - 6662
+     - `Slice sign-off <slice_signoff.rst>`_
+   * - slice-08
+     - 985132e
+     - scan outputs and ports on buffers of their own, slew repair margin, age matrix as a packed array
+     - routed, SIGNOFF PASS
+     - +32.0
+     - 0
+     - +30.6 / +10.4
+     - 0 (global route)
+     - 0 (router), 0 (DRC deck)
+     - 6667
+     - `Slice sign-off <slice_signoff.rst>`_
    * - check-01
      - 129c693
      - floorplan and scan check with each planted fault

@@ -1,0 +1,125 @@
+Slice sign-off: first whole runs
+================================
+
+slice-07 takes the slice from synthesis to GDS with setup repair aimed 20 ps beyond zero at the
+clock tree and at global route, since slice-06 read 16 ps worse after extraction than at global
+route. That worked: the extracted slice met setup at SS with +28.4 ps, and hold with +29.5 ps
+(SS) and +6.5 ps (FF). The run took 40 minutes on eight threads, 27 of them in detailed route,
+which ended with no violation. The sign-off command then ran on it whole
+(``signoff run signoff/cce_slice.toml -j 8``, 7 minutes).
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed
+         fail registers: 166 of 5871 registers' next states differ from the synthesised netlist:
+         u_counters.g_counter[0].value[25], u_recurrence.first_i2, ...
+   OPEN  structure    6 of 7 items passed
+         fail drivers: 16 nets with drivers that can fight ...: scan_out[0], scan_out[10], ...
+   OPEN  gatesim      0 of 24 items passed
+         ERROR same_flow: cycle 2383, wup0, flow 540: expected window 0x0fc000 (model cycle 2383),
+         seen 0x100000 (first valid cycle 2383)
+   OPEN  electrical   6 of 13 items passed
+         fail slew/func/FF: 18 pins over; worst u_recurrence/u_window/u_factor_product/_4462_/A1
+         0.3601 ns (at most 0.32)
+         fail port_buffers: 15 ports meet logic with no buffer or pad between: rpl0_valid, ...
+
+Equivalence against each stage's database placed the fault between global placement, which
+passed, and the end of placement. Stitching the chains alone reproduced it. Before stitching,
+each ``scan_out`` port hangs on a buffer of the single tie cell, on a net that carries the
+port's name. The stitch moved the port to the last flop's output and left that net and its
+buffer behind, so the written netlist had a second driver on the port's name, and every reader
+joined the chain's last flop output to the tie. Sixteen flop outputs read 0, which is what the
+equivalence check and the wrong windows in the gate-level bench show. The stitch now removes
+the port's old net with its buffer and drives the port from the chain through a buffer of its
+own, at both levels. Equivalence and structure then passed on the same placed database.
+
+Three smaller faults came out of the same run:
+
+- The gate-level bench compared window updates in the first core clock edge after power-on,
+  before the reset had reached any flop, and failed from random starts on the synthesized
+  netlist too. The bench now judges no update before the reset has reached the ports, as it
+  already did not during a reset.
+- Two input ports (``rpl0_valid`` and ``rpl1_valid``) met logic directly, and the scan outputs
+  met the chain's last flop. After the stitch, every signal port without a buffer of its own
+  gets one (474 ports).
+- Extraction put 11 to 18 pins of the window unit's wide fanouts up to 12% over the 320 ps slew
+  limit. Slew and capacitance are now repaired with 15% and 10% margins.
+
+slice-08 carries these fixes. The sign-off check of the final netlist against the RTL then
+failed alone:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed
+         fail registers: 18 of 5920 registers' next states differ from the RTL:
+         u_issue.older[1][0], u_issue.older[1][1], ...
+         only in the final netlist: u_issue.older[0][8] ... u_issue.older[0][15]
+
+The issue unit's age matrix was an unpacked array of eight 8-bit rows. Synthesis named its 64
+flops ``older[0][0..15]`` and so on, while the check's reading of the RTL has
+``older[0..7][0..7]``, so the pairs it matched by name were different bits. The equivalence of
+the final netlist with the synthesized one and the gate-level bench both passed, so the netlist
+was right and only the names disagreed. The matrix is now a packed array, whose bits keep the
+same names in both readings. The slice was rebuilt from synthesis with that RTL (commit
+985132e) and passed the whole run:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS cce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+   faults, record
+
+The kit has no antenna rules, so that check has nothing to judge, and the DRC deck ran on 37 of
+the slice's 182 windows, drawn by the command. The run wrote its main figures to
+``runs/signoff.csv`` (``--record``). Figures marked as estimates rest on the SRAMs' typical-only
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-06
+     - slice-07
+     - slice-08
+   * - setup at SS, extracted (ps)
+     - -15.3
+     - +28.4
+     - +32.0 (estimate)
+   * - hold at SS / FF (ps)
+     - +30.2 / +7.5
+     - +29.5 / +6.5
+     - +30.6 / +10.4
+   * - cells after routing
+     - 56,512
+     - 51,709
+     - 51,787
+   * - standard-cell area (um2)
+     - 7,220
+     - 6,662
+     - 6,667
+   * - SLVT share
+     - 
+     - 13.0%
+     - 15.1%
+   * - outline (um)
+     - 124.848 x 137.160
+     - 121.392 x 133.380
+     - 121.392 x 133.920
+   * - static IR drop
+     - 
+     - not measured (bench failed)
+     - 0.79%
+   * - detailed route (s)
+     - 3,941
+     - 1,613
+     - 1,983
+
+The outline follows the synthesized cell count at 53% starting utilization, so the 333 cells
+that the packed matrix added grew the slice by one row (0.54 um), and the top had to be placed
+again on the new abstract.
