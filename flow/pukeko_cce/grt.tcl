@@ -63,7 +63,9 @@ foreach {port slice_pin} $crossings {
   unset_dont_touch $net
   insert_buffer -buffer_cell $crossing_buffer -net $net -location [list [um $x] [um $pin_y]] \
     -buffer_name crossing_buffer_$count -net_name crossing_net_$count
-  set_dont_touch [get_nets -of_objects [get_cells crossing_buffer_$count]]
+  foreach net [nets_to_slice_pin $port] {
+    set_dont_touch [get_nets [$net getName]]
+  }
   incr count
 }
 detailed_placement
