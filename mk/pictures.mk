@@ -11,3 +11,9 @@ doc/images/%.png: FORCE
 
 PICTURE_WIDTH ?= 480
 PICTURE_SLICE_LEF = build/cce_slice/cce_slice.lef
+
+# The routed top, from its final DEF with the slice's abstract
+doc/images/pukeko_cce.png: build/pukeko_cce/final.odb
+	PICTURE_DEF=build/pukeko_cce/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_LEFS=$(PICTURE_SLICE_LEF) FLOW_HOME=$(FLOW_HOME) \
+	  klayout -zz -r flow/common/layout_picture.py > build/pukeko_cce/logs/picture.log 2>&1

@@ -118,8 +118,11 @@ The target after placement is a ``core_clk`` WNS no worse than -56 ps. slice-03 
 Top level
 ---------
 
-Each row is one run of the top flow from synthesis to the placed database, at the slow corner with placement
-parasitics and ideal clocks, on the slice's placed views. WNS is core_clk's, with bus_clk's in parentheses.
+Each row is one run of the top flow. Up to top-08 the runs end at the placed database, on the slice's placed
+views, at the slow corner with placement parasitics and ideal clocks, and the overflow is the placer's. From top-09
+the clocks are propagated, hold is given at SS / FF, and the overflow is global route's. top-09 runs on the placed
+slice's views, and from top-10 the top is synthesized again on the routed slice's views. WNS is the worst of all
+clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parentheses up to top-08.
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +133,9 @@ parasitics and ideal clocks, on the slice's placed views. WNS is core_clk's, wit
      - stage reached
      - WNS (ps)
      - TNS (ps)
-     - hold, ideal clocks (ps)
-     - placement overflow
-     - DRC
+     - hold (ps)
+     - overflow
+     - DRC, router violations
      - standard-cell area (um2)
      - record
    * - top-01
@@ -223,3 +226,58 @@ parasitics and ideal clocks, on the slice's placed views. WNS is core_clk's, wit
      - not routed
      - 5366
      - `Top floorplan <top_floorplan.rst>`_
+   * - top-09
+     - ba285b0 (six slices)
+     - clock tree by the tree builder with the slices on the clock net, placed slice's views
+     - clock tree, stopped before repair
+     - -1042.4
+     - -860714
+     - -997.2 / -770.3
+     - 
+     - not routed
+     - 5691
+     - `Top back end <top_route.rst>`_
+   * - top-10
+     - ba285b0 (six slices)
+     - routed slice's views, slice clock pins on a trunk of their own balanced to the view's insertion delay
+     - clock tree
+     - -46.3
+     - -2202
+     - +22.1 / +14.7
+     - 
+     - not routed
+     - 6055
+     - `Top back end <top_route.rst>`_
+   * - top-11
+     - ba285b0 (six slices)
+     - clock gates moved up the tree to the ungated registers' arrival
+     - global route
+     - -89.1
+     - -456
+     - +24.4 / +14.9
+     - 0
+     - not routed
+     - 6127
+     - `Top back end <top_route.rst>`_
+   * - top-12
+     - ba285b0 (six slices)
+     - one buffer at the spine edge on each slice chain crossing, crossing nets not yet kept from repair
+     - global route
+     - -83.7
+     - -159
+     - +24.5 / +14.1
+     - 0
+     - not routed
+     - 6143
+     - `Top back end <top_route.rst>`_
+   * - top-13
+     - ba285b0 (six slices)
+     - crossing nets kept from repair; fill, detailed route, GDS and views
+     - ROUTE_STAGE
+     - ROUTE_WNS
+     - ROUTE_TNS
+     - ROUTE_HOLD
+     - 0
+     - ROUTE_DRC
+     - ROUTE_AREA
+     - `Top back end <top_route.rst>`_

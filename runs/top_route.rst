@@ -1,0 +1,190 @@
+Top back end: clock tree, routing and GDS on the routed slice
+=============================================================
+
+The top was synthesized again on the views of the routed slice (slice-06's flow at RTL ba285b0, which the top
+reads as given files: LEF, slow, typical and fast Liberty, GDS) and taken from placement through the clock tree,
+global route, fill and detailed route to GDS and its own views. The stages are ``make cts-pukeko_cce``,
+``grt-pukeko_cce``, ``route-pukeko_cce``, ``final-pukeko_cce``, ``gds-pukeko_cce`` and ``views-pukeko_cce``, all
+with ``TOP_THREADS=6``. Each stage saves its database and a report of both corners in
+``build/pukeko_cce/reports``.
+
+Clock tree
+----------
+
+The slice's view gives the delay from its clock pin to its registers as clock tree paths. The routed slice's view
+reads 188 to 264 ps at SS and 118 to 162 ps at FF (rise and fall averaged):
+
+.. code-block:: text
+
+   timing_type : min_clock_tree_path;   values("186.94249");   values("189.70531");
+   timing_type : max_clock_tree_path;   values("257.23083");   values("271.17007");
+
+OpenROAD's tree builder reads only the maximum of these (``clkTreeDelay`` at ``MinMax::max``) and, with a macro
+that has one, splits the clock into a tree for the macros and a tree for the registers, which it then delays to
+match. It also counts every clock gate as a macro. On the first trial (top-09) it strung up to 80 delay buffers
+behind the counter and class table gates, and ``core_clk`` reached the registers 1.92 ns after the port with 858
+ps between the earliest and the latest:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 69 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 3311 sinks.
+   ...  u_stream_counters/delaybuf_455_core_clk/Y (BUFx12f_ASAP7_75t_L)   16.6 1871.5
+
+The clock tree stage therefore takes the six slice clock pins off the net, builds the register trees of all three
+clocks with ``-no_insertion_delay``, and gives the slices a trunk of their own. A buffer at the foot of the spine
+drives a trunk up its middle with a repeater every 70 um, and a tap in each row drives the clock pins of that
+row's two slices. The taps of the lower rows get delay buffers until every row matches the top row at SS, and the
+script then adds buffers at the foot of the trunk or at the root of the register tree until the slices' registers
+(pin arrival plus the middle of the view's minimum and maximum) sit at the mean of the top's registers:
+
+.. code-block:: text
+
+   cts: row 0 slices at 163.4 ps, 8 delay buffers
+   cts: row 1 slices at 238.9 ps, 4 delay buffers
+   cts: row 2 slices at 307.0 ps, 0 delay buffers
+   cts: slice registers +184.4 ps from the top's mean
+   cts: slice registers +11.6 ps from the top's mean
+   cts: slice registers -4.1 ps from the top's mean
+   cts: 24 balance buffers
+
+With the gates hung on leaves like registers, the gated registers (class table, merge queue entries, counters) came
+about 100 ps after the rest, the skew of ``core_clk`` was 142 ps at SS, and hold repair inserted 6,895 buffers,
+most of them on scan inputs between gated and ungated neighbours (top-10). Each gate now moves up the tree one level
+per pass while its registers are more than 20 ps behind the ungated ones. Three passes moved every gate once or
+twice, the skew fell to 84 ps, and hold repair needed 1,675 buffers (top-11):
+
+.. code-block:: text
+
+   cts: pass 0, ungated registers at 320.7 ps, 63 clock gates moved up
+   cts: pass 1, ungated registers at 324.3 ps, 63 clock gates moved up
+   cts: pass 2, ungated registers at 331.3 ps, 17 clock gates moved up
+   cts: pass 3, ungated registers at 332.7 ps, 0 clock gates moved up
+
+Sign-off holds every register on a port path within 5% of the period of its clock's mean arrival. The stage report
+finds those registers by timing paths from and to the functional ports (624 of ``core_clk``, 1,056 of
+``bus_clk``, 78 of ``csr_clk``), and after the tree the worst of them is 36.2 ps from the mean at SS and 38.9 ps at
+FF, against 55.6 ps. ``bus_clk`` came out of the builder as two clusters, one per stage, with 25 ps of skew.
+
+Slice chains that cross the die
+-------------------------------
+
+At the first global route (top-11) every setup miss was a scan output of a west slice, whose chain leaves the slice
+on its outer edge and crosses the die to the port on the east edge. Repair and legalization had left up to eight
+buffers on such a crossing, stacked along the spine's edge:
+
+.. code-block:: text
+
+     1   47.5  592.2  571.9  894.5 ^ g_slice[2].u_slice/scan_out[3] (cce_slice)
+     1    1.7   36.5   90.7  985.1 ^ wire19650/Y (BUFx6f_ASAP7_75t_SL)
+     ... six more buffers within 40 um of each other ...
+     1   33.9   24.7   45.2 1196.4 ^ scan_repeater_6712222/Y (BUFx12f_ASAP7_75t_L)
+               327.9  108.4 1304.8 ^ scan_out[35] (out)
+                             -89.1   slack (VIOLATED)
+
+The global route stage now takes every buffer off the 96 crossings except the repeater in the middle of the spine,
+puts one BUFx12f at the spine's edge level with the slice pin, and marks the crossing's nets so that repair leaves
+them alone, as the placement stage does. A second setup repair after legalization follows the first. Our first
+version of this step picked the crossings of the wrong column, and the second did not mark the nets, because
+``insert_buffer`` appends a number to the buffer name that we looked them up by. Repair then put three buffers back
+on ``scan_out[3]`` and the crossing missed by 83.7 ps.
+
+Results by stage
+----------------
+
+Setup and hold in ps at SS and FF in the flow constraints, with placement parasitics up to the clock tree,
+global-route parasitics at global route and extracted parasitics after detailed route. Skew and insertion are those
+of ``core_clk`` at the top's registers (slices left out), as the spread and the mean of their arrival. Every stage
+of top-13 ran with six threads beside other jobs on the machine, so the runtimes are long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, stage
+     - setup SS (WNS / TNS)
+     - hold SS / FF
+     - skew SS / FF
+     - insertion SS / FF
+     - cells
+     - area (um2)
+     - runtime (s)
+   * - top-13, placement (ideal clocks)
+     - +3.3 / 0
+     - 
+     - 
+     - 
+     - 30,565 synthesized
+     - 
+     - 266 (floorplan to placement)
+   * - top-10, clock tree
+     - -46.3 / -2202
+     - +22.1 / +14.7
+     - 141.6 / 91.8
+     - 527.9 / 330.8
+     - 40,725
+     - 6,055
+     - 499
+   * - top-13, clock tree
+     - -0.6 / -0.6
+     - +15.3 / -23.6
+     - 84.4 / 74.6
+     - 533.8 / 336.1
+     - 40,744
+     - 6,050
+     - 348
+   * - top-11, global route
+     - -89.1 / -456
+     - +24.4 / +14.9
+     - 89.1 / 81.6
+     - 548.3 / 348.3
+     - 41,583
+     - 6,127
+     - 1,281
+   * - top-13, global route
+     - -3.7 / -3.7
+     - +24.5 / +14.1
+     - 88.5 / 80.7
+     - 548.3 / 348.3
+     - 41,463
+     - 6,118
+     - 1,385
+ROUTE_ROWS
+
+The one hold miss after the tree (-23.6 ps at FF, from ``scan_in[97]`` into the first flop of its chain) was mended
+at global route. At global route ``bus_clk`` has 29 ps of skew at SS and its port registers are within 16 ps of the
+mean, ``csr_clk`` within 4 ps. Global route used 34% of M3 and 27% of M5, the spine's two vertical layers below M7,
+with no overflow on any layer:
+
+.. code-block:: text
+
+   M3             1693486        577566           34.11%             0 /  0 /  0
+   M5             1258087        337797           26.85%             0 /  0 /  0
+   M7              839977         53878            6.41%             0 /  0 /  0
+   Total          7490782       1384011           18.48%             0 /  0 /  0
+
+The slices' clock pins after the tree, at SS and FF, with the slice's registers by the view's clock tree paths,
+against the mean of the top's registers:
+
+.. code-block:: text
+
+   slow g_slice[0].u_slice clock pin 290.8 ps, internal 479.1 to 555.0, top register mean 533.8
+   slow g_slice[5].u_slice clock pin 306.9 ps, internal 495.2 to 571.1, top register mean 533.8
+   fast g_slice[0].u_slice clock pin 175.5 ps, internal 293.7 to 337.8, top register mean 336.1
+   fast g_slice[5].u_slice clock pin 195.8 ps, internal 314.1 to 358.1, top register mean 336.1
+
+The antenna check after global route finds nothing, as the kit's technology LEF has no antenna rules, and repair has
+no diode to place (``GRT-0246 No diode with LEF class CORE ANTENNACELL found``).
+
+What was not done or not checked
+--------------------------------
+
+- The top has not been run through ``signoff``. Flat timing across the slices and the top was not run either, so
+  every top figure times the slices by their Liberty views, and the slices' figures are their own run's.
+- The row taps drive the slices alone. The spine's own flops hang on the tree builder's register tree, which is
+  balanced to the slices' registers at the root, and ``bus_clk``'s two clusters are the builder's H-tree over the
+  two bands rather than a structure of our own.
+- The trunk balance reads the slow corner. At FF the slices' registers come 0 to 22 ps after the top's mean.
+- ``constraints/pukeko_cce.common.sdc`` sets the driving cell together with the loads, derates and chain map, so
+  the Liberty views are written from ``flow/pukeko_cce/view.sdc``, which repeats everything of the functional
+  mode except the driving cell. A view file among the constraints would keep the two from drifting apart.
+- Static IR drop of the top was not measured.
