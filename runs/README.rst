@@ -272,12 +272,12 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - `Top back end <top_route.rst>`_
    * - top-13
      - ba285b0 (six slices)
-     - crossing nets kept from repair; fill, detailed route, GDS and views
-     - ROUTE_STAGE
-     - ROUTE_WNS
-     - ROUTE_TNS
-     - ROUTE_HOLD
+     - crossing nets kept from repair; fill and detailed route
+     - global route; detailed route stopped in its second iteration
+     - -3.7
+     - -3.7
+     - +24.5 / +14.1
      - 0
-     - ROUTE_DRC
-     - ROUTE_AREA
+     - 16,577 router violations after the first iteration
+     - 6118
      - `Top back end <top_route.rst>`_

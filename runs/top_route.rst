@@ -1,11 +1,11 @@
-Top back end: clock tree, routing and GDS on the routed slice
-=============================================================
+Top back end: clock tree and routing on the routed slice
+========================================================
 
-The top was synthesized again on the views of the routed slice (slice-06's flow at RTL ba285b0, which the top
-reads as given files: LEF, slow, typical and fast Liberty, GDS) and taken from placement through the clock tree,
-global route, fill and detailed route to GDS and its own views. The stages are ``make cts-pukeko_cce``,
-``grt-pukeko_cce``, ``route-pukeko_cce``, ``final-pukeko_cce``, ``gds-pukeko_cce`` and ``views-pukeko_cce``, all
-with ``TOP_THREADS=6``. Each stage saves its database and a report of both corners in
+The top was synthesized again on the views of the slice routed from RTL ba285b0 (LEF, slow, typical and fast
+Liberty and GDS, which the top reads as given files) and taken from placement through the clock tree
+and global route to a started detailed route. The stages are ``make cts-pukeko_cce``,
+``grt-pukeko_cce``, ``route-pukeko_cce``, ``final-pukeko_cce``, ``gds-pukeko_cce`` and ``views-pukeko_cce``, and
+``make doc/images/pukeko_cce.png`` draws the picture, all with ``TOP_THREADS=6``. Each stage saves its database and a report of both corners in
 ``build/pukeko_cce/reports``.
 
 Clock tree
@@ -148,7 +148,6 @@ of top-13 ran with six threads beside other jobs on the machine, so the runtimes
      - 41,463
      - 6,118
      - 1,385
-ROUTE_ROWS
 
 The one hold miss after the tree (-23.6 ps at FF, from ``scan_in[97]`` into the first flop of its chain) was mended
 at global route. At global route ``bus_clk`` has 29 ps of skew at SS and its port registers are within 16 ps of the
@@ -175,9 +174,47 @@ against the mean of the top's registers:
 The antenna check after global route finds nothing, as the kit's technology LEF has no antenna rules, and repair has
 no diode to place (``GRT-0246 No diode with LEF class CORE ANTENNACELL found``).
 
+Detailed route
+--------------
+
+Fill went in ahead of the router, and detailed routing of top-13 started from the global-route database. Its first
+iteration took 20 minutes on six threads and 21 GB, and left the layout with 16,577 violations, against 10,240 for
+the slice after its own first iteration:
+
+.. code-block:: text
+
+       Completing 20% with 1072 violations.
+       elapsed time = 00:02:41, memory = 18518.90 (MB).
+       ...
+       Completing 100% with 12074 violations.
+       elapsed time = 00:20:00, memory = 21085.34 (MB).
+   [INFO DRT-0199]   Number of violations = 16577.
+
+Most of them sit on M2 and M3, which also carry 421 of the 794 mm of wire, while M6 holds 11 mm:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    322      0    170      0     13      0      4      0
+   EOL                  0      0    664      0    245      0     80      0     18      0      1      0      0
+   Metal Spacing      187      0    356      0    781      0    149      0    190      0     70      0      0
+   Recheck             10      0   2417      0   1568      0    435      0     71      0      2      0      0
+   Short                0      1   1253     59   2209      9    106     22    115      0      4      0      3
+   eolKeepOut           0      0   3903      0    697      0    350      0     85      0      8      0      0
+
+The second iteration had brought them to 15,435 at a fifth of its work after six and a half minutes. The run was
+stopped there, since it could not finish together with the final stage, the GDS and the views in the time left. The top therefore has no routed database from this run, and ``final.tcl``,
+``mode_timing.tcl``, the GDS rule and the picture rule have not run. ``views.tcl`` was tried on the clock-tree
+database in place of the final one, with placement parasitics (a fast Liberty view and the abstract), and both came
+out. Global route gave M3 34% and M6 2% of their capacity with the same adjustment of 0.25 on every layer, so the
+next run should raise the adjustment on M2 and M3 and route again from the clock-tree database, judging the change
+at global route by the layer usage before it goes to the router. That was not tried.
+
 What was not done or not checked
 --------------------------------
 
+- Detailed route did not finish (see above), so there is no router violation count, extracted timing, GDS, Liberty
+  view or picture of the routed top yet.
 - The top has not been run through ``signoff``. Flat timing across the slices and the top was not run either, so
   every top figure times the slices by their Liberty views, and the slices' figures are their own run's.
 - The row taps drive the slices alone. The spine's own flops hang on the tree builder's register tree, which is

@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 # 120 um from the nearest row. Repair and legalization left up to eight buffers on such a
 # crossing, stacked along the spine's edge (scan_out[35] took 300 ps in them and missed its
 # budget by 89 ps at global route). They come out, and each crossing gets one buffer at the
-# spine's edge level with the slice pin, ahead of its repeater in the middle of the spine. The
+# spine's edge level with the slice pin, besides its repeater in the middle of the spine. The
 # placement stage keeps repair off the crossing nets, and so do we.
 source flow/pukeko_cce/pins.tcl
 set block [ord::get_db_block]
@@ -27,6 +27,7 @@ foreach name [ports {^scan_(in|out)\[}] {
     continue
   }
   regexp {g_slice\\?\[(\d+)\\?\]} [[$slice_pin getInst] getName] -> index
+  # West slices' outputs and east slices' inputs cross
   set output [string match scan_out* $name]
   if {$index % 2 == $output} {
     continue
