@@ -206,9 +206,41 @@ The second iteration had brought them to 15,435 at a fifth of its work after six
 stopped there, since it could not finish together with the final stage, the GDS and the views in the time left. The top therefore has no routed database from this run, and ``final.tcl``,
 ``mode_timing.tcl``, the GDS rule and the picture rule have not run. ``views.tcl`` was tried on the clock-tree
 database in place of the final one, with placement parasitics (a fast Liberty view and the abstract), and both came
-out. Global route gave M3 34% and M6 2% of their capacity with the same adjustment of 0.25 on every layer, so the
-next run should raise the adjustment on M2 and M3 and route again from the clock-tree database, judging the change
-at global route by the layer usage before it goes to the router. That was not tried.
+out. Global route gave M3 34% and M6 2% of their capacity with the same adjustment of 0.25 on every layer. A global
+route alone from the clock-tree database (no repair, no crossing change) with adjustments of 0.6 on M2, 0.5 on M3
+and 0.2 above took a third of the demand off M3 and a quarter off M2, moved it to M5 to M7, and still had no
+overflow, for 1% more wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - demand (global-route units)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - wire (mm)
+   * - 0.25 on every layer (top-13)
+     - 168,028
+     - 577,566
+     - 226,734
+     - 337,797
+     - 20,008
+     - 53,878
+     - 864.8
+   * - 0.6 on M2, 0.5 on M3, 0.2 above
+     - 128,372
+     - 380,757
+     - 251,807
+     - 458,781
+     - 46,149
+     - 124,387
+     - 874.5
+
+Those adjustments are the next change to the global route stage, to be judged by the router's first iterations.
+They are not in ``backend.tcl`` yet, and their effect on timing was not measured.
 
 What was not done or not checked
 --------------------------------
