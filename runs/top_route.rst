@@ -2,11 +2,11 @@ Top back end: clock tree and routing on the routed slice
 ========================================================
 
 The top was synthesized again on the views of the slice routed from RTL ba285b0 (LEF, slow, typical and fast
-Liberty and GDS, which the top reads as given files) and taken from placement through the clock tree
-and global route to a started detailed route. The stages are ``make cts-pukeko_cce``,
-``grt-pukeko_cce``, ``route-pukeko_cce``, ``final-pukeko_cce``, ``gds-pukeko_cce`` and ``views-pukeko_cce``, and
-``make doc/images/pukeko_cce.png`` draws the picture, all with ``TOP_THREADS=6``. Each stage saves its database and a report of both corners in
-``build/pukeko_cce/reports``.
+Liberty and GDS, which the top reads as given files) and taken from placement through the clock tree and global
+route to a started detailed route. The stages are ``make cts-pukeko_cce``, ``grt-pukeko_cce``,
+``route-pukeko_cce``, ``final-pukeko_cce``, ``gds-pukeko_cce`` and ``views-pukeko_cce``, and
+``make doc/images/pukeko_cce.png`` draws the picture, all with ``TOP_THREADS=6``. Each stage saves its database
+and a report of both corners in ``build/pukeko_cce/reports``.
 
 Clock tree
 ----------
@@ -51,8 +51,8 @@ script then adds buffers at the foot of the trunk or at the root of the register
 With the gates hung on leaves like registers, the gated registers (class table, merge queue entries, counters) came
 about 100 ps after the rest, the skew of ``core_clk`` was 142 ps at SS, and hold repair inserted 6,895 buffers,
 most of them on scan inputs between gated and ungated neighbours (top-10). Each gate now moves up the tree one level
-per pass while its registers are more than 20 ps behind the ungated ones. Three passes moved every gate once or
-twice, the skew fell to 84 ps, and hold repair needed 1,675 buffers (top-11):
+per pass while its registers are more than 20 ps behind the ungated ones. Three passes moved every gate up two
+levels and 17 of them three, the skew fell to 84 ps, and hold repair needed 1,675 buffers (top-11):
 
 .. code-block:: text
 
