@@ -76,6 +76,11 @@ puts "grt: [llength $crossing_buffers] buffers taken off $count chain crossings,
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# M2 and M3 take more reserve. With 0.25 everywhere, the first detailed route (top-13) left 16,577
+# violations, most of them on M2 and M3, which held 421 of 794 mm of wire while M6 held 11 mm.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
 pin_access
 global_route -congestion_report_file $top_build/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
