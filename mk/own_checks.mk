@@ -1,0 +1,60 @@
+# Own checks of the targets that the sign-off command does not measure. Each check-NAME reads
+# the final databases, netlists and SPEF of both levels, and each check-NAME-fault plants a bad
+# input and passes only if its check fails on it. None of them builds a flow stage, so
+# SLICE_BUILD and TOP_BUILD can point at another build folder.
+
+SLICE_BUILD ?= build/cce_slice
+TOP_BUILD ?= build/pukeko_cce
+CHECKS_OUT ?= build/checks
+CHECKS_STA ?= sta -no_init -no_splash -exit -threads 2
+CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit -threads 2
+
+SLICE_ODB ?= $(SLICE_BUILD)/final.odb
+SLICE_FLOORPLAN_ODB ?= $(SLICE_BUILD)/2_floorplan.odb
+SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+SLICE_SPEF ?= $(SLICE_BUILD)/final.spef
+TOP_ODB ?= $(TOP_BUILD)/final.odb
+TOP_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_SPEF ?= $(TOP_BUILD)/final.spef
+
+CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,AO OA SIMPLE,\
+  $(CHECK_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+.PHONY: own-checks placed-netlists
+own-checks: check-scan-shift
+
+# Netlists of the placed levels, to work on the checks before the routed ones exist
+placed-netlists:
+	@mkdir -p $(CHECKS_OUT)
+	NETLIST_ODB=$(SLICE_BUILD)/4_place.odb NETLIST_OUT=$(CHECKS_OUT)/cce_slice_placed.v \
+	  $(CHECKS_OPENROAD) flow/checks/write_netlist.tcl > $(CHECKS_OUT)/placed_netlists.log
+	if [ -f $(TOP_BUILD)/4_place.odb ]; then NETLIST_ODB=$(TOP_BUILD)/4_place.odb \
+	  NETLIST_OUT=$(CHECKS_OUT)/pukeko_cce_placed.v $(CHECKS_OPENROAD) flow/checks/write_netlist.tcl \
+	  >> $(CHECKS_OUT)/placed_netlists.log; fi
+
+# Scan shift simulation in Icarus, on cell models written from the kit's Liberty files
+$(CHECKS_OUT)/cells.v: flow/checks/cell_models.py
+	@mkdir -p $(CHECKS_OUT)
+	python3 flow/checks/cell_models.py $@ $(CHECK_CELL_LIBS)
+
+SCAN_MODELS := --model rtl/macros/fakeram_256x128.sv --model rtl/macros/fakeregfile_128x64.sv
+SCAN_SHIFT = python3 flow/checks/scan_shift.py --cells $(CHECKS_OUT)/cells.v $(SCAN_MODELS)
+
+.PHONY: check-scan-shift check-scan-shift-slice check-scan-shift-top check-scan-shift-fault
+check-scan-shift: check-scan-shift-slice check-scan-shift-top
+
+check-scan-shift-slice: $(CHECKS_OUT)/cells.v
+	$(SCAN_SHIFT) --top cce_slice --netlist $(SLICE_NETLIST) --out $(CHECKS_OUT)/scan_slice
+
+check-scan-shift-top: $(CHECKS_OUT)/cells.v
+	$(SCAN_SHIFT) --top pukeko_cce --netlist $(SLICE_NETLIST) --netlist $(TOP_NETLIST) --out $(CHECKS_OUT)/scan_top
+
+# One flop of a slice chain takes the scan input of the flop before it. The simulation, not the
+# trace, must catch it.
+check-scan-shift-fault: $(CHECKS_OUT)/cells.v
+	! $(SCAN_SHIFT) --top cce_slice --netlist $(SLICE_NETLIST) --out $(CHECKS_OUT)/scan_fault --fault \
+	  > $(CHECKS_OUT)/scan_fault.log
+	grep -E "^(fault|FAIL)" $(CHECKS_OUT)/scan_fault.log
+	grep -q "^FAIL chain" $(CHECKS_OUT)/scan_fault.log
