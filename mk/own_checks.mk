@@ -23,7 +23,8 @@ CHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,AO OA SIMPLE,\
   $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 .PHONY: own-checks placed-netlists
-own-checks: check-scan-shift
+own-checks: check-scan-shift check-slice-utilization check-channels check-slvt-share check-cell-count \
+  check-die-outline check-ir-drop
 
 # Netlists of the placed levels, to work on the checks before the routed ones exist
 placed-netlists:
@@ -58,3 +59,42 @@ check-scan-shift-fault: $(CHECKS_OUT)/cells.v
 	  > $(CHECKS_OUT)/scan_fault.log
 	grep -E "^(fault|FAIL)" $(CHECKS_OUT)/scan_fault.log
 	grep -q "^FAIL chain" $(CHECKS_OUT)/scan_fault.log
+
+# Layout figures of both levels, each in its own OpenROAD session
+LAYOUT_ENV = SLICE_ODB=$(SLICE_ODB) SLICE_FLOORPLAN_ODB=$(SLICE_FLOORPLAN_ODB) TOP_ODB=$(TOP_ODB) CHECKS_OUT=$(CHECKS_OUT)
+LAYOUT_CHECKS := slice-utilization channels slvt-share cell-count die-outline
+
+define layout_check
+.PHONY: check-$(1) check-$(1)-fault
+check-$(1):
+	@mkdir -p $(CHECKS_OUT)
+	$(LAYOUT_ENV) $(CHECKS_OPENROAD) flow/checks/$(subst -,_,$(1)).tcl
+
+check-$(1)-fault:
+	@mkdir -p $(CHECKS_OUT)
+	! $(LAYOUT_ENV) CHECK_FAULT=1 $(CHECKS_OPENROAD) flow/checks/$(subst -,_,$(1)).tcl > $(CHECKS_OUT)/$(1)-fault.log
+	cat $(CHECKS_OUT)/$(1)-fault.log
+	grep -q "$(2)" $(CHECKS_OUT)/$(1)-fault.log
+endef
+
+# Each fault must fail on the line that it aims at
+$(eval $(call layout_check,slice-utilization,^FAIL slice_utilization))
+$(eval $(call layout_check,channels,^FAIL channel_width))
+$(eval $(call layout_check,slvt-share,^FAIL SLVT share cce_slice))
+$(eval $(call layout_check,cell-count,^FAIL cannot read))
+$(eval $(call layout_check,die-outline,^FAIL slices_inside))
+
+# Static IR drop of both levels, read from the sign-off command's reports
+SLICE_SIGNOFF_REPORT ?= build/signoff/cce_slice/report.json
+TOP_SIGNOFF_REPORT ?= build/signoff/pukeko_cce/report.json
+IR_DROP = python3 flow/checks/ir_drop.py --slice $(SLICE_SIGNOFF_REPORT) --top $(TOP_SIGNOFF_REPORT)
+
+.PHONY: check-ir-drop check-ir-drop-fault
+check-ir-drop:
+	$(IR_DROP)
+
+check-ir-drop-fault:
+	@mkdir -p $(CHECKS_OUT)
+	! $(IR_DROP) --fault > $(CHECKS_OUT)/ir-drop-fault.log
+	cat $(CHECKS_OUT)/ir-drop-fault.log
+	grep -q "^fault planted" $(CHECKS_OUT)/ir-drop-fault.log
