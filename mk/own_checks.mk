@@ -24,7 +24,7 @@ CHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,AO OA SIMPLE,\
 
 .PHONY: own-checks placed-netlists
 own-checks: check-scan-shift check-slice-utilization check-channels check-slvt-share check-cell-count \
-  check-die-outline check-ir-drop
+  check-die-outline check-ir-drop check-flat-timing check-clock-skew
 
 # Netlists of the placed levels, to work on the checks before the routed ones exist
 placed-netlists:
@@ -98,3 +98,40 @@ check-ir-drop-fault:
 	! $(IR_DROP) --fault > $(CHECKS_OUT)/ir-drop-fault.log
 	cat $(CHECKS_OUT)/ir-drop-fault.log
 	grep -q "^fault planted" $(CHECKS_OUT)/ir-drop-fault.log
+
+# Flat timing across both levels: each mode with setup at the slow corner and hold at the fast
+# one, one corner to a session. FLAT_LEVEL=cce_slice times the slice alone.
+FLAT_LEVEL ?= pukeko_cce
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_LEVEL=$(FLAT_LEVEL) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF)
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: check-flat-timing check-flat-timing-fault check-clock-skew check-clock-skew-fault
+check-flat-timing:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  log=$(CHECKS_OUT)/flat_$(FLAT_LEVEL)_$$session.log; \
+	  $(FLAT_ENV) FLAT_MODE=$${session%-*} FLAT_CORNER=$${session#*-} $(CHECKS_STA) flow/checks/flat_timing.tcl \
+	    > $$log 2>&1 || status=1; \
+	  grep -vE "^Warning" $$log; \
+	done; exit $$status
+
+check-flat-timing-fault:
+	@mkdir -p $(CHECKS_OUT)
+	! $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow CHECK_FAULT=1 $(CHECKS_STA) flow/checks/flat_timing.tcl \
+	  > $(CHECKS_OUT)/flat-timing-fault.log 2>&1
+	grep -E "^(fault|FAIL)" $(CHECKS_OUT)/flat-timing-fault.log
+	grep -q "^FAIL parasitics" $(CHECKS_OUT)/flat-timing-fault.log
+
+# Clock arrival across the levels, from a flat session in the functional mode at the slow corner
+check-clock-skew:
+	@mkdir -p $(CHECKS_OUT)
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow $(CHECKS_STA) flow/checks/clock_skew.tcl > $(CHECKS_OUT)/clock-skew.log 2>&1; \
+	  status=$$?; grep -vE "^Warning" $(CHECKS_OUT)/clock-skew.log; exit $$status
+
+check-clock-skew-fault:
+	@mkdir -p $(CHECKS_OUT)
+	! $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow CHECK_FAULT=1 $(CHECKS_STA) flow/checks/clock_skew.tcl \
+	  > $(CHECKS_OUT)/clock-skew-fault.log 2>&1
+	grep -E "^(fault|FAIL)" $(CHECKS_OUT)/clock-skew-fault.log
+	grep -q "^FAIL clock skew" $(CHECKS_OUT)/clock-skew-fault.log

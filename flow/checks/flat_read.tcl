@@ -1,0 +1,57 @@
+# Both levels in one flat session at one corner: netlists, each slice copy's SPEF, a mode's SDC
+
+source flow/checks/common.tcl
+set level $::env(FLAT_LEVEL)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+
+# Kit and SRAM views of the corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_${release}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+# Netlists
+foreach variable [concat SLICE_NETLIST SLICE_SPEF [expr {$level eq "pukeko_cce" ? {TOP_NETLIST TOP_SPEF} : {}}]] {
+  if {![file readable $::env($variable)]} {
+    fail "cannot read $::env($variable)"
+  }
+}
+read_verilog $::env(SLICE_NETLIST)
+if {$level eq "pukeko_cce"} {
+  read_verilog $::env(TOP_NETLIST)
+}
+if {![link_design $level]} {
+  fail "cannot link $level"
+}
+
+# Parasitics, the slice's once for each copy. The fault of the flat timing check leaves out the
+# last copy's, or the slice's own.
+set spef_fault [expr {[info exists leave_out_spef] && $leave_out_spef}]
+set slices [get_cells -quiet -filter "ref_name == cce_slice" *]
+if {$level eq "pukeko_cce"} {
+  if {[llength $slices] == 0} {
+    fail "no cce_slice instance in the top netlist"
+  }
+  read_spef $::env(TOP_SPEF)
+  foreach slice [expr {$spef_fault ? [lrange $slices 0 end-1] : $slices}] {
+    read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+  }
+} elseif {!$spef_fault} {
+  read_spef $::env(SLICE_SPEF)
+}
+if {$spef_fault} {
+  puts "fault planted: [expr {$level eq "pukeko_cce" ? "[get_full_name [lindex $slices end]] read" : "slice read"}] without its SPEF"
+}
+
+# Constraints as the sign-off runs read them, with the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+puts "$level, $mode mode, $corner corner ($process), [llength $slices] slice copies"
