@@ -54,4 +54,4 @@ if {$spef_fault} {
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
-puts "$level, $mode mode, $corner corner ($process), [llength $slices] slice copies"
+puts "$level, $mode mode, $corner corner ($process)[expr {[llength $slices] ? ", [llength $slices] slice copies" : ""}]"

@@ -16,7 +16,7 @@ if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unanno
 }
 set missing {}
 if {$unannotated_count > 5000} {
-  set missing [lrepeat $unannotated_count ?]
+  fail "parasitics: $unannotated_count drivers without parasitics"
 } else {
   foreach name [split [string trim $unannotated] "\n"] {
     set name [string trim $name]
