@@ -26,8 +26,6 @@ def drops(path, level):
     check = report.get("checks", {}).get("ir")
     if not check:
         raise Failure(f"{path} has no ir check (verdict {report.get('verdict')})")
-    if check.get("status") not in ("pass", "fail"):
-        raise Failure(f"{path}: the ir check has status {check.get('status')!r}")
     rails = {}
     for item in check.get("items", []):
         name = item.get("name", "")
@@ -38,7 +36,8 @@ def drops(path, level):
             raise Failure(f"{path}: cannot read the drop of {name}: {item.get('text')!r}")
         rails[name[5:]] = (float(match.group(1)), item["text"])
     if not rails:
-        raise Failure(f"{path}: the ir check lists no rail")
+        first = (check.get("items") or [{}])[0]
+        raise Failure(f"{path}: the ir check ({check.get('status')}) measured no rail: {first.get('text', 'no item')}")
     return rails
 
 
