@@ -22,9 +22,11 @@ CHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,AO OA SIMPLE,\
   $(CHECK_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_211120.lib.gz) \
   $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
-.PHONY: own-checks placed-netlists
-own-checks: check-scan-shift check-slice-utilization check-channels check-slvt-share check-cell-count \
-  check-die-outline check-ir-drop check-flat-timing check-clock-skew
+OWN_CHECKS := scan-shift slice-utilization channels slvt-share cell-count die-outline ir-drop flat-timing clock-skew
+
+.PHONY: own-checks own-checks-faults placed-netlists
+own-checks: $(addprefix check-,$(OWN_CHECKS))
+own-checks-faults: $(addsuffix -fault,$(addprefix check-,$(OWN_CHECKS)))
 
 # Netlists of the placed levels, to work on the checks before the routed ones exist
 placed-netlists:

@@ -231,6 +231,7 @@ class Level:
             model = cells.get(cell)
             if model and "SI" in model["inputs"] and "SE" in model["inputs"]:
                 self.flops.append(name)
+        self.flop_set = set(self.flops)
         for left, right in module.assigns:
             for target, source in zip(expand(module, left), expand(module, right)):
                 self.loads.setdefault(source, []).append(("assign", target))
@@ -258,7 +259,7 @@ def trace_chain(level, start, modules, cells, summaries, netlist_name):
             if len(level.drivers.get(current, [])) > 1:
                 raise Failure(f"{netlist_name}: chain from {start} runs on {current}, which has "
                               f"{len(level.drivers[current])} drivers ({', '.join(level.drivers[current][:3])})")
-            if current in outputs and current != net:
+            if current in outputs:
                 terminals.append(("port", current, current_parity))
             for instance, pin in level.loads.get(current, []):
                 if instance == "assign":
@@ -274,8 +275,6 @@ def trace_chain(level, start, modules, cells, summaries, netlist_name):
                     elif model["kind"] in ("buffer", "inverter") and model["outputs"][0] in pins:
                         flip = 1 if model["kind"] == "inverter" else 0
                         pending.append((pins[model["outputs"][0]], current_parity ^ flip))
-        if net in outputs and length > 0 and not terminals:
-            terminals.append(("port", net, parity))
         if len(terminals) != 1:
             found = ", ".join(str(terminal[:2]) for terminal in terminals) or "nothing"
             raise Failure(f"{netlist_name}: chain from {start} reaches {found} after {length} flops")
@@ -283,6 +282,7 @@ def trace_chain(level, start, modules, cells, summaries, netlist_name):
         if terminal[0] == "port":
             return terminal[1], length, terminal[2], members
         if terminal[0] == "flop":
+            # The kit's scan flops have QN only, so every flop inverts the chain
             instance = terminal[1]
             pins = level.instance_pins[instance][1]
             output = "QN" if "QN" in pins else "Q"
@@ -312,7 +312,6 @@ def chain_pairs(module):
 
 def trace_module(name, modules, cells, summaries, netlist_name):
     level = Level(modules[name], modules, cells)
-    level.flop_set = set(level.flops)
     chains = {}
     on_chain = set()
     for start, expected_end in chain_pairs(modules[name]):
