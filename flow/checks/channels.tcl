@@ -50,6 +50,6 @@ dict for {x members} $columns {
   }
   puts [format "column at x %.3f um: %d slices, channels %s um" [microns $block $x] [llength $members] $widths]
 }
-verdict channel_cells [expr {[llength $crowded] == 0}] "[llength $crowded] cells in the channels [lrange $crowded 0 2]"
+verdict channel_cells [expr {[llength $crowded] == 0}] [string trim "[llength $crowded] cells in the channels [lrange $crowded 0 2]"]
 verdict channel_width [expr {$widest <= $limit && $widest > 0}] [format "widest %.3f um, limit %.0f um" $widest $limit]
 finish

@@ -57,7 +57,7 @@ foreach inst $copies {
   }
   dict lappend columns [$box xMin] "[$inst getName] [$inst getOrient]"
 }
-verdict slices_inside [expr {[llength $outside] == 0}] "[llength $copies] slices, [llength $outside] outside the die $outside"
+verdict slices_inside [expr {[llength $outside] == 0}] [string trim "[llength $copies] slices, [llength $outside] outside the die $outside"]
 set layout {}
 set orients {}
 dict for {x members} $columns {

@@ -36,7 +36,7 @@ if {$unannotated_count > 5000} {
 }
 set partly [lmap {line name} [regexp -all -inline -line {^ (\S+)$} $partial] {set name}]
 verdict parasitics [expr {[llength $missing] == 0 && $partial_count == 0}] \
-  "[llength $missing] loaded nets without parasitics [lrange $missing 0 2], $partial_count partly annotated [lrange $partly 0 2]"
+  [string trim "[llength $missing] loaded nets without parasitics[expr {[llength $missing] ? " [lrange $missing 0 2]" : ""}], $partial_count drivers partly annotated [lrange $partly 0 2]"]
 
 # Slack
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
