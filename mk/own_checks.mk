@@ -99,7 +99,7 @@ check-ir-drop-fault:
 	@mkdir -p $(CHECKS_OUT)
 	! $(IR_DROP) --fault > $(CHECKS_OUT)/ir-drop-fault.log
 	cat $(CHECKS_OUT)/ir-drop-fault.log
-	grep -q "^fault planted" $(CHECKS_OUT)/ir-drop-fault.log
+	grep -q "^FAIL ir_drop cce_slice .*: 2.000%" $(CHECKS_OUT)/ir-drop-fault.log
 
 # Flat timing across both levels: each mode with setup at the slow corner and hold at the fast
 # one, one corner to a session. FLAT_LEVEL=cce_slice times the slice alone.

@@ -20,7 +20,7 @@ def drops(path, level):
         with open(path) as stream:
             report = json.load(stream)
     except (OSError, ValueError) as error:
-        raise Failure(f"{level}: cannot read {path}: {error}")
+        raise Failure(f"cannot read {path}: {error}")
     if report.get("name") != level:
         raise Failure(f"{path} is the report of {report.get('name')!r}, not {level}")
     check = report.get("checks", {}).get("ir")
@@ -45,33 +45,43 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice", required=True, help="report.json of the slice's sign-off run")
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
-    parser.add_argument("--fault", action="store_true", help="raise the slice's worst rail to 2%")
+    parser.add_argument("--fault", action="store_true", help="raise the slice's worst rail to 2%%")
     arguments = parser.parse_args()
 
-    try:
-        slice_drops = drops(arguments.slice, "cce_slice")
-        top_drops = drops(arguments.top, "pukeko_cce")
-        if set(slice_drops) != set(top_drops):
-            raise Failure(f"rails differ: slice {sorted(slice_drops)}, top {sorted(top_drops)}")
-    except Failure as error:
-        print(f"FAIL ir_drop: {error}")
-        return 1
-
-    if arguments.fault:
-        rail = max(slice_drops, key=lambda name: slice_drops[name][0])
-        slice_drops[rail] = (2.0, "planted")
-        print(f"fault planted: slice drop on {rail} read as 2%")
-
+    # Each level on its own
     failed = 0
+    levels = {}
+    for level, path in (("cce_slice", arguments.slice), ("pukeko_cce", arguments.top)):
+        try:
+            rails = drops(path, level)
+        except Failure as error:
+            print(f"FAIL ir_drop {level}: {error}")
+            failed += 1
+            continue
+        if arguments.fault and level == "cce_slice":
+            rail = max(rails, key=lambda name: rails[name][0])
+            rails[rail] = (2.0, "planted")
+            print(f"fault planted: slice drop on {rail} read as 2%")
+        for rail, (share, text) in sorted(rails.items()):
+            passed = share <= LEVEL_LIMIT
+            failed += not passed
+            print(f"{'PASS' if passed else 'FAIL'} ir_drop {level} {rail}: {share:.3f}%, limit {LEVEL_LIMIT:g}% ({text})")
+        levels[level] = rails
+
+    # Both levels added
+    if len(levels) < 2:
+        print("FAIL ir_drop total: needs the figures of both levels")
+        return 1
+    slice_drops, top_drops = levels["cce_slice"], levels["pukeko_cce"]
+    if set(slice_drops) != set(top_drops):
+        print(f"FAIL ir_drop total: rails differ, slice {sorted(slice_drops)}, top {sorted(top_drops)}")
+        return 1
     for rail in sorted(slice_drops):
-        slice_share, slice_text = slice_drops[rail]
-        top_share, top_text = top_drops[rail]
-        print(f"{rail}: slice {slice_text}; top {top_text}")
-        total = slice_share + top_share
-        passed = slice_share <= LEVEL_LIMIT and top_share <= LEVEL_LIMIT and total <= TOTAL_LIMIT
+        total = slice_drops[rail][0] + top_drops[rail][0]
+        passed = total <= TOTAL_LIMIT
         failed += not passed
-        print(f"{'PASS' if passed else 'FAIL'} ir_drop {rail}: slice {slice_share:.3f}% + top {top_share:.3f}% = "
-              f"{total:.3f}%, limit {TOTAL_LIMIT:g}% ({LEVEL_LIMIT:g}% each level)")
+        print(f"{'PASS' if passed else 'FAIL'} ir_drop total {rail}: {slice_drops[rail][0]:.3f}% + "
+              f"{top_drops[rail][0]:.3f}% = {total:.3f}%, limit {TOTAL_LIMIT:g}%")
     return 1 if failed else 0
 
 
