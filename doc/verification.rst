@@ -491,3 +491,164 @@ and the time until the ports open are not modelled. A reset takes effect at once
 synchronizers and the port gate of the interface document's "Clocks and resets" section, which the bench checks on the
 RTL. The receive bus, the register port's handshake and synchronizers, counter snapshot timing, the test ports and
 unknown values are not in the model either. The bench checks the bus, the handshakes and unknown values itself.
+
+Own checks
+----------
+
+The sign-off command judges each level on its own. Our own checks cover the rest: a scan shift through every chain,
+timing across both levels in one flat session, and the targets of the specification that no single level's run can
+see. The scripts are in ``flow/checks/`` and their make targets in ``mk/own_checks.mk``. Each reads the final
+databases, netlists and SPEF of both levels from ``SLICE_BUILD`` and ``TOP_BUILD`` (``build/cce_slice`` and
+``build/pukeko_cce`` by default), prints its figures and PASS or FAIL lines, and exits non-zero on a miss and on any
+input that it cannot read. None of them builds a flow stage, so both variables can point at another build folder.
+``make placed-netlists`` writes the netlists of the placed levels into ``build/checks`` for work before routing.
+``make own-checks`` runs every check, and ``make own-checks-faults`` runs every planted fault. A fault target passes
+only if its check fails on the line that the fault aims at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - target
+     - what it checks
+     - planted fault
+   * - ``check-scan-shift``
+     - Every chain from ``scan_in[i]`` to ``scan_out[i]`` is traced in the final netlist, the slice alone and then
+       the top with the slice's netlist under each copy. The trace counts flops and inversions, and fails on a net
+       with two drivers or a scan flop on no chain. Icarus then shifts a random pattern through every chain with
+       ``scan_en`` and ``test_mode`` at 1 and compares every ``scan_out`` bit, delayed by the chain's length and
+       inverted where the chain has an odd number of inversions. The cells are zero-delay models that
+       ``flow/checks/cell_models.py`` writes from the functions of the kit's Liberty files, the clock gate is a
+       latch-based ICG, and the SRAMs are the models in ``rtl/macros/``.
+     - In a copy of the slice netlist one flop of chain 8 takes the scan input of the flop before it, so the chain
+       is one flop short.
+   * - ``check-flat-timing``
+     - Four ``sta`` sessions of one corner each: both modes, setup at SS and hold at FF. The top and slice netlists
+       are linked, the slice's SPEF is read once for every copy with ``-path g_slice[N].u_slice``, the mode's SDC is
+       read as it is and every clock is propagated. Each session prints WNS and TNS and the five worst paths through
+       the slice pins, and fails on negative slack and on a loaded net without parasitics. ``FLAT_LEVEL=cce_slice``
+       times the slice alone.
+     - The last slice copy is read without its SPEF.
+   * - ``check-clock-skew``
+     - A flat session in the functional mode at SS gives, for every slice copy, the mean clock arrival (midway
+       between early and late) at the top's registers that launch into or capture from the slice, at the slice's
+       registers behind its data ports and at all of the slice's registers, and the arrival at the first cells on
+       each slice's clock pin. It fails where the slice's registers and the top's port-side registers differ by
+       more than 5% of the period (55.6 ps).
+     - The first clock cells of the last slice copy are derated ten times.
+   * - ``check-slice-utilization``
+     - Standard cells and SRAMs of the slice's floorplan over its core, 53% within one point.
+     - A fifth of the cells are removed.
+   * - ``check-channels``
+     - The channel between each pair of slices in a column, at most 12 um wide and free of cells.
+     - The south slice of the west column is moved 5 um south.
+   * - ``check-slvt-share``
+     - SLVT cells over all cells for the slice, the top, and the block with every slice copy counted, each at most
+       35%. Cells are counted as sign-off counts placed cells, without macros, fillers, decaps and taps.
+     - Every LVT inverter, buffer and simple gate of the slice is swapped to SLVT.
+   * - ``check-cell-count``
+     - Top cells plus slice cells times the number of copies, against about 208,000, which we take as within 10%.
+     - The slice database is cut short after 1 MB.
+   * - ``check-die-outline``
+     - The top's die against the outline that the specification states, both outlines rectangular, every slice
+       inside the die, in two columns of equal count and opposite orientation.
+     - One slice is moved across the east edge.
+   * - ``check-ir-drop``
+     - The worst drop of each rail, read from the ``drop/VDD`` and ``drop/VSS`` items of the ``ir`` check in each
+       level's sign-off report (``SLICE_SIGNOFF_REPORT`` and ``TOP_SIGNOFF_REPORT``, by default
+       ``build/signoff/NAME/report.json``), at most 1.5% at each level and 3% for both added.
+     - The slice's worst rail is read as 2%.
+
+Faults are planted in memory or in a copy under ``build/checks``, never in the inputs themselves.
+
+Results
+~~~~~~~
+
+The inputs were the routed slice of 9dbe97f (``final.odb``, ``final.v``, ``final.spef`` and the floorplan database
+of the same build) and the top after its clock tree (``5_cts.odb`` and its netlist from ``make placed-netlists``), since
+the top was not routed when these runs were made. The IR figure comes from ``signoff run signoff/cce_slice.toml -j 2
+--only ir`` on that slice, with its own ``--out`` folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12 18
+
+   * - check
+     - figure
+     - result
+     - top input
+   * - scan shift, slice
+     - 16 chains of 366 and 367 flops, 5,871 of 5,871 scan flops, every compared bit of 495 shift cycles as expected
+     - pass
+     -
+   * - scan shift, top
+     - 124 chains: 96 through the six slice copies and 28 of the top's own (79 to 352 flops, 7,797 flops)
+     - pass
+     - clock tree
+   * - flat timing, slice alone
+     - func setup SS +42.4 ps, func hold FF +6.4 ps, shift setup SS +5,692.1 ps, shift hold FF +14.7 ps, TNS 0,
+       every loaded net annotated
+     - pass
+     -
+   * - slice utilization
+     - 52.99% (5,922.3 um2 of cells and 2,528.1 um2 of SRAMs in a 120.528 x 132.300 um core)
+     - pass
+     -
+   * - channels
+     - 9.180 um in both columns, no cell in them
+     - pass
+     - clock tree
+   * - SLVT share
+     - slice 12.9% (6,656 of 51,725), top 15.0% (6,131 of 40,744), block 13.1%
+     - pass
+     - clock tree
+   * - cells as placed
+     - 351,094 (40,744 + 6 x 51,725), 143,094 (68.8%) over 208,000
+     - fail
+     - clock tree
+   * - die outline
+     - die 321.408 x 462.240 um, rectangular, six slices inside in two columns of three (R0 and MY), but the
+       specification states no outline to compare with
+     - fail
+     - clock tree
+   * - IR drop, slice
+     - VDD 0.759%, VSS 0.722%, both worst at a ring SRAM
+     - pass
+     -
+
+The top-level flat timing, the clock skew across the boundary and the summed IR drop need the routed top's netlist,
+SPEF and sign-off report, which did not exist yet, so those checks fail on their missing inputs.
+
+Every fault target was run on the same inputs, and each check failed on its fault:
+
+.. code-block:: text
+
+   FAIL chain scan_in[8] -> scan_out[8]: 367 flops, inverted, 65 of 128 bits, first miss at cycle 367
+   FAIL parasitics: 52549 drivers without parasitics
+   FAIL slice_utilization: 42.57%, target 53% within 1 point
+   FAIL channel_width: widest 14.180 um, limit 12 um
+   FAIL SLVT share cce_slice: 21358 of 51725 cells, 41.3%, limit 35%
+   FAIL cannot read build/checks/truncated_slice.odb: odb file build/checks/truncated_slice.odb is invalid: ...
+   FAIL slices_inside: 6 slices, 1 outside the die {g_slice\[5\].u_slice}
+   FAIL ir_drop cce_slice VDD: 2.000%, limit 1.5% (planted)
+
+The flat timing fault above was run on the slice alone, where the slice is read without SPEF.
+
+The first runs, on the routed slice of 9f6799b, caught a fault of the netlist. Synthesis ties the scan outputs low
+through a ``TIELO`` and sixteen ``BUFx2`` cells (``_1947_`` to ``_1962_``). Stitching moved each port onto its
+chain's last net but left those buffers on the old nets, which kept the ports' names, so ``write_verilog`` wrote both
+the buffer and an ``assign`` onto every ``scan_out`` port:
+
+.. code-block:: text
+
+   FAIL scan_shift: final.v: chain from scan_in[15] runs on scan_out[15], which has 2 drivers (_1962_.Y, assign from \scan_out[15]1743)
+   FAIL parasitics: 0 loaded nets without parasitics , 16 partly annotated _1947_/Y _1948_/Y _1949_/Y
+
+In the same netlist the sign-off command's workload run failed with wrong windows (``seen 0x000ff1``), so its IR check
+measured no rail. The flow now gives each scan output a buffer of its own and removes the tie net (079e289), and the
+slice of 9dbe97f passes both checks. On the older netlist with the sixteen buffers deleted in a copy, all 16 chains
+had already flushed.
+
+What is open: the top-level flat timing and clock skew, the top's scan shift on its routed netlist, and the summed IR
+drop wait for the routed top and its sign-off report. The die outline fails until the specification states the
+outline, and the cell count stays a known miss.
