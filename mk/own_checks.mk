@@ -1,7 +1,6 @@
-# Own checks of the targets that the sign-off command does not measure. Each check-NAME reads
-# the final databases, netlists and SPEF of both levels, and each check-NAME-fault plants a bad
-# input and passes only if its check fails on it. None of them builds a flow stage, so
-# SLICE_BUILD and TOP_BUILD can point at another build folder.
+# Own checks beside the sign-off command, each with a planted fault
+
+# Inputs. No target here builds them, so they may come from another build folder.
 
 SLICE_BUILD ?= build/cce_slice
 TOP_BUILD ?= build/pukeko_cce
