@@ -55,3 +55,35 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 puts "$level, $mode mode, $corner corner ($process)[expr {[llength $slices] ? ", [llength $slices] slice copies" : ""}]"
+
+# Parasitics on every loaded net. A driver whose net has no load has no wire, so it is left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers.\n(.*)$} $annotation \
+    -> unannotated_count unannotated partial_count partial]} {
+  fail "cannot read report_parasitic_annotation"
+}
+set missing {}
+if {$unannotated_count > 5000} {
+  fail "parasitics: $unannotated_count drivers without parasitics"
+} else {
+  foreach name [split [string trim $unannotated] "\n"] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "cannot find the unannotated driver $name"
+    }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+        [llength [get_ports -quiet -filter "direction == output" [get_full_name $net]]] > 0} {
+      lappend missing $name
+    }
+  }
+}
+set partly [lmap {line name} [regexp -all -inline -line {^ (\S+)$} $partial] {set name}]
+verdict parasitics [expr {[llength $missing] == 0 && $partial_count == 0}] \
+  [string trim "[llength $missing] loaded nets without parasitics[expr {[llength $missing] ? " [lrange $missing 0 2]" : ""}], $partial_count drivers partly annotated [lrange $partly 0 2]"]
