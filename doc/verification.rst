@@ -564,10 +564,10 @@ Faults are planted in memory or in a copy under ``build/checks``, never in the i
 Results
 ~~~~~~~
 
-The inputs were the routed slice of 9dbe97f (``final.odb``, ``final.v``, ``final.spef`` and the floorplan database
-of the same build) and the top after its clock tree (``5_cts.odb`` and its netlist from ``make placed-netlists``), since
-the top was not routed when these runs were made. The IR figure comes from ``signoff run signoff/cce_slice.toml -j 2
---only ir`` on that slice, with its own ``--out`` folder.
+The inputs were the signed-off slice of f65d19a (``final.odb``, ``final.v``, ``final.spef``, the floorplan database
+of the same build and its sign-off report) and the top of the same commit after its clock tree (``5_cts.odb`` and its
+netlist written by ``flow/checks/write_netlist.tcl``), since the top was not routed when these runs were made. The
+flat setup and hold of the slice alone agree with its sign-off run (+32.0 ps at SS and +10.4 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -582,57 +582,62 @@ the top was not routed when these runs were made. The IR figure comes from ``sig
      - pass
      -
    * - scan shift, top
-     - 124 chains: 96 through the six slice copies and 28 of the top's own (79 to 352 flops, 7,797 flops)
+     - 124 chains, 96 through the six slice copies and 28 of the top's own (79 to 352 flops, 7,797 scan flops), every
+       compared bit as expected
      - pass
      - clock tree
    * - flat timing, slice alone
-     - func setup SS +42.4 ps, func hold FF +6.4 ps, shift setup SS +5,692.1 ps, shift hold FF +14.7 ps, TNS 0,
+     - func setup SS +32.0 ps, func hold FF +10.4 ps, shift setup SS +5,677.9 ps, shift hold FF +14.7 ps, TNS 0,
        every loaded net annotated
      - pass
      -
    * - slice utilization
-     - 52.99% (5,922.3 um2 of cells and 2,528.1 um2 of SRAMs in a 120.528 x 132.300 um core)
+     - 52.98% (5,954.3 um2 of cells and 2,528.1 um2 of SRAMs in a 120.528 x 132.840 um core)
      - pass
      -
    * - channels
-     - 9.180 um in both columns, no cell in them
+     - 10.800 um in both columns, no cell in them
      - pass
      - clock tree
    * - SLVT share
-     - slice 12.9% (6,656 of 51,725), top 15.0% (6,131 of 40,744), block 13.1%
+     - slice 15.1% (7,831 of 51,787), top 14.9% (6,033 of 40,461), block 15.1%
      - pass
      - clock tree
    * - cells as placed
-     - 351,094 (40,744 + 6 x 51,725), 143,094 (68.8%) over 208,000
+     - 351,183 (40,461 + 6 x 51,787), 143,183 (68.8%) over 208,000
      - fail
      - clock tree
    * - die outline
-     - die 321.408 x 462.240 um, rectangular, six slices inside in two columns of three (R0 and MY), but the
-       specification states no outline to compare with
+     - die 321.408 x 466.560 um, rectangular, six slices of 121.392 x 133.920 um inside in two columns of three (R0
+       and MY), but the specification states no outline to compare with
      - fail
      - clock tree
    * - IR drop, slice
-     - VDD 0.759%, VSS 0.722%, both worst at a ring SRAM
+     - VDD 0.788%, VSS 0.753%, both worst at a ring SRAM, from the slice's sign-off report
      - pass
      -
 
 The top-level flat timing, the clock skew across the boundary and the summed IR drop need the routed top's netlist,
-SPEF and sign-off report, which did not exist yet, so those checks fail on their missing inputs.
+SPEF and sign-off report, which did not exist yet, so those checks fail on their missing inputs. The clock skew script
+and its fault were tried in a session with the slice of 9dbe97f and its SPEF and an earlier top after its clock tree
+without parasitics, before the parasitics check was shared with it. There the slice registers stood between 12.4 ps before
+and 37.9 ps after the top's port-side registers, the slice clock pins spread over 59.7 ps, and the planted fault
+moved the last copy to +158.1 ps and failed. These figures have no top parasitics and are not a result.
 
-Every fault target was run on the same inputs, and each check failed on its fault:
+Every other fault target was run on the inputs of the table, and each check failed on its fault:
 
 .. code-block:: text
 
    FAIL chain scan_in[8] -> scan_out[8]: 367 flops, inverted, 65 of 128 bits, first miss at cycle 367
-   FAIL parasitics: 52549 drivers without parasitics
+   FAIL parasitics: 52611 drivers without parasitics
    FAIL slice_utilization: 42.57%, target 53% within 1 point
-   FAIL channel_width: widest 14.180 um, limit 12 um
-   FAIL SLVT share cce_slice: 21358 of 51725 cells, 41.3%, limit 35%
+   FAIL channel_width: widest 15.800 um, limit 12 um
+   FAIL SLVT share cce_slice: 21784 of 51787 cells, 42.1%, limit 35%
    FAIL cannot read build/checks/truncated_slice.odb: odb file build/checks/truncated_slice.odb is invalid: ...
    FAIL slices_inside: 6 slices, 1 outside the die {g_slice\[5\].u_slice}
    FAIL ir_drop cce_slice VDD: 2.000%, limit 1.5% (planted)
 
-The flat timing fault above was run on the slice alone, where the slice is read without SPEF.
+The flat timing fault was run on the slice alone, which it reads without SPEF.
 
 The first runs, on the routed slice of 9f6799b, caught a fault of the netlist. Synthesis ties the scan outputs low
 through a ``TIELO`` and sixteen ``BUFx2`` cells (``_1947_`` to ``_1962_``). Stitching moved each port onto its
@@ -646,7 +651,7 @@ the buffer and an ``assign`` onto every ``scan_out`` port:
 
 In the same netlist the sign-off command's workload run failed with wrong windows (``seen 0x000ff1``), so its IR check
 measured no rail. The flow now gives each scan output a buffer of its own and removes the tie net (079e289), and the
-slice of 9dbe97f passes both checks. On the older netlist with the sixteen buffers deleted in a copy, all 16 chains
+slices since then pass both checks. On the older netlist with the sixteen buffers deleted in a copy, all 16 chains
 had already flushed.
 
 What is open: the top-level flat timing and clock skew, the top's scan shift on its routed netlist, and the summed IR
