@@ -582,7 +582,7 @@ flat setup and hold of the slice alone agree with its sign-off run (+32.0 ps at 
      - pass
      -
    * - scan shift, top
-     - 124 chains, 96 through the six slice copies and 28 of the top's own (79 to 352 flops, 7,797 scan flops), every
+     - 124 chains of 79 to 367 flops, 96 through the six slice copies and 28 of the top's own (7,797 scan flops), every
        compared bit as expected
      - pass
      - clock tree
