@@ -284,3 +284,29 @@ of its word.
 
 **Output.** The forwarding stage pushes the update into an update queue of 8 entries, which feeds the slice output
 register while the slice has merge credits. An empty queue passes the update straight to the output register.
+
+Floorplan and clocking
+----------------------
+
+The die is 321.408 x 466.560 um. It holds the six slices in two columns of three on either side of a spine 70.416 um wide, with a south band and a north band of 21.600 um each.
+
+The slice is sized from its synthesized netlist, so that standard cells and SRAMs fill 53% of its core at the
+floorplan. With the RTL of the current run this gives 121.392 x 133.920 um. The record SRAM sits flush with the outer
+and south edges, and the four rings stand along the north edge as two face-to-face pairs whose pins open south onto
+the match unit. The data, clock and reset pins face the spine, and the scan pins are on the outer edge. The west
+column holds the slices as drawn and the east column mirrors them (MY), so that every copy's pins face the spine.
+Rows of slices are 10.800 um apart, which keeps the plain channels under their 12 um limit, and the channels hold no
+cells. The top's cells sit in the spine and the two bands only.
+
+The spine width is set by its wires, not its cells. About 1,600 wires run north and south in it: the 528-bit bus,
+the dispatch trunk, the update spine, counter data, credits, resets, test controls and the top's scan chains. Taking
+half of M3's tracks, M5, and M7 less its power straps gives about 48 wires per um, so the spine needs about 67 um
+when filled to half.
+
+Slices route on M1 to M6 and carry their supply pins on M6. The top routes on M2 to M7, crosses a slice only on M7,
+and joins every slice's M6 straps from M7 straps over the whole die, which are its own supply pins.
+
+``core_clk`` enters at the south end of the spine. The slices' clock pins hang on a trunk of their own up the middle
+of the spine with a tap in each row, and the trunk is delayed so that the slices' registers, at the slice view's
+insertion delay behind the pin, are clocked with the mean of the top's registers. The top's registers of each clock
+are on the tree builder's own tree, and ``bus_clk`` forms one cluster for each of its two stages.

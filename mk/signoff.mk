@@ -1,0 +1,28 @@
+# Sign-off of every level from a clean checkout: the slice and the top to GDS with their views,
+# the sign-off command on each, then the project's own checks on the final layouts. Each part
+# runs even when an earlier one reports a miss, and the target fails at the end if any did.
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OWN_CHECKS ?= check-fourstate own-checks
+
+.PHONY: signoff signoff-cce_slice signoff-pukeko_cce signoff-own-checks
+signoff-cce_slice: final-views-cce_slice
+	signoff run signoff/cce_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-pukeko_cce: signoff-cce_slice gds-pukeko_cce views-pukeko_cce
+	signoff run signoff/pukeko_cce.toml -j $(SIGNOFF_JOBS)
+
+signoff-own-checks: final-views-cce_slice gds-pukeko_cce
+	@failed=""; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(SIGNOFF_OWN_CHECKS)"
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-cce_slice || status=1; \
+	$(MAKE) --no-print-directory signoff-pukeko_cce || status=1; \
+	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
+	exit $$status
