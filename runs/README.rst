@@ -303,3 +303,14 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 16,577 router violations after the first iteration
      - 6118
      - `Top back end <top_route.rst>`_
+   * - top-14
+     - 985132e (six slices)
+     - signed-off slice's views (slice-08), 60% of M2 and 50% of M3 reserved at global route
+     - global route; detailed route started
+     - +8.6
+     - 0
+     - +27.6 / +8.6
+     - 0
+     - detailed route running at the end of the session
+     - 6174
+     - `Top back end <top_route.rst>`_

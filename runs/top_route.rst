@@ -242,6 +242,58 @@ overflow, for 1% more wire:
 Those adjustments are the next change to the global route stage, to be judged by the router's first iterations.
 They are not in ``backend.tcl`` yet, and their effect on timing was not measured.
 
+Top on the signed-off slice (top-14)
+------------------------------------
+
+The slice's outline grew by one row (121.392 x 133.920 um) when its RTL changed for sign-off, so the top was
+synthesized and placed again on the views of slice-08 (RTL 985132e), with the stages of this record at eight
+threads. The clock tree gave +0.6 ps of setup at SS and hold of +20.6 ps (SS) and +13.6 ps (FF), with 81 ps of
+``core_clk`` skew.
+
+Global route now reserves 60% of M2 and 50% of M3, from the layer usage of top-13, and keeps the crossing nets from
+repair. It moved demand up from M2 and M3 as the trial above predicted, with no overflow on any layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - demand, 0.25 everywhere
+     - demand, 0.6 on M2 and 0.5 on M3
+   * - M2
+     - 171,710
+     - 126,320
+   * - M3
+     - 597,720
+     - 409,607
+   * - M4
+     - 228,700
+     - 260,876
+   * - M5
+     - 327,723
+     - 464,831
+   * - M6
+     - 22,252
+     - 52,661
+   * - M7
+     - 60,204
+     - 112,235
+
+Before repair setup read -70.6 ps at SS. After repair the top met setup and hold at both corners on global-route
+parasitics (1,216 s):
+
+.. code-block:: text
+
+   6_grt: slow_setup_wns_ps 8.6
+   slow_hold_wns_ps 27.6
+   fast_hold_wns_ps 8.6
+   bus_clk_slow_setup_ps 201.2
+   core_clk_slow_latency_ps mean 553.1 min 503.7 max 597.5 skew 93.7
+   core_clk_slow_port_register_offset_ps 44.4 ... (0 of 624 beyond 55.6)
+   standard_cells 41252
+
+Detailed route of top-14 was started at fourteen threads at the end of the session; whether the reserve on M2 and
+M3 lets it converge is not known yet.
+
 What was not done or not checked
 --------------------------------
 
