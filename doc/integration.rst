@@ -66,8 +66,8 @@ Test
 In test mode (``test_mode`` = 1) the three resets come straight from their pins. Every flop except the reset
 synchronizers is on a scan chain of at most 400 flops, and no chain mixes clock domains. Each slice has 16 chains
 on its own ``scan_in`` and ``scan_out`` bits, and the top has its own chains for each clock domain. ASAP7's scan flop
-has only an inverted output, so a chain inverts its data for an odd number of flops. The chain map (port bit, clock,
-length and inversion) is written with the netlist.
+has only an inverted output, so a chain inverts its data for an odd number of flops. ``make check-scan-shift`` traces
+the chain map (port bit, length and inversion) from the final netlists and flushes every chain in simulation.
 
 Power
 -----
@@ -80,5 +80,8 @@ Hand-off views
 --------------
 
 Each revision (base and ECO) of each level is handed over as GDS, abstract LEF, Liberty at the slow, typical and fast
-corners, the gate netlist, SPEF at each corner and the SDC of each mode. ``make`` builds them into
-``build/LEVEL/`` (see the README for the targets and for which of them are built today).
+corners, the gate netlist, SPEF and the SDC of each mode. ``make final-views-cce_slice`` writes the slice's into
+``build/cce_slice/`` (``cce_slice.gds``, ``cce_slice.lef``, ``cce_slice_slow.lib``, ``cce_slice_typical.lib``,
+``cce_slice_fast.lib``, ``final.v``, ``final.spef``), and ``make gds-pukeko_cce views-pukeko_cce`` the top's into
+``build/pukeko_cce/``. The SDC of each mode is in ``constraints/``. Today the slice's base revision is built and
+signed off; the top's views wait for its detailed route, and the ECO revision is not built yet.
