@@ -306,11 +306,11 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
    * - top-14
      - 985132e (six slices)
      - signed-off slice's views (slice-08), 60% of M2 and 50% of M3 reserved at global route
-     - global route; detailed route started
+     - global route; detailed route converging, not finished
      - +8.6
      - 0
      - +27.6 / +8.6
      - 0
-     - detailed route running at the end of the session
+     - 18 router violations after six iterations, run ended with the session
      - 6174
      - `Top back end <top_route.rst>`_

@@ -291,8 +291,20 @@ parasitics (1,216 s):
    core_clk_slow_port_register_offset_ps 44.4 ... (0 of 624 beyond 55.6)
    standard_cells 41252
 
-Detailed route of top-14 was started at fourteen threads at the end of the session; whether the reserve on M2 and
-M3 lets it converge is not known yet.
+Detailed route of top-14 ran at fourteen threads. With M2 and M3 reserved, its first iteration left 12,640
+violations where top-13 left 16,577, and the router then converged the way the slice's does:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12640.
+   [INFO DRT-0199]   Number of violations = 2329.
+   [INFO DRT-0199]   Number of violations = 2075.
+   [INFO DRT-0199]   Number of violations = 126.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 18.
+
+The run was 40 minutes in and still working on the last 18 violations when the session ended, so it saved no
+routed database, and the final stage, extraction, GDS and views of the top have still not run.
 
 What was not done or not checked
 --------------------------------
