@@ -57,6 +57,38 @@ foreach port [$block getBTerms] {
 }
 puts "ports: $buffered ports buffered"
 
+# Scan outputs
+# Every scan output leaves on the slice's edge away from the spine in one of the two columns, so
+# the top's wire runs across the whole slice on M7 to reach the spine. With the chain's BUFx2 at
+# the last flop, that wire took the slew at the top's crossing buffer to 671 ps at the slow corner
+# (limit 320). Each scan output's buffer becomes a BUFx12f at its pin, and repair below buffers
+# the wire from the chain's last flop to it.
+set scan_out_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set strengthened 0
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "scan output [$port getName] is not driven by a buffer"
+  }
+  $driver swapMaster $scan_out_master
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $driver setLocation \
+    [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$scan_out_master getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$scan_out_master getHeight])}]
+  $driver setPlacementStatus PLACED
+  incr strengthened
+}
+puts "ports: $strengthened scan output buffers made BUFx12f at their pins"
+
 # Repair on placement parasitics
 estimate_parasitics -placement
 repair_design
