@@ -20,4 +20,27 @@ set_max_delay 6000 -from $test_controls
 set_false_path -hold -from $test_controls
 
 source constraints/pukeko_cce.resets.sdc
+
+# The shift mode times each reset pin against its clock, since the tester drives it in step with
+# the shift clock, while the functional mode drops the pin's hold check at its synchronizer. The
+# flow restores that hold check so that repair pads the pin's path to the synchronizer's first
+# stage: without it the routed top (top-15) missed hold there by 136 ps in shift mode.
+foreach reset_port {core_rst_n bus_rst_n csr_rst_n} {
+  unset_path_exceptions -hold -from [get_ports $reset_port]
+}
 source constraints/pukeko_cce.crossings.sdc
+
+# Margins of the flow, from the first routed top (top-15)
+# The shift mode times the chain inputs and the reset pins against a reference register of its own
+# choosing, which sat up to 15 ps earlier than the one these constraints choose, and the routed
+# wires took another 30 ps from the hold slack at the chains' first flops. Here those pins arrive
+# 30 ps early at their minimum, so that hold repair pads them for either mode. Their maximum
+# delays stay as above.
+foreach {clock resets} {core_clk core_rst_n bus_clk bus_rst_n csr_clk csr_rst_n} {
+  set_input_delay {*}[dict get $reference $clock] -min -30 \
+    [get_ports [concat [dict get $scan_inputs $clock] $resets]]
+}
+# The register port's held request reaches the read-hold registers through the class table's read
+# multiplexer, which lost 54 ps from global route to the extracted route. The flow bounds it 60 ps
+# tighter than the crossing's 1 ns.
+set_max_delay 940 -ignore_clock_latency -from $held_request -to [get_clocks core_clk]

@@ -306,6 +306,75 @@ violations where top-13 left 16,577, and the router then converged the way the s
 The run was 40 minutes in and still working on the last 18 violations when the session ended, so it saved no
 routed database, and the final stage, extraction, GDS and views of the top have still not run.
 
+Top-14 routed: top-15
+---------------------
+
+The detailed route of top-14 had in fact saved its database just before that session ended: the router ended with
+no violation after 3,132 s at fourteen threads (``7_route.log``), and check_antennas found nothing:
+
+.. code-block:: text
+
+       Completing 100% with 0 violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:09:22, elapsed time = 00:50:33, memory = 26952.86 (MB), peak = 32231.01 (MB)
+
+The final stage, the GDS, the abstract and the three Liberty views then ran on it at four threads (top-15). On
+extracted parasitics in the flow's constraints setup fell from +8.6 ps at global route to -42.7 ps, on seven
+read-hold registers of the register port behind the class table's read multiplexer, whose crossing is bounded to
+1 ns (+11.2 ps at global route); hold read -15.1 ps (SS) and -5.1 ps (FF) on chain inputs:
+
+.. code-block:: text
+
+   8_final: slow_setup_wns_ps -42.7
+   slow_hold_wns_ps -15.1
+   fast_hold_wns_ps -5.1
+   core_clk_slow_setup_ps 6.6
+   bus_clk_slow_setup_ps 172.1
+   core_clk_slow_latency_ps mean 515.9 min 464.9 max 560.9 skew 96.0
+
+The first sign-off run of the top (every check but drc, then drc and lvs in a run of their own) passed lvs and
+every check whose open row it found empty, and failed two:
+
+.. code-block:: text
+
+   OPEN  electrical   6 of 13 items passed
+        fail slew/func/SS: 87 pins over; worst crossing_buffer_6718818/A 0.6714 ns (at most 0.32)
+        fail port_buffers: 157 ports meet logic with no buffer or pad between: bus_rst_n, core_rst_n, csr_addr[0], ...
+   OPEN  slack        22 of 30 items passed
+        fail setup/func/SS: -0.042671 ns, u_csr_port/hold_addr_q[3]$_DFFE_PP_/QN to u_csr_port/read_hold_q[2]$_SDFFCE_PP0P_/D
+        fail hold/func/SS: -0.015739 ns, scan_in[118] to u_merge/g_queue[5].u_queue/g_entry[3].entry_q[0]$_DFF_P_/SI
+        fail hold/shift/SS: -0.13615 ns, core_rst_n to u_core_reset/stage1$_DFF_P_/D
+   PASS  lvs          (GDS metal and vias traced to the cells' pins; the kit has no LVS deck)
+
+Their causes, read from the reports and the database, and the changes made for them:
+
+- Slew: 39 of the 87 pins are the top's crossing buffers of the west slices' scan outputs. Each slice chain ends on
+  a BUFx2 beside its last flop, which drove the wire across the slice to its outer edge and, at the top, 121 um of
+  M7 back over the slice to the spine (up to 671 ps). The slice now drives each scan output with a BUFx12f at the
+  pin. The other 48 pins are top nets that repair left just under the limit on global-route parasitics; the top's
+  repair now keeps 15% of slew and 10% of load in reserve, as the slice's does.
+- Port buffers: the top's placement took every synthesis buffer out and put none back at the register port, the
+  resets, four stream handshakes and the chain ports that reach a slice directly. The placement stage now gives
+  every signal port a buffer of its own, as the slice's does.
+- Setup: the register port's crossing lost 54 ps between global route and extraction. The flow now bounds it to
+  940 ps, 60 ps under the crossing's 1 ns.
+- Hold: the shift mode times the reset pins at their synchronizers, which the flow's constraints did not, and it
+  times the chain inputs against a reference register up to 15 ps earlier than the flow's. The flow now keeps the
+  reset pins' hold checks and gives the chain inputs and reset pins 30 ps less minimum input delay.
+
+An ECO stage on the routed database (``make eco-pukeko_cce``: extraction in a session of its own, then repair on
+those parasitics, legalization of the new cells with every other cell locked, and a detailed route of the changed
+nets and their neighbours' nets) repaired top-15 to no slew miss, +14.4 ps setup and +5.1 ps hold in the flow's
+constraints with 187 hold buffers and 66 repair buffers. Its detailed route stopped each time with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_merge/g_queue\[3\].u_queue/g_entry\[2\].entry_q\[3\]$_DFF_P_/D does not have access point
+
+first with the changed nets alone rerouted, then with the nets of every cell within 1 um of a changed cell, then
+with the new cells kept a site from their neighbours. It is therefore not in the chain to the final database, and
+the fixes above went into the flow instead.
+
 What was not done or not checked
 --------------------------------
 

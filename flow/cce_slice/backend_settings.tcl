@@ -17,8 +17,10 @@ set setup_margin 20
 set hold_buffer_percent 40
 
 # Slew and capacitance are repaired with a margin, since extraction gave up to 12% more slew
-# than the global route's estimate on the window unit's wide fanouts.
-set slew_margin 15
+# than the global route's estimate on the window unit's wide fanouts. With 15% the run with the
+# strong scan outputs (slice-09) still had 38 pins up to 3% over at FF, on the scan enable's
+# fanout in the reply queues.
+set slew_margin 25
 set cap_margin 10
 
 # Global route

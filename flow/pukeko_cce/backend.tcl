@@ -12,6 +12,12 @@ set clock_wire_layer M5
 set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 30
+set eco_hold_margin 5
+# Slew and load margins, as in the slice: the first routed top (top-15) had 48 pins over the
+# 320 ps slew limit at the slow corner besides the slices' scan outputs, at repair on global-route
+# parasitics without a margin.
+set slew_margin 15
+set cap_margin 10
 
 # Routing
 # The slices block M1 to M6 over their outlines, so the top crosses them on M7 alone.

@@ -260,7 +260,7 @@ estimate_parasitics -placement
 top_stage_report 5_cts_before_repair
 
 # Repair at both corners
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -35,7 +35,8 @@ foreach name [ports {^scan_(in|out)\[}] {
   foreach net [nets_to_slice_pin $port] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_repeater_* [$inst getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_repeater_* [$inst getName]]
+          && ![string match *_port_buffer [$inst getName]]} {
         lappend crossing_buffers [$inst getName]
       }
     }
@@ -87,7 +88,7 @@ estimate_parasitics -global_routing
 top_stage_report 6_grt_before_repair
 
 # Repair, with the moved cells routed again
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental

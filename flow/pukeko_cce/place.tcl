@@ -53,6 +53,48 @@ foreach name [ports {^csr_}] {
 place_scan_ports $chain_ends $register_port_top
 puts "Scan: [top_scan_crossings BUFx12f_ASAP7_75t_L] chain crossings repeated in the spine"
 
+# Port buffers
+# Every signal port meets a buffer of its own, so that the wire across the boundary sees the
+# buffer and not the logic. The first routed top (top-15) had 157 ports without one: the
+# register port, the resets, four stream handshakes and the chain ports that reach a slice
+# directly. Ports whose only load or driver is a buffer already, the crossing repeaters among
+# them, keep it.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$port getName] in {core_clk bus_clk csr_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set inner [odb::dbNet_create $block "[string map {[ _ ] {}} [$port getName]]_port"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $port_master "[string map {[ _ ] {}} [$port getName]]_port_buffer"]
+  if {[$port getIoType] == "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "Ports: $buffered ports buffered"
+
 # Repair and legalization
 # A buffer that repair drops into a channel or over a slice is legalized into the spine or
 # a band, possibly far from its wire, so a second setup repair sizes buffers where they

@@ -104,10 +104,11 @@ top_stage = start=$$SECONDS; $(3) $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/l
   || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
   echo "elapsed $$((SECONDS - start)) s" >> $(TOP_BUILD)/logs/$(1).log
 
-.PHONY: cts-pukeko_cce grt-pukeko_cce route-pukeko_cce final-pukeko_cce gds-pukeko_cce views-pukeko_cce
+.PHONY: cts-pukeko_cce grt-pukeko_cce route-pukeko_cce eco-pukeko_cce final-pukeko_cce gds-pukeko_cce views-pukeko_cce
 cts-pukeko_cce: $(TOP_BUILD)/5_cts.odb
 grt-pukeko_cce: $(TOP_BUILD)/6_grt.odb
 route-pukeko_cce: $(TOP_BUILD)/7_route.odb
+eco-pukeko_cce: $(TOP_BUILD)/7_eco.odb
 final-pukeko_cce: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/8_final_func.rpt \
   $(TOP_BUILD)/reports/8_final_shift.rpt
 gds-pukeko_cce: $(TOP_BUILD)/final.gds
@@ -122,6 +123,15 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb flow/pukeko_cce/grt.tcl $(TOP_BAC
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/pukeko_cce/route.tcl flow/pukeko_cce/backend.tcl
 	$(call top_stage,7_route,flow/pukeko_cce/route.tcl)
+
+# ECO on the routed database: its parasitics in a session of their own, then the repair. Not
+# yet in the chain to the final database: on top-15 its detailed route stopped with DRT-1231 (a
+# flop's D pin without an access point) in each of three tries.
+$(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/extract.tcl
+	$(call top_stage,7_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/pukeko_cce/eco.tcl $(TOP_BACKEND)
+	$(call top_stage,7_eco,flow/pukeko_cce/eco.tcl)
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
 	$(call top_stage,8_final,flow/pukeko_cce/final.tcl)

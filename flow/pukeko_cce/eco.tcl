@@ -1,0 +1,173 @@
+# Top ECO on the routed database
+#
+# The last slew, setup and hold misses of the routed top are repaired on its extracted
+# parasitics, each corner read on its own. Only new and resized cells move: every other cell is
+# locked while they are legalized. The nets of the cells that changed lose their wires and are
+# routed again from an incremental global route; every other wire stays.
+
+source flow/pukeko_cce/backend.tcl
+source flow/pukeko_cce/stage_report.tcl
+read_db $top_build/7_route.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_build/7_route.spef
+}
+top_stage_report 7_eco_before
+
+# Every cell as routed
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# The chain crossings' nets were kept from repair up to the route, which left the wires that a
+# slice's scan output drives across its neighbour's column without a slew repair. They are free now.
+set freed 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+puts "eco: $freed nets freed for repair"
+
+# Repair
+# The hold margin is small: the routed top has thousands of endpoints within the flow's margin,
+# which a wider one would pad to no purpose (25 ps took 7,729 buffers on top-15).
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Legalization of the new and resized cells alone, each kept a site away from its neighbours: on
+# top-15, a hold buffer that abutted a flop left the flop's D pin without an access point
+# (DRT-1231), even with the neighbours' wires taken up.
+set locked {}
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend padded $name
+  }
+}
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the nets whose cells changed
+# A routed neighbour's wires can cover every access point of a pin whose net is routed again,
+# and the router then stops with DRT-1231. So the nets of every cell that overlaps the
+# changed cells' outlines widened by 1 um lose their wires too.
+set changed_cells {}
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![info exists before($name)]} {
+    incr added
+  } elseif {[lindex $before($name) 0] ne $master} {
+    incr resized
+  } elseif {[lindex $before($name) 1] ne [$inst getLocation] || [lindex $before($name) 2] ne [$inst getOrient]} {
+    incr moved
+  } else {
+    continue
+  }
+  lappend changed_cells $inst
+}
+set changed_nets [dict create]
+proc eco_mark_nets {inst {types {SIGNAL CLOCK}}} {
+  upvar changed_nets changed_nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in $types} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach inst $changed_cells {
+  eco_mark_nets $inst
+}
+set direct [dict size $changed_nets]
+
+# Standard cells in bins of 5 um, for the neighbours
+set bin [ord::microns_to_dbu 5.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      lappend bins($x,$y) $inst
+    }
+  }
+}
+set margin [ord::microns_to_dbu 1.0]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![info exists bins($x,$y)]} {
+        continue
+      }
+      foreach other $bins($x,$y) {
+        set obox [$other getBBox]
+        if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > $y0 && [$obox yMin] < $y1} {
+          eco_mark_nets $other SIGNAL
+        }
+      }
+    }
+  }
+}
+array unset bins
+
+set rewired 0
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved; $direct nets on them,\
+  [expr {[dict size $changed_nets] - $direct}] more on their neighbours, $rewired of all unrouted"
+global_route -end_incremental -congestion_report_file $top_build/reports/7_eco_congestion.rpt
+
+# Fill and detailed route
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+# A pin without an access point stops the router for good (DRT-1231): on top-15 it ended the
+# session, and a catch here did not see it.
+detailed_route -output_drc $top_build/reports/7_eco_drc.rpt \
+  -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file $top_build/reports/7_eco_antenna.rpt
+
+write_db $top_build/7_eco.odb
