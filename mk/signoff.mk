@@ -3,7 +3,7 @@
 # runs even when an earlier one reports a miss, and the target fails at the end if any did.
 
 SIGNOFF_JOBS ?= 8
-SIGNOFF_OWN_CHECKS ?= check-fourstate own-checks
+SIGNOFF_OWN_CHECKS ?= check-fourstate check-fourstate-gates own-checks
 
 .PHONY: signoff signoff-cce_slice signoff-pukeko_cce signoff-own-checks
 signoff-cce_slice: final-views-cce_slice
