@@ -122,6 +122,28 @@ so they are estimates. Hold columns give SS / FF.
      - 0 (router), 0 (DRC deck)
      - 6667
      - `Slice sign-off <slice_signoff.rst>`_
+   * - slice-09
+     - 985132e (flow at 1257dbf)
+     - each scan output on a BUFx12f at its pin, for the top's crossings
+     - routed, sign-off run: slew 3% over at FF
+     - +43.4 (flow)
+     - 0
+     - 
+     - 0 (global route)
+     - 0 (router)
+     - 6674
+     - `Slice sign-off <slice_signoff.rst>`_
+   * - slice-10
+     - 985132e (flow at 1bf375e)
+     - slew repair margin 25% from the clock tree on
+     - routed, SIGNOFF PASS
+     - +40.9
+     - 0
+     - +30.8 / +9.7
+     - 0 (global route)
+     - 0 (router), 0 (DRC deck)
+     - 6674
+     - `Slice sign-off <slice_signoff.rst>`_
    * - check-01
      - 129c693
      - floorplan and scan check with each planted fault

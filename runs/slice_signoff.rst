@@ -123,3 +123,61 @@ views.
 The outline follows the synthesized cell count at 53% starting utilization, so the 333 cells
 that the packed matrix added grew the slice by one row (0.54 um), and the top had to be placed
 again on the new abstract.
+
+Slice-09 and slice-10: scan outputs for the top
+-----------------------------------------------
+
+The first routed top (top-15) showed up to 671 ps of slew at the top's buffers that take a west slice's scan
+output across the slice to the spine: each chain ended on a BUFx2 beside its last flop, which drove the wire to
+the slice's outer edge and then, at the top, 121 um of M7 back over the slice. The placement stage of the slice now
+turns each scan output's buffer into a BUFx12f at its pin (``ports: 16 scan output buffers made BUFx12f at their
+pins``), and repair buffers the wire from the last flop to it. RTL, floorplan and outline are unchanged.
+
+Slice-09 (placement to views, slew margin 15%) failed one check of its sign-off run:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 10 pins over; worst g_reply_queue[0].u_queue/g_entry[2].data[69]$_DFF_P_/SE 0.3213 ns (at most 0.32)
+        fail slew/func/FF: 38 pins over; worst load_slew211/A 0.3301 ns (at most 0.32)
+   SIGNOFF FAIL cce_slice (not signed off): 26 passed; failed: electrical
+
+Slice-10 keeps 25% of slew in reserve from the clock tree on, and passes the whole run (``signoff run
+signoff/cce_slice.toml -j 4 --record``, 11 minutes, beside the top's run):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+        slew/func/SS 0 pins over; worst g_reply_queue[0].u_queue/g_entry[2].data[69]$_DFF_P_/SE 0.31 ns (at most 0.32)
+        slew/func/FF 0 pins over; worst ... 0.3129 ns (at most 0.32)
+   SIGNOFF PASS cce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-08
+     - slice-10
+   * - setup at SS, extracted (ps)
+     - +32.0 (estimate)
+     - +40.9 (estimate)
+   * - hold at SS / FF (ps)
+     - +30.6 / +10.4
+     - +30.8 / +9.7
+   * - cells after routing
+     - 51,787
+     - 51,811
+   * - standard-cell area (um2)
+     - 6,667
+     - 6,674
+   * - static IR drop (VDD / VSS)
+     - 0.79%
+     - 0.79% / 0.75%
+   * - power at TT on the workload (mW)
+     - 35.4
+     - 35.4
+   * - detailed route (s)
+     - 1,983
+     - 1,971
+
+The worst slew is still within 3% of the limit on the scan enable's fanout in the reply queues.
