@@ -333,6 +333,28 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0
      - +27.6 / +8.6
      - 0
-     - 18 router violations after six iterations, run ended with the session
+     - 0 router violations after the route ended (it had saved its database; see top-15)
      - 6174
+     - `Top back end <top_route.rst>`_
+   * - top-15
+     - 985132e (six slices)
+     - top-14's routed database: final stage, GDS, views, sign-off run in two parts (four threads)
+     - routed; sign-off: slack and electrical fail
+     - -42.7 (register-port crossing)
+     - -109.2
+     - -15.7 / -5.1 (func); -136.2 (shift, SS)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6174
+     - `Top back end <top_route.rst>`_
+   * - top-16
+     - 985132e, flow 1bf375e
+     - slice-10's views; port buffers, slew and load reserve, flow margins for the crossing, chain inputs and resets
+     - routed, whole sign-off run: slack, electrical and routing fail
+     - -39.6 (output scan_out[49])
+     - -47.4
+     - met at every corner in both modes
+     - 0
+     - 1 (router, M3 spacing)
+     - 6219
      - `Top back end <top_route.rst>`_

@@ -375,6 +375,57 @@ first with the changed nets alone rerouted, then with the nets of every cell wit
 with the new cells kept a site from their neighbours. It is therefore not in the chain to the final database, and
 the fixes above went into the flow instead.
 
+Top on the current flow: top-16
+-------------------------------
+
+Top-16 is the top of the flow of commit 1bf375e, built from synthesis on the views of slice-10 with
+``make gds-pukeko_cce views-pukeko_cce TOP_THREADS=10`` (every stage at ten threads). Placement buffered 438 ports.
+Clock tree and global route met timing in the flow's constraints, which now carry the margins above:
+
+.. code-block:: text
+
+   5_cts: slow_setup_wns_ps 1.3    slow_hold_wns_ps 30.0   fast_hold_wns_ps 14.0   (290 s)
+   6_grt: slow_setup_wns_ps 10.0   slow_hold_wns_ps 34.7   fast_hold_wns_ps 13.6   (785 s)
+
+The detailed route ran all 64 iterations (5,260 s, 30 GB at its peak) and left one violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11978.
+   [INFO DRT-0199]   Number of violations = 2273.
+   [INFO DRT-0199]   Number of violations = 1909.
+   [INFO DRT-0199]   Number of violations = 116.
+   ...
+   [INFO DRT-0199]   Number of violations = 1.
+   violation type: Metal Spacing   srcs: net:net3016 net:VSS   bbox = (191.0520, 97.7090) - (191.0700, 97.7230) on Layer M3
+
+Its whole sign-off run (``signoff run signoff/pukeko_cce.toml -j 12 --record``) passed every check but three:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 50 pins over; worst wire18575/A 0.5059 ns (at most 0.32), crossing_buffer_4918512/A 0.4771 ns (at most 0.32)
+   OPEN  slack        28 of 30 items passed
+        fail setup/func/SS: -0.00783 ns (at least 0), scan_in[36] to g_slice[2].u_slice/scan_in[4]
+        fail output_setup/func/SS: -0.039649 ns (at least 0), g_slice[3].u_slice/scan_out[1] to scan_out[49]
+   OPEN  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M3: 1 ...: VSS and net3016 at 191.061 97.716 um
+
+Hold now passes in both modes at every corner, the register port's crossing has +54 ps against its 1 ns, and every
+port has a buffer. The remaining slack and slew misses are on the chain ports: a chain port that reaches a slice
+directly has its pin on the die edge beside that slice, and the new port buffer, which has no row there, was
+legalized into the spine 126 um away, so its wires cross the slice twice:
+
+.. code-block:: text
+
+   scan_in_36_port_buffer (BUFx2_ASAP7_75t_R) at 126.036,263.79   A: port scan_in[36] at 0.0,263.856
+                                                                   Y: g_slice[2].u_slice/scan_in[4] at 3.456,166.32
+   scan_out_49_port_buffer (BUFx3_ASAP7_75t_R) at 193.752,256.77  Y: port scan_out[49] at 321.324,256.656
+
+The next change is to put those ports' pins where their buffers can stand (the gaps between the slices, as the
+top's own chains do) or to buffer them beside the slice edge; the crossing buffers' inputs (up to 477 ps) are the
+rest of the slew misses. Flat timing reads the same ports as the worst paths (-119.2 ps at scan_in[36]).
+
 What was not done or not checked
 --------------------------------
 
