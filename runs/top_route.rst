@@ -372,8 +372,12 @@ constraints with 187 hold buffers and 66 repair buffers. Its detailed route stop
    [ERROR DRT-1231] Pin u_merge/g_queue\[3\].u_queue/g_entry\[2\].entry_q\[3\]$_DFF_P_/D does not have access point
 
 first with the changed nets alone rerouted, then with the nets of every cell within 1 um of a changed cell, then
-with the new cells kept a site from their neighbours. It is therefore not in the chain to the final database, and
-the fixes above went into the flow instead.
+with the new cells kept a site from their neighbours. The flop, its neighbours and all its nets were unchanged and
+still routed in the ECO's database (read from ``7_eco_placed.odb``, which the stage now writes before routing). A
+route-only session on that database with ``pin_access`` run first stopped on the same pin; one with that flop's
+nets unrouted as well was stopped before its router began, to free memory for top-16's route, so it was not
+judged. The stage is therefore not in the chain to the final database, and the fixes above went into the flow
+instead.
 
 Top on the current flow: top-16
 -------------------------------
