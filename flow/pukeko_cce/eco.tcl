@@ -163,15 +163,3 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 write_db $top_build/7_eco_placed.odb
-if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
-  exit
-}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_routing_layer-$max_routing_layer
-# A pin without an access point stops the router for good (DRT-1231): on top-15 it ended the
-# session, and a catch here did not see it.
-detailed_route -output_drc $top_build/reports/7_eco_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file $top_build/reports/7_eco_antenna.rpt
-
-write_db $top_build/7_eco.odb

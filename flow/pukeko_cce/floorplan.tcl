@@ -123,10 +123,11 @@ set south_y [snap_up $band_target $y_grid]
 set north_y [expr {$south_y + ($slice_rows - 1) * $row_pitch + $slice_height}]
 set die_height [snap_up [expr {$north_y + $band_target}] $y_grid]
 
+# The core spans the die's width, so that rows run along the outer edge of each column as
+# well. The chain ports that meet a slice there get their buffers beside their pins.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \
-  -core_area [list [um $edge_margin] [um $core_inset] \
-    [um [expr {$die_width - $edge_margin}]] [um [expr {$die_height - $core_inset}]]]
+  -core_area [list 0 [um $core_inset] [um $die_width] [um [expr {$die_height - $core_inset}]]]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # Slices
@@ -150,18 +151,19 @@ dict for {index inst} $slices {
 
 # Keep-outs
 # Each column, slices and channels together, is a hard placement blockage, and rows are cut
-# out of it, so the top's cells sit in the spine and the bands only and the channels stay
-# plain. A halo of four rows keeps cells off the slice edges for pin access.
+# out of it, so the top's cells sit in the spine, the bands and the strips along the die's
+# west and east edges, and the channels stay plain. A halo of four rows keeps cells off the
+# slice edges for pin access.
 set column_boxes {}
 foreach column {0 1} {
   set slices_in_column [expr {($slice_count + 1 - $column) / 2}]
   set top [expr {$south_y + ($slices_in_column - 1) * $row_pitch + $slice_height + $halo}]
   if {$column == 0} {
-    lappend column_boxes [list 0 [expr {$south_y - $halo}] \
+    lappend column_boxes [list [expr {$west_x - $halo}] [expr {$south_y - $halo}] \
       [expr {$spine_left + $halo}] $top]
   } else {
     lappend column_boxes [list [expr {$spine_right - $halo}] [expr {$south_y - $halo}] \
-      $die_width $top]
+      [expr {$east_x + $slice_width + $halo}] $top]
   }
 }
 foreach box $column_boxes {

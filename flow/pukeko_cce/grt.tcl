@@ -13,9 +13,11 @@ set_dont_use $dont_use_cells
 # A slice chain whose port is on the far edge leaves or enters the slice on its outer edge,
 # 120 um from the nearest row. Repair and legalization left up to eight buffers on such a
 # crossing, stacked along the spine's edge (scan_out[35] took 300 ps in them and missed its
-# budget by 89 ps at global route). They come out, and each crossing gets one buffer at the
-# spine's edge level with the slice pin, besides its repeater in the middle of the spine. The
-# placement stage keeps repair off the crossing nets, and so do we.
+# budget by 89 ps at global route). They come out, and each crossing gets one buffer in the
+# strip beside the slice's outer edge, level with the port's channel or band, besides its
+# repeater in the middle of the spine. With that buffer at the spine's edge (top-16), the
+# slice pin drove the whole way round through the channel, up to 260 um and 466 ps of slew.
+# The placement stage keeps repair off the crossing nets, and so do we.
 source flow/pukeko_cce/pins.tcl
 set block [ord::get_db_block]
 set crossing_buffers {}
@@ -55,11 +57,12 @@ if {[llength $crossing_buffers] > 0} {
 set count 0
 foreach {port slice_pin} $crossings {
   set box [[$slice_pin getInst] getBBox]
-  lassign [$slice_pin getAvgXY] - - pin_y
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
   if {[string match scan_out* [$port getName]]} {
-    set x [expr {[$box xMax] + [dbu 2.0]}]
+    set x [expr {[$box xMin] - [dbu 2.4]}]
   } else {
-    set x [expr {[$box xMin] - [dbu 3.0]}]
+    set x [expr {[$box xMax] + [dbu 1.5]}]
   }
   set net [get_nets [[$slice_pin getNet] getName]]
   unset_dont_touch $net

@@ -9,8 +9,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# Rows exist only in the spine and the bands, so the followpin rails stay there. They are
-# strapped straight up to M7 by stacked vias. Every via array up to M7 gets a cut pitch of
+# Rows exist only in the spine, the bands and the outer strips, so the followpin rails stay
+# there. They are strapped straight up to M7 by stacked vias. Every via array up to M7 gets a cut pitch of
 # 0.078 um, since the default V6 array puts cuts 34 nm apart and the rules ask for 45. The M7
 # straps are 0.544 um wide and alternate between VDD and VSS every 5.44 um (85 M7 tracks),
 # which takes about a tenth of M7 and leaves the rest to the top's north-south wires over
@@ -18,8 +18,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.72 \
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 6.176 \
   -extend_to_boundary -snap_to_grid
+
+# The strips beside the columns' outer edges are narrower than the strap pitch, so each gets
+# a VDD and VSS pair of its own.
+set block [ord::get_db_block]
+set halo [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set west_edge [[$block getDieArea] xMax]
+set east_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+  }
+}
+foreach {low high} [list 0 [expr {$west_edge - $halo}] [expr {$east_edge + $halo}] \
+    [[$block getDieArea] xMax]] {
+  set first [expr {[ord::dbu_to_microns [expr {($low + $high) / 2}]] - 0.544}]
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset $first \
+    -number_of_straps 1 -extend_to_boundary -snap_to_grid
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 

@@ -130,8 +130,28 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/pukeko_cce/route.tcl flow/
 $(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/extract.tcl
 	$(call top_stage,7_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
 
-$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/pukeko_cce/eco.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/7_eco_placed.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/pukeko_cce/eco.tcl \
+  $(TOP_BACKEND)
 	$(call top_stage,7_eco,flow/pukeko_cce/eco.tcl)
+
+# The detailed route stops for good on a pin without an access point (DRT-1231). Each such pin
+# goes on a list, and the next try takes up the wires of its cell.
+ECO_ROUTE_TRIES ?= 4
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
+	rm -f $@ $(TOP_BUILD)/eco_unroute.txt
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  log=$(TOP_BUILD)/logs/7_eco_route_$$try.log; \
+	  start=$$SECONDS; \
+	  if ECO_UNROUTE=$(TOP_BUILD)/eco_unroute.txt $(TOP_ENV) $(TOP_OPENROAD) -log $$log \
+	    flow/pukeko_cce/eco_route.tcl && [ -f $@ ]; then \
+	    echo "elapsed $$((SECONDS - start)) s" >> $$log; exit 0; \
+	  fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "try $$try: no access point on $$pins"; \
+	  echo "$$pins" >> $(TOP_BUILD)/eco_unroute.txt; \
+	done; \
+	exit 1
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
 	$(call top_stage,8_final,flow/pukeko_cce/final.tcl)
