@@ -126,9 +126,17 @@ build/$(1)/final.gds: build/$(1)/final.odb
 	  || { tail -20 build/$(1)/logs/9_gds.log; exit 1; }
 
 # Views of the routed level for the level above: abstract LEF, Liberty at each corner in a
-# session of its own, and the GDS
+# session of its own, and the GDS. They are written again only when their inputs change: the
+# top's stages go by the views' dates, and a rewrite in the middle of make signoff rebuilt the
+# top from synthesis.
 .PHONY: final-views-$(1)
-final-views-$(1): build/$(1)/final.gds
+final-views-$(1): build/$(1)/views.stamp
+
+build/$(1)/views.sha: build/$(1)/final.gds flow/slice_views/write_lef.tcl flow/$(1)/views.tcl \
+  constraints/$(1).view.sdc FORCE
+	$$(update_hash)
+
+build/$(1)/views.stamp: build/$(1)/views.sha
 	SLICE_ODB=build/$(1)/final.odb VIEW_OUT=build/$(1)/$(1).lef $(OPENROAD) -exit -no_init \
 	  flow/slice_views/write_lef.tcl > build/$(1)/logs/10_lef.log 2>&1
 	for corner in slow typical fast; do \
@@ -136,6 +144,7 @@ final-views-$(1): build/$(1)/final.gds
 	    > build/$(1)/logs/10_lib_$$$$corner.log 2>&1 || { tail -20 build/$(1)/logs/10_lib_$$$$corner.log; exit 1; }; \
 	done
 	cp build/$(1)/final.gds build/$(1)/$(1).gds
+	touch $$@
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) report-$(1) check-flow-$(1)
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)

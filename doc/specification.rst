@@ -296,7 +296,9 @@ and south edges, and the four rings stand along the north edge as two face-to-fa
 the match unit. The data, clock and reset pins face the spine, and the scan pins are on the outer edge. The west
 column holds the slices as drawn and the east column mirrors them (MY), so that every copy's pins face the spine.
 Rows of slices are 10.800 um apart, which keeps the plain channels under their 12 um limit, and the channels hold no
-cells. The top's cells sit in the spine and the two bands only.
+cells. The top's cells sit in the spine, the two bands and two narrow strips of rows between the die's west and east
+edges and the slices' outer edges (2.376 and 3.672 um). The strips hold the buffers of the scan ports, which meet the
+slices' scan pins there, and the first buffer of each chain that crosses the die through a channel.
 
 The spine width is set by its wires, not its cells. About 1,600 wires run north and south in it: the 528-bit bus,
 the dispatch trunk, the update spine, counter data, credits, resets, test controls and the top's scan chains. Taking
@@ -304,7 +306,8 @@ half of M3's tracks, M5, and M7 less its power straps gives about 48 wires per u
 when filled to half.
 
 Slices route on M1 to M6 and carry their supply pins on M6. The top routes on M2 to M7, crosses a slice only on M7,
-and joins every slice's M6 straps from M7 straps over the whole die, which are its own supply pins.
+and joins every slice's M6 straps from M7 straps over the whole die, which are its own supply pins. Each strip has a
+VDD and VSS pair of M7 straps of its own, since it is narrower than the strap pitch.
 
 ``core_clk`` enters at the south end of the spine. The slices' clock pins hang on a trunk of their own up the middle
 of the spine with a tap in each row, and the trunk is delayed so that the slices' registers, at the slice view's

@@ -9,7 +9,7 @@ SIGNOFF_OWN_CHECKS ?= check-fourstate check-fourstate-gates own-checks
 signoff-cce_slice: final-views-cce_slice
 	signoff run signoff/cce_slice.toml -j $(SIGNOFF_JOBS)
 
-signoff-pukeko_cce: signoff-cce_slice gds-pukeko_cce views-pukeko_cce
+signoff-pukeko_cce: final-views-cce_slice gds-pukeko_cce views-pukeko_cce
 	signoff run signoff/pukeko_cce.toml -j $(SIGNOFF_JOBS)
 
 signoff-own-checks: final-views-cce_slice gds-pukeko_cce

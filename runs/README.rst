@@ -358,3 +358,15 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 1 (router, M3 spacing)
      - 6219
      - `Top back end <top_route.rst>`_
+   * - top-17
+     - 985132e, flow 412d67b
+     - rows along the die's west and east edges for the chain ports' and crossings' buffers, slew reserve 25%;
+       built by ``make signoff`` from a clean checkout
+     - routed, whole sign-off run: slack and electrical fail
+     - -15.7 (register-port crossing)
+     - -17.8
+     - -8.3 (FF, one shift path); met at SS
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6173
+     - `Top back end <top_route.rst>`_, `make signoff <make_signoff.rst>`_

@@ -445,3 +445,46 @@ What was not done or not checked
   the Liberty views are written from ``flow/pukeko_cce/view.sdc``, which repeats everything of the functional
   mode except the driving cell. A view file among the constraints would keep the two from drifting apart.
 - Static IR drop of the top was not measured.
+
+Edge strips: top-17
+-------------------
+
+Top-17 (flow of commit 412d67b, same RTL and slice views) gives the top rows of its own along the die's west and
+east edges, between the die edge and the slices' outer edges: 2.376 um on the west and 3.672 um on the east, each
+with a VDD and VSS pair of M7 straps, since the strips are narrower than the strap pitch. The core now spans the
+die's width, and the column keep-outs start a halo away from the slices' outer edges. The port buffer of a chain
+port that meets a slice now stands beside its pin:
+
+.. code-block:: text
+
+   top-16  scan_in_36_port_buffer at (126.036, 263.790)   pin at (0.000, 263.856), slice pin at (3.456, 263.856)
+   top-17  scan_in_36_port_buffer at (  0.108, 263.790)
+
+The crossing buffers moved the same way. In top-16 each stood at the spine's edge level with its slice pin, so the
+slice's scan output drove the whole detour through the nearest channel (crossing_net_4918512: 45 um of M3, 127 um
+of M4 and 44 um of M5, 4.5 kOhm and 54 fF, 466 ps of slew at the buffer). Each now stands in the strip at the height
+of its port's channel or band, and drives the channel itself. The top's repair also keeps 25% of slew in reserve
+in place of 15%, as the slice does.
+
+Global route met the flow's constraints as top-16 did, with no overflow:
+
+.. code-block:: text
+
+   6_grt: slow_setup_wns_ps 10.5   slow_hold_wns_ps 34.3   fast_hold_wns_ps 10.8
+
+Retried ECO route
+-----------------
+
+The ECO stage now writes ``7_eco_placed.odb`` and routes it in a stage of its own. When the router stops on a pin
+without an access point (DRT-1231), the pin goes on a list and the next try takes up the wires of every net of that
+pin's cell, keeping their guides. On top-15's ECO database (four threads) the first try stopped on the same flop as
+before, and the second went past that point and was in its third iteration when it was stopped:
+
+.. code-block:: text
+
+   try 1: no access point on u_merge/g_queue\[3\].u_queue/g_entry\[2\].entry_q\[3\]$_DFF_P_/D
+   eco route: 5 more nets unrouted
+       Completing 80% with 729 violations.     (third iteration)
+
+It was stopped to leave memory to top-17's route, so its end was not seen, and the stage is still not in the
+chain to the final database.

@@ -1,5 +1,90 @@
-Top sign-off run: top-16
+Top sign-off run: top-17
 ========================
+
+The whole sign-off run of the top of run top-17 (RTL 985132e, flow of commit 412d67b, slice-10's views), made with
+``signoff run signoff/pukeko_cce.toml -j 10 --record`` in 38 minutes on the layout that ``make signoff`` had built
+from a clean checkout (`run record <make_signoff.rst>`_), the DRC check ending at 2,286 s. Its figures are in
+``signoff.csv``. The summary lines, cut at 160 characters:
+
+.. code-block:: text
+
+   signoff 1.6d: pukeko_cce (block, asap7); logs in /var/cache/pukeko-build/signoff/pukeko_cce
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        17 of 17 items passed, 28 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  crossings    8 of 8 items passed, 110 s
+   PASS  parasitics   3 of 3 items passed, 137 s
+   OPEN  electrical   7 of 13 items passed, 138 s
+           fail slew/func/SS: 8 pins over; worst scan_repeater_8412131/A 0.3992 ns (at most 0.32), crossing_buffer_2219257/A 0.3918 ns (at most 0.32) [open: 8 pins
+           fail slew/func/TT: 6 pins over; worst scan_repeater_8412131/A 0.3932 ns (at most 0.32), crossing_buffer_2219257/A 0.3856 ns (at most 0.32) [open: 8 pins
+           fail slew/func/FF: 6 pins over; worst scan_repeater_8412131/A 0.3915 ns (at most 0.32), crossing_buffer_2219257/A 0.3842 ns (at most 0.32) [open: 8 pins
+           fail slew/shift/SS: 8 pins over; worst scan_repeater_8412131/A 0.3992 ns (at most 0.32), crossing_buffer_2219257/A 0.3918 ns (at most 0.32) [open: 8 pin
+           fail slew/shift/TT: 6 pins over; worst scan_repeater_8412131/A 0.3932 ns (at most 0.32), crossing_buffer_2219257/A 0.3856 ns (at most 0.32) [open: 8 pin
+           fail slew/shift/FF: 6 pins over; worst scan_repeater_8412131/A 0.3915 ns (at most 0.32), crossing_buffer_2219257/A 0.3842 ns (at most 0.32) [open: 8 pin
+   OPEN  slack        26 of 30 items passed, 140 s
+           fail setup/func/SS: -0.015686 ns (at least 0), u_csr_port/hold_addr_q[3]$_DFFE_PP_/QN to u_csr_port/read_hold_q[25]$_SDFFCE_PP0P_/D; 2 of 18255 endpoint
+           fail hold/func/FF: -0.00831 ns (at least 0), u_dispatch_trunk/g_row[1].u_tap/slice_snd_data[61]$_DFF_P_/QN to u_dispatch_trunk/g_row[2].u_tap/slice_snd_
+           fail setup/shift/SS: -0.015686 ns (at least 0), u_csr_port/hold_addr_q[3]$_DFFE_PP_/QN to u_csr_port/read_hold_q[25]$_SDFFCE_PP0P_/D; 2 of 18255 endpoin
+           fail hold/shift/FF: -0.00831 ns (at least 0), u_dispatch_trunk/g_row[1].u_tap/slice_snd_data[61]$_DFF_P_/QN to u_dispatch_trunk/g_row[2].u_tap/slice_snd
+   PASS  corners      11 of 11 items passed, 141 s
+   PASS  macros       7 of 7 items passed, 167 s
+   PASS  rtl          6 of 6 items passed, 267 s
+   PASS  power        5 of 5 items passed, 361 s
+   PASS  gatesim      24 of 24 items passed, 390 s
+   PASS  exceptions   3 of 3 items passed, 632 s
+   PASS  clocks       22 of 22 items passed, 632 s
+   PASS  constrained  19 of 19 items passed, 633 s
+   PASS  sdc          24 of 24 items passed, 639 s
+   PASS  lvs          7 of 7 items passed, 700 s
+   PASS  routing      6 of 6 items passed, 782 s
+   PASS  ir           2 of 2 items passed, 979 s
+   PASS  mutants      2 of 2 items passed, 1342 s
+   PASS  drc          3 of 3 items passed, 2286 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pukeko_cce (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against top-16, the chain ports meet their budgets, the router left no violation, and the slew misses fell from 50
+to 8. What is left is a setup miss of 15.7 ps on the register port's crossing, which lost at least 86 ps between
+global route and extraction, a hold miss of 8.3 ps at FF on one shift path between two dispatch trunk taps, and
+slew at the far end of six chain wires through the channels and at two other pins. All three are for repair on
+the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-16
+     - top-17
+   * - setup, worst (SS)
+     - -39.6 ps (scan_out[49])
+     - -15.7 ps (register-port crossing)
+   * - hold, worst (FF)
+     - met
+     - -8.3 ps (one shift path)
+   * - pins over the slew limit (SS)
+     - 50
+     - 8
+   * - router violations
+     - 1
+     - 0
+   * - wire length
+     - 832,114 um
+     - 803,655 um
+
+Top sign-off run: top-16
+------------------------
 
 The whole sign-off run of the top of run top-16 (RTL 985132e, flow of commit 1bf375e, slice-10's views), made with
 ``signoff run signoff/pukeko_cce.toml -j 12 --record`` in about 27 minutes, the DRC check ending at 1,571 s. Its figures
