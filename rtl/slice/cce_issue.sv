@@ -79,8 +79,8 @@ module cce_issue
     assign slot0 = step == 0 ? head_slot[0] : following_slot[0];
     assign slot1 = step == 0 ? head_slot[1] : following_slot[1];
     assign row_candidate[step] = older_next[slot0];
-    assign order_candidate[step][0] = older_next[slot0][head_slot[1]];
-    assign order_candidate[step][1] = older_next[slot0][following_slot[1]];
+    assign order_candidate[step][0] = row_candidate[step][head_slot[1]];
+    assign order_candidate[step][1] = row_candidate[step][following_slot[1]];
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_column
       assign column_candidate[step][slot] = older_next[slot][slot1];
