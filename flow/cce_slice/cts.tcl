@@ -54,7 +54,11 @@ proc ungated_leaf_buffers {root_name} {
         }
         set master [[$iterm getInst] getMaster]
         if {[regexp {^BUF} [$master getName]]} {
-          lappend next [[[$iterm getInst] findITerm Y] getNet]
+          # A dummy load of the tree builder is a buffer whose output has no net.
+          set out_net [[[$iterm getInst] findITerm Y] getNet]
+          if {$out_net ne "NULL"} {
+            lappend next $out_net
+          }
         } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
           set has_register 1
         }
