@@ -124,9 +124,9 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb flow/pukeko_cce/grt.tcl $(TOP_BAC
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/pukeko_cce/route.tcl flow/pukeko_cce/backend.tcl
 	$(call top_stage,7_route,flow/pukeko_cce/route.tcl)
 
-# ECO on the routed database: its parasitics in a session of their own, then the repair. Not
-# yet in the chain to the final database: on top-15 its detailed route stopped with DRT-1231 (a
-# flop's D pin without an access point) in each of three tries.
+# ECO on the routed database: its parasitics in a session of their own, then the repair of the
+# last slew, setup and hold misses, then a detailed route of the nets that changed. The final
+# database comes from the ECO's.
 $(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/extract.tcl
 	$(call top_stage,7_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
 
@@ -153,7 +153,7 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco_placed.odb flow/pukeko_cce/eco_route.
 	done; \
 	exit 1
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_eco.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
 	$(call top_stage,8_final,flow/pukeko_cce/final.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_final.odb
