@@ -4,19 +4,53 @@
 # parasitics, each corner read on its own. Only new and resized cells move: every other cell is
 # locked while they are legalized. The nets of the cells that changed lose their wires and are
 # routed again from an incremental global route; every other wire stays.
+#
+# ECO_PASS numbers the pass and ECO_IN names the database that it starts from (7_route for the
+# first pass, the first pass's database for the second), with its parasitics in ECO_IN.spef.
 
 source flow/pukeko_cce/backend.tcl
 source flow/pukeko_cce/stage_report.tcl
-read_db $top_build/7_route.odb
+set pass $::env(ECO_PASS)
+set eco 7_eco$pass
+read_db $top_build/$::env(ECO_IN).odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 foreach corner {slow fast} {
-  read_spef -corner $corner $top_build/7_route.spef
+  read_spef -corner $corner $top_build/$::env(ECO_IN).spef
 }
-top_stage_report 7_eco_before
+top_stage_report ${eco}_before
+
+# Misses of the database in the flow's constraints, without margins. With none, its route is
+# kept as it is: the detailed route after a repair takes about as long as the first one.
+set misses {}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene max] < 0} {
+    lappend misses "$corner setup"
+  }
+  if {[sta::worst_slack_scene $scene min] < 0} {
+    lappend misses "$corner hold"
+  }
+}
+if {[sta::max_slew_violation_count] > 0} {
+  lappend misses "[sta::max_slew_violation_count] slew"
+}
+if {[sta::max_capacitance_violation_count] > 0} {
+  lappend misses "[sta::max_capacitance_violation_count] load"
+}
+file delete -force $top_build/${eco}_kept.txt
+if {[llength $misses] == 0} {
+  puts "eco: no miss on $::env(ECO_IN), whose route is kept"
+  write_db $top_build/${eco}_placed.odb
+  set kept [open $top_build/${eco}_kept.txt w]
+  puts $kept "no miss on $::env(ECO_IN)"
+  close $kept
+  exit
+}
+puts "eco: misses on $::env(ECO_IN): [join $misses {, }]"
 
 # Every cell as routed
 set block [ord::get_db_block]
@@ -150,7 +184,7 @@ dict for {name net} $changed_nets {
 }
 puts "eco: $added cells added, $resized resized, $moved moved; $direct nets on them,\
   [expr {[dict size $changed_nets] - $direct}] more on their neighbours, $rewired of all unrouted"
-global_route -end_incremental -congestion_report_file $top_build/reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $top_build/reports/${eco}_congestion.rpt
 
 # Fill and detailed route
 set fillers {}
@@ -162,4 +196,4 @@ foreach vt {L R SL} {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-write_db $top_build/7_eco_placed.odb
+write_db $top_build/${eco}_placed.odb

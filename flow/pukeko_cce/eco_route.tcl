@@ -1,7 +1,8 @@
-# Detailed route of the top ECO, from the database that the ECO stage left globally routed
+# Detailed route of a top ECO pass (ECO_PASS), from the database that its repair left globally routed
 
 source flow/pukeko_cce/backend.tcl
-read_db $top_build/7_eco_placed.odb
+set eco 7_eco$::env(ECO_PASS)
+read_db $top_build/${eco}_placed.odb
 set block [ord::get_db_block]
 
 # Pins that an earlier try found without an access point
@@ -33,8 +34,8 @@ puts "eco route: $unrouted more nets unrouted"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -output_drc $top_build/reports/7_eco_drc.rpt \
+detailed_route -output_drc $top_build/reports/${eco}_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file $top_build/reports/7_eco_antenna.rpt
+check_antennas -report_file $top_build/reports/${eco}_antenna.rpt
 
-write_db $top_build/7_eco.odb
+write_db $top_build/${eco}.odb

@@ -108,7 +108,7 @@ top_stage = start=$$SECONDS; $(3) $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/l
 cts-pukeko_cce: $(TOP_BUILD)/5_cts.odb
 grt-pukeko_cce: $(TOP_BUILD)/6_grt.odb
 route-pukeko_cce: $(TOP_BUILD)/7_route.odb
-eco-pukeko_cce: $(TOP_BUILD)/7_eco.odb
+eco-pukeko_cce: $(TOP_BUILD)/7_eco2.odb
 final-pukeko_cce: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/8_final_func.rpt \
   $(TOP_BUILD)/reports/8_final_shift.rpt
 gds-pukeko_cce: $(TOP_BUILD)/final.gds
@@ -125,35 +125,51 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/pukeko_cce/route.tcl flow/
 	$(call top_stage,7_route,flow/pukeko_cce/route.tcl)
 
 # ECO on the routed database: its parasitics in a session of their own, then the repair of the
-# last slew, setup and hold misses, then a detailed route of the nets that changed. The final
-# database comes from the ECO's.
+# last slew, setup and hold misses, then a detailed route of the nets that changed. A second pass
+# does the same on the first's database, since that route can leave a new miss on a net that it
+# routed again (top-17: one chain repeater's input at 384 ps). A pass that finds no miss keeps
+# the route as it is. The final database comes from the second pass.
 $(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/extract.tcl
 	$(call top_stage,7_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
 
-$(TOP_BUILD)/7_eco_placed.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/pukeko_cce/eco.tcl \
+$(TOP_BUILD)/7_eco1.spef: $(TOP_BUILD)/7_eco1.odb flow/pukeko_cce/extract.tcl
+	$(call top_stage,7_eco1_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
+
+$(TOP_BUILD)/7_eco1_placed.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/pukeko_cce/eco.tcl \
   $(TOP_BACKEND)
-	$(call top_stage,7_eco,flow/pukeko_cce/eco.tcl)
+	$(call top_stage,7_eco1,flow/pukeko_cce/eco.tcl,ECO_PASS=1 ECO_IN=7_route)
 
-# The detailed route stops for good on a pin without an access point (DRT-1231). Each such pin
-# goes on a list, and the next try takes up the wires of its cell.
+$(TOP_BUILD)/7_eco2_placed.odb: $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/pukeko_cce/eco.tcl \
+  $(TOP_BACKEND)
+	$(call top_stage,7_eco2,flow/pukeko_cce/eco.tcl,ECO_PASS=2 ECO_IN=7_eco1)
+
+# Detailed route of an ECO pass. When the pass found no miss, its database is the one it started
+# from. Otherwise the router stops for good on a pin without an access point (DRT-1231). Each
+# such pin goes on a list, and the next try takes up the wires of its cell.
 ECO_ROUTE_TRIES ?= 4
-$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
-	rm -f $@ $(TOP_BUILD)/eco_unroute.txt
-	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  log=$(TOP_BUILD)/logs/7_eco_route_$$try.log; \
-	  start=$$SECONDS; \
-	  if ECO_UNROUTE=$(TOP_BUILD)/eco_unroute.txt $(TOP_ENV) $(TOP_OPENROAD) -log $$log \
-	    flow/pukeko_cce/eco_route.tcl && [ -f $@ ]; then \
-	    echo "elapsed $$((SECONDS - start)) s" >> $$log; exit 0; \
-	  fi; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
-	  if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
-	  echo "try $$try: no access point on $$pins"; \
-	  echo "$$pins" >> $(TOP_BUILD)/eco_unroute.txt; \
-	done; \
-	exit 1
+eco_route = rm -f $@ $(TOP_BUILD)/7_eco$(1)_unroute.txt; \
+  if [ -f $(TOP_BUILD)/7_eco$(1)_kept.txt ]; then cp $< $@; exit 0; fi; \
+  for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+    log=$(TOP_BUILD)/logs/7_eco$(1)_route_$$try.log; \
+    start=$$SECONDS; \
+    if ECO_PASS=$(1) ECO_UNROUTE=$(TOP_BUILD)/7_eco$(1)_unroute.txt $(TOP_ENV) $(TOP_OPENROAD) -log $$log \
+      flow/pukeko_cce/eco_route.tcl && [ -f $@ ]; then \
+      echo "elapsed $$((SECONDS - start)) s" >> $$log; exit 0; \
+    fi; \
+    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+    if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
+    echo "try $$try: no access point on $$pins"; \
+    echo "$$pins" >> $(TOP_BUILD)/7_eco$(1)_unroute.txt; \
+  done; \
+  exit 1
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_eco.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/7_eco1.odb: $(TOP_BUILD)/7_eco1_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
+	$(call eco_route,1)
+
+$(TOP_BUILD)/7_eco2.odb: $(TOP_BUILD)/7_eco2_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
+	$(call eco_route,2)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_eco2.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
 	$(call top_stage,8_final,flow/pukeko_cce/final.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_final.odb
