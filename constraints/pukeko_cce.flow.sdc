@@ -41,6 +41,7 @@ foreach {clock resets} {core_clk core_rst_n bus_clk bus_rst_n csr_clk csr_rst_n}
     [get_ports [concat [dict get $scan_inputs $clock] $resets]]
 }
 # The register port's held request reaches the read-hold registers through the class table's read
-# multiplexer, which lost 54 ps from global route to the extracted route. The flow bounds it 60 ps
-# tighter than the crossing's 1 ns.
-set_max_delay 940 -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
+# multiplexer, which lost 54 ps from global route to the extracted route on top-16 and at least
+# 86 ps on top-17, whose flow bound of 940 ps left it 15.7 ps over the crossing's 1 ns. The flow
+# bounds it 140 ps tighter than the crossing.
+set_max_delay 860 -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
