@@ -19,8 +19,10 @@ set hold_buffer_percent 40
 # Slew and capacitance are repaired with a margin, since extraction gave up to 12% more slew
 # than the global route's estimate on the window unit's wide fanouts. With 15% the run with the
 # strong scan outputs (slice-09) still had 38 pins up to 3% over at FF, on the scan enable's
-# fanout in the reply queues.
-set slew_margin 25
+# fanout in the reply queues. At 25% slice-10 passed, but slice-11 (RTL 7444f27) had 17 pins up to
+# 4.4% over at FF on the same fanout in reply queue 0, whose global-route estimate was 215 ps
+# against 334 ps in sign-off. At 40% the repair aims at 192 ps.
+set slew_margin 40
 set cap_margin 10
 
 # Global route
