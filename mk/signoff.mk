@@ -7,10 +7,10 @@ SIGNOFF_OWN_CHECKS ?= check-fourstate check-fourstate-gates own-checks
 
 .PHONY: signoff signoff-cce_slice signoff-pukeko_cce signoff-own-checks
 signoff-cce_slice: final-views-cce_slice
-	signoff run signoff/cce_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/cce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-pukeko_cce: final-views-cce_slice gds-pukeko_cce views-pukeko_cce
-	signoff run signoff/pukeko_cce.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pukeko_cce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-own-checks: final-views-cce_slice gds-pukeko_cce
 	@failed=""; \
@@ -20,9 +20,19 @@ signoff-own-checks: final-views-cce_slice gds-pukeko_cce
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_OWN_CHECKS)"
 
+# The slice's sign-off run goes beside the top's build, which needs only the slice's views; its
+# output is shown when the top's sign-off has ended. It calls the command itself rather than
+# make, so that two makes never check the slice's stage hashes at once. SIGNOFF_FLAGS goes to
+# both sign-off runs (--record after a change that moves the recorded figures).
+SIGNOFF_FLAGS ?=
+SIGNOFF_SLICE_LOG := build/signoff-cce_slice.log
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-cce_slice || status=1; \
+	$(MAKE) --no-print-directory final-views-cce_slice || exit 1; \
+	signoff run signoff/cce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_SLICE_LOG) 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory signoff-pukeko_cce || status=1; \
+	wait $$slice || status=1; \
+	echo "--- sign-off of cce_slice ($(SIGNOFF_SLICE_LOG))"; cat $(SIGNOFF_SLICE_LOG); \
 	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
 	exit $$status
