@@ -144,6 +144,28 @@ so they are estimates. Hold columns give SS / FF.
      - 0 (router), 0 (DRC deck)
      - 6674
      - `Slice sign-off <slice_signoff.rst>`_
+   * - slice-11
+     - 7444f27 (flow at 21cce9f)
+     - RTL four-state fix (same function), slice built again from synthesis
+     - routed, sign-off run: electrical fails (17 pins up to 334 ps at FF)
+     - +39.6
+     - 0
+     - +29.3 / +9.7
+     - 0 (global route)
+     - 0 (router), 0 (DRC deck)
+     - 6644
+     - `Slice sign-off <slice_signoff.rst>`_
+   * - slice-12
+     - 7444f27 (flow at ac17075)
+     - slew repair margin 40% from the clock tree on
+     - routed, SIGNOFF PASS
+     - +50.2
+     - 0
+     - +31.4 / +7.5
+     - 0 (global route)
+     - 0 (router), 0 (DRC deck)
+     - 6670
+     - `Slice sign-off <slice_signoff.rst>`_
    * - check-01
      - 129c693
      - floorplan and scan check with each planted fault
@@ -370,3 +392,26 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router), 0 (DRC deck)
      - 6173
      - `Top back end <top_route.rst>`_, `make signoff <make_signoff.rst>`_
+   * - top-17e
+     - 7444f27 (judged), layout of top-17; ECO passes at c4edcc6 and 84f0566
+     - two ECO passes on the routed database: slew, setup and hold repair on extracted parasitics, changed nets
+       routed again
+     - routed, SIGNOFF PASS
+     - +17.3
+     - 0
+     - +26.4 / +6.2
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6190
+     - `Top ECO <top_eco.rst>`_, `Top sign-off <top_signoff.rst>`_
+   * - top-19
+     - 7444f27, slice-12's views, flow at da65304
+     - register port's crossing bounded to 860 ps in the flow; two ECO passes in the chain
+     - detailed route, 0 router violations (6,255 s, peak 41.4 GB); ECO passes, final and sign-off not run
+     - +10.1 (global route)
+     - 0 (global route)
+     - +36.0 / +11.3 (global route)
+     - 0
+     - 0 (router)
+     - 
+     - this table

@@ -181,3 +181,65 @@ signoff/cce_slice.toml -j 4 --record``, 11 minutes, beside the top's run):
      - 1,971
 
 The worst slew is still within 3% of the limit on the scan enable's fanout in the reply queues.
+
+Slice-11 and slice-12: the four-state fix in the RTL
+----------------------------------------------------
+
+The RTL four-state check stopped elaborating in Icarus 13.0 at the packed age matrix of commit 985132e: the issue
+unit read ``older_next[slot0][head_slot[1]]``, two variable indices into a packed array in a continuous
+assignment. Commit 7444f27 reads the same two bits from the row that the unit already selects,
+``row_candidate[step][head_slot[1]]``. The function is the same, and Icarus now elaborates the RTL: ``make
+check-fourstate`` passes and ``make check-fourstate-fault`` fails as it should. Synthesis of the new RTL gives 43,935
+cells where 985132e gave 44,027, so the slice was built again from synthesis.
+
+- slice-11 (RTL 7444f27, flow of commit 21cce9f). The clock-tree stage first stopped on the new netlist: its walk
+  to the ungated leaf buffers met a dummy load of the tree builder, a buffer whose output has no net (commit 21cce9f
+  skips it). Its whole sign-off run failed one check, electrical: 17 scan-enable pins of reply queue 0 over the
+  320 ps slew limit at FF, worst 334 ps at ``load_slew107/A``. The global route had estimated that net at 215 ps,
+  under the 240 ps that a 25% margin aims at.
+- slice-12 (RTL 7444f27, flow of commit ac17075): slew repair with a 40% margin, from the clock tree on. Its whole
+  sign-off run (``make signoff-cce_slice``) gave SIGNOFF PASS, 28 checks passed; the worst slew at FF is 205 ps.
+
+The same RTL was also judged against slice-10's layout: a whole sign-off run of slice-10 with the RTL of commit
+7444f27 gave SIGNOFF PASS, 28 checks passed, its equivalence check among them, so slice-10 stands for that RTL in
+the top of run top-17e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-10
+     - slice-11
+     - slice-12
+   * - setup at SS, extracted (ps)
+     - +40.9
+     - +39.6
+     - +50.2
+   * - hold at SS / FF (ps)
+     - +30.8 / +9.7
+     - +29.3 / +9.7
+     - +31.4 / +7.5
+   * - cells after routing
+     - 51,811
+     - 51,446
+     - 51,648
+   * - standard-cell area (um2)
+     - 6,674
+     - 6,644
+     - 6,670
+   * - static IR drop
+     - 0.79%
+     - 0.76%
+     - 0.76%
+   * - power at TT on the workload (mW)
+     - 35.4
+     - 35.4
+     - 35.4
+   * - detailed route (s)
+     - 1,971
+     - not kept
+     - 1,974
+   * - sign-off
+     - PASS
+     - FAIL (slew at FF)
+     - PASS

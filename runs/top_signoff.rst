@@ -1,5 +1,61 @@
-Top sign-off run: top-17
-========================
+Top sign-off runs
+=================
+
+Top-17e: SIGNOFF PASS
+---------------------
+
+The whole sign-off run of the top of run top-17e: top-17's layout after the two passes of the ECO stage (`ECO
+record <top_eco.rst>`_), on slice-10's views, judged against the RTL of commit 7444f27. It was made with
+``signoff run signoff/pukeko_cce.toml -j 8 --record`` in 47 minutes, the DRC check ending at 2,399 s, after the
+pending rows of slack and electrical had been removed. Slice-10 had passed a whole run of its own against the same
+RTL just before (SIGNOFF PASS, 28 checks), which the levels check asks for. The figures are in ``signoff.csv``. The
+summary lines, cut at 160 characters:
+
+.. code-block:: text
+
+   signoff 1.6d: pukeko_cce (block, asap7); logs in /var/cache/pukeko-build/signoff/pukeko_cce
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 23 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  structure    6 of 6 items passed, 64 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  grid         7 of 7 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 102 s
+   PASS  macros       7 of 7 items passed, 130 s
+   PASS  crossings    8 of 8 items passed, 154 s
+   PASS  parasitics   3 of 3 items passed, 157 s
+   PASS  electrical   13 of 13 items passed, 158 s
+   PASS  slack        30 of 30 items passed, 159 s
+   PASS  corners      11 of 11 items passed, 298 s
+   PASS  rtl          6 of 6 items passed, 340 s
+   PASS  power        5 of 5 items passed, 341 s
+   PASS  gatesim      24 of 24 items passed, 381 s
+   PASS  lvs          7 of 7 items passed, 551 s
+   PASS  clocks       22 of 22 items passed, 555 s
+   PASS  constrained  19 of 19 items passed, 555 s
+   PASS  exceptions   3 of 3 items passed, 555 s
+   PASS  sdc          24 of 24 items passed, 557 s
+   PASS  routing      6 of 6 items passed, 704 s
+   PASS  ir           2 of 2 items passed, 912 s
+   PASS  mutants      2 of 2 items passed, 1612 s
+   PASS  drc          3 of 3 items passed, 2399 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pukeko_cce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against top-17, the register port's crossing meets its 1 ns bound with +23.8 ps (flat run of the same netlist), the
+shift path between the dispatch trunk taps meets hold, and no pin is over the slew limit. The worst setup slack of
+the run is +17.3 ps at SS and the worst hold slack +6.2 ps at FF. The top has 41,952 cells, 205 more than top-17.
+
+Top-17
+------
 
 The whole sign-off run of the top of run top-17 (RTL 985132e, flow of commit 412d67b, slice-10's views), made with
 ``signoff run signoff/pukeko_cce.toml -j 10 --record`` in 38 minutes on the layout that ``make signoff`` had built
