@@ -35,8 +35,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Clock references
+# A flat session of both levels (the flat timing check) defines flat_port_reference, which takes
+# the mean over the top's own registers, as at_mean_arrival does here with the slices hardened.
 source /opt/signoff/sdc.tcl
 set reference [dict create]
 foreach clock {core_clk bus_clk csr_clk} {
-  dict set reference $clock [at_mean_arrival $clock]
+  if {[info commands flat_port_reference] ne ""} {
+    dict set reference $clock [flat_port_reference $clock]
+  } else {
+    dict set reference $clock [at_mean_arrival $clock]
+  }
 }

@@ -50,6 +50,52 @@ if {$spef_fault} {
   puts "fault planted: [expr {$level eq "pukeko_cce" ? "[get_full_name [lindex $slices end]] read" : "slice read"}] without its SPEF"
 }
 
+# Port reference of the top's own registers
+# The sign-off's mean arrival leaves a hardened block's registers out, but this session sees the
+# slices' registers as well, so the common SDC takes the reference from here. It picks the top
+# register nearest the top's mean, as at_mean_arrival does over all of them.
+if {$level eq "pukeko_cce"} {
+  proc flat_port_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+      fail "flat_port_reference: $clock has no propagated register arrival"
+    }
+    set prefixes [lmap slice $::slices {string cat [get_full_name $slice] /}]
+    set top {}
+    dict for {pin corners} $pins {
+      set label [sta::get_full_name $pin]
+      set inside 0
+      foreach prefix $prefixes {
+        if {[string first $prefix $label] == 0} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        dict set top $pin $corners
+      }
+    }
+    if {![dict size $top]} {
+      fail "flat_port_reference: $clock reaches no register of the top"
+    }
+    set corner [lindex [dict keys $means] 0]
+    set top_mean [expr {[tcl::mathop::+ {*}[lmap {pin corners} $top {dict get $corners $corner}]] / [dict size $top]}]
+    set ranked {}
+    dict for {pin corners} $top {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} continue
+      lappend ranked [list [expr {abs([dict get $rising $name $corner] - $top_mean)}] [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+      fail "flat_port_reference: $clock reaches every top register inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+    puts [format "port reference %s: %s, top registers %d at mean %.1f ps, all registers %d at mean %.1f ps" \
+      $name $label [dict size $top] [expr {1e12 * $top_mean}] [dict size $pins] [expr {1e12 * [dict get $means $corner]}]]
+    return [list -clock $name -reference_pin $pin]
+  }
+}
+
 # Constraints as the sign-off runs read them, with the built tree
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
