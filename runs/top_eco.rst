@@ -79,4 +79,18 @@ What it shows
   miss keeps the route as it is (commit 84f0566), so that a clean route costs only the extraction and the check.
 - The crossing lost 46 to 55 ps in each pass between the repair's estimate and the extracted route, so the flow's 940 ps bound
   leaves it some 24 ps inside the 1 ns. The flow now bounds it to 860 ps from global route on (commit 732672c).
-- In both passes one new cell moved 62 um in legalization. It was not traced in this run.
+- In both passes one new cell moved 62 um in legalization. Pass 1 was replayed up to its legalization on top-17's
+  routed database with the flow of commit 868df63 (whose constraints bound the crossing to 860 ps, so the replay
+  moved 674 um in all against 655 um in the run), with the positions of the new cells written before and after
+  legalization. The largest move is again 62.0 um, that of the hold
+  buffer ``hold20235`` on a chain repeater's net from the west edge (x = 2.1 um) to the spine (x = 126.1 um), which
+  the repair put at x = 64.1 um over a slice and the legalizer moved to the first free site at the spine's west
+  edge, next to its load. Five slew buffers of the repair moved 55 to 57 um the same way. A buffer that the repair
+  puts over a slice therefore lands at the spine, at the end of the wire and not in its middle. The sign-off run
+  met every slew after pass 2, so nothing was changed for it.
+
+  .. code-block:: text
+
+     moved: 61.983 hold20235 BUFx2_ASAP7_75t_R 64.107 313.2 126.09 313.2
+     moved: 56.797 wire20174 BUFx2_ASAP7_75t_L 69.672 159.949 126.09 159.57
+     moved: 56.528 wire20169 BUFx2_ASAP7_75t_L 69.813 305.929 126.09 306.18
