@@ -525,9 +525,10 @@ only if its check fails on the line that the fault aims at.
    * - ``check-flat-timing``
      - Four ``sta`` sessions of one corner each: both modes, setup at SS and hold at FF. The top and slice netlists
        are linked, the slice's SPEF is read once for every copy with ``-path g_slice[N].u_slice``, the mode's SDC is
-       read as it is and every clock is propagated. Each session prints WNS and TNS and the five worst paths through
-       the slice pins, and fails on negative slack and on a loaded net without parasitics. ``FLAT_LEVEL=cce_slice``
-       times the slice alone.
+       read as it is and every clock is propagated. The port budgets count from the mean clock arrival at the
+       top's own registers, as in the top's sign-off run, where the slices are hardened and their registers are not
+       counted. Each session prints WNS and TNS and the five worst paths through the slice pins, and fails on
+       negative slack and on a loaded net without parasitics. ``FLAT_LEVEL=cce_slice`` times the slice alone.
      - The last slice copy is read without its SPEF.
    * - ``check-clock-skew``
      - A flat session in the functional mode at SS gives, for every slice copy, the mean clock arrival (midway
