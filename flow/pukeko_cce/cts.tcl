@@ -181,8 +181,8 @@ foreach row [lsort -integer [dict keys $rows]] {
 estimate_parasitics -placement
 
 # Rows
-# The rows further up the trunk get the clock later, so each lower tap gets the delay buffers
-# that bring its slices level with the top row's at the slow corner.
+# Delay buffers go ahead of a row's tap or at the root of the register trees, one buffer's
+# delay at a time.
 set step_ps 17.0
 set delay_index 0
 proc pin_arrival_ps {iterm corner} {
@@ -203,47 +203,62 @@ proc delay_ahead_of {driver count} {
   [$driver findITerm A] connect $input
 }
 
-set row_arrivals [dict create]
+# Each row's slices are balanced against the top registers that launch into them or capture
+# from them (that row's dispatch taps and merge registers), since those pairs make up every path
+# across the boundary. On top-17e the mean of all the top's registers lay 1 to 20 ps after them.
+set row_registers [dict create]
 dict for {row iterms} $rows {
-  dict set row_arrivals $row [tcl::mathfunc::max {*}[lmap iterm $iterms {pin_arrival_ps $iterm slow}]]
-}
-set latest [tcl::mathfunc::max {*}[dict values $row_arrivals]]
-dict for {row arrival} $row_arrivals {
-  set count [expr {int(round(($latest - $arrival) / $step_ps))}]
-  puts [format "cts: row %d slices at %.1f ps, %d delay buffers" $row $arrival $count]
-  if {$count > 0} {
-    delay_ahead_of [dict get $taps $row] $count
+  set names {}
+  foreach iterm $iterms {
+    lappend names {*}[port_side_registers [$iterm getInst]]
   }
+  dict set row_registers $row [lsort -unique $names]
 }
-estimate_parasitics -placement
+
+proc row_lead_ps {} {
+  global rows row_registers
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    dict set arrivals [plain_name [sta::get_full_name [$pin instance]]] [expr {1e12 * [dict get $corners slow]}]
+  }
+  set leads [dict create]
+  dict for {row iterms} $rows {
+    set times [lmap name [dict get $row_registers $row] {dict get $arrivals $name}]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set pins [lmap iterm $iterms {pin_arrival_ps $iterm slow}]
+    set slices [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [top_insertion_ps slow]}]
+    puts [format "cts: row %d, %d port-side registers at %.1f ps, slice registers at %.1f ps" \
+      $row [llength $times] $target $slices]
+    dict set leads $row [expr {$target - $slices}]
+  }
+  return $leads
+}
 
 # Balance
-# Either the trunk gets delay buffers at its foot, when the slices' registers would come early,
-# or the register trees get them at their root, when the slices' registers would come late.
-# Each step adds the buffers that the remaining difference at the slow corner calls for.
-proc slice_register_lead_ps {} {
-  set corner slow
-  set mean [mean_clock_arrival core_clk $corner]
-  set sum 0.0
-  set count 0
-  foreach iterm $::slice_pins {
-    set sum [expr {$sum + [pin_arrival_ps $iterm $corner]}]
-    incr count
-  }
-  return [expr {$sum / $count + [top_insertion_ps $corner] - $mean}]
-}
-
-for {set round 0} {$round < 4} {incr round} {
-  set difference [slice_register_lead_ps]
-  puts [format "cts: slice registers %+.1f ps from the top's mean" $difference]
-  set count [expr {int(round(abs($difference) / $step_ps))}]
-  if {$count == 0} {
-    break
-  }
-  if {$difference < 0} {
-    delay_ahead_of [$block findInst clkbuf_slice_trunk_0] $count
-  } else {
+# A row whose slices would come late delays the register trees at their root, which moves
+# every row's target; the rest take delay buffers ahead of their tap. Each round adds what the
+# remaining difference at the slow corner calls for.
+for {set round 0} {$round < 6} {incr round} {
+  set leads [row_lead_ps]
+  set earliest [tcl::mathfunc::min {*}[dict values $leads]]
+  if {$earliest < -$step_ps / 2} {
+    set count [expr {int(ceil(-$earliest / $step_ps))}]
+    puts "cts: $count delay buffers at the register trees' root"
     delay_ahead_of [$block findInst clkbuf_0_core_clk] $count
+    estimate_parasitics -placement
+    continue
+  }
+  set added 0
+  dict for {row lead} $leads {
+    set count [expr {int(round($lead / $step_ps))}]
+    if {$count > 0} {
+      puts "cts: row $row, $count delay buffers"
+      delay_ahead_of [dict get $taps $row] $count
+      incr added $count
+    }
+  }
+  if {$added == 0} {
+    break
   }
   estimate_parasitics -placement
 }

@@ -103,15 +103,23 @@ proc top_stage_report {stage} {
       lappend slices [$inst getName]
     }
   }
+  set register_arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    dict set register_arrivals [string map {\\ {}} [sta::get_full_name [$pin instance]]] $corners
+  }
   foreach corner {slow fast} {
     set insertion [top_slice_insertion $corner]
     set mean [mean_clock_arrival core_clk $corner]
     foreach inst [lsort -dictionary $slices] {
       set pin [get_pins $inst/core_clk]
       set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk $corner]
-      puts $out [format "%s_%s_clock_pin_ps %.1f internal %.1f to %.1f, top register mean %.1f" \
+      set times [lmap name [port_side_registers [$block findInst $inst]] {
+        dict get $register_arrivals $name $corner
+      }]
+      puts $out [format "%s_%s_clock_pin_ps %.1f internal %.1f to %.1f, top register mean %.1f, port-side %.1f" \
         $corner $inst [expr {1e12 * $arrival}] [expr {1e12 * $arrival + [lindex $insertion 0]}] \
-        [expr {1e12 * $arrival + [lindex $insertion 1]}] $mean]
+        [expr {1e12 * $arrival + [lindex $insertion 1]}] $mean \
+        [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]]
     }
   }
   close $out
@@ -123,6 +131,31 @@ proc top_stage_report {stage} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
   report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $report
   puts "$stage: [exec head -40 $report]"
+}
+
+# Top registers that launch into a slice or capture from it
+proc port_side_registers {inst} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set port [get_property $pin lib_pin_name]
+    if {[regexp {^(core_clk|core_rst_n|scan_en|test_mode|scan_in|scan_out)} $port]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set names {}
+  foreach cell [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+      [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
+    if {[get_property $cell ref_name] ne [[$inst getMaster] getName]} {
+      dict set names [string map {\\ {}} [get_full_name $cell]] 1
+    }
+  }
+  return [dict keys $names]
 }
 
 # Minimum and maximum clock tree path of the slice's view at one corner, in ps
