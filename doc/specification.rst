@@ -310,6 +310,7 @@ and joins every slice's M6 straps from M7 straps over the whole die, which are i
 VDD and VSS pair of M7 straps of its own, since it is narrower than the strap pitch.
 
 ``core_clk`` enters at the south end of the spine. The slices' clock pins hang on a trunk of their own up the middle
-of the spine with a tap in each row, and the trunk is delayed so that the slices' registers, at the slice view's
-insertion delay behind the pin, are clocked with the mean of the top's registers. The top's registers of each clock
+of the spine with a tap in each row, and each tap is delayed so that its slices' registers, at the slice view's
+insertion delay behind the pin, are clocked with the mean of the top registers that launch into those slices or
+capture from them, which are the other ends of every path across the boundary. The top's registers of each clock
 are on the tree builder's own tree, and ``bus_clk`` forms one cluster for each of its two stages.
