@@ -415,3 +415,14 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router)
      - 
      - this table
+   * - top-20
+     - 7444f27, slice-12's views, flow at 465bdd9
+     - each row's slices balanced against the top registers on their boundary paths (27 balance buffers)
+     - global route; slices' registers by the view -11 to +5 ps from their boundary registers
+     - +10.7 (global route)
+     - 0 (global route)
+     - +30.0 / +7.7 (global route)
+     - 0
+     - 
+     - 
+     - this table
