@@ -1,6 +1,7 @@
 # Sign-off of every level from a clean checkout: the slice and the top to GDS with their views,
-# the sign-off command on each, then the project's own checks on the final layouts. Each part
-# runs even when an earlier one reports a miss, and the target fails at the end if any did.
+# the sign-off command on each, then the project's own checks on the final layouts. Each part,
+# and each own check within own-checks (make -k), runs even when an earlier one reports a miss,
+# and the target fails at the end if any did.
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OWN_CHECKS ?= check-fourstate check-fourstate-gates own-checks
@@ -15,7 +16,7 @@ signoff-pukeko_cce: final-views-cce_slice gds-pukeko_cce views-pukeko_cce
 signoff-own-checks: final-views-cce_slice gds-pukeko_cce
 	@failed=""; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) -k --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_OWN_CHECKS)"
