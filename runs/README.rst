@@ -165,7 +165,7 @@ so they are estimates. Hold columns give SS / FF.
      - 0 (global route)
      - 0 (router), 0 (DRC deck)
      - 6670
-     - `Slice sign-off <slice_signoff.rst>`_
+     - `Slice sign-off <slice_signoff.rst>`_; built again by ``make signoff`` of 83260ac, same bytes
    * - check-01
      - 129c693
      - floorplan and scan check with each planted fault
@@ -407,7 +407,8 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
    * - top-19
      - 7444f27, slice-12's views, flow at da65304
      - register port's crossing bounded to 860 ps in the flow; two ECO passes in the chain
-     - detailed route, 0 router violations (6,255 s, peak 41.4 GB); ECO passes, final and sign-off not run
+     - detailed route, 0 router violations (6,255 s, peak 41.4 GB); built again by ``make signoff`` of 83260ac,
+       same routed database
      - +10.1 (global route)
      - 0 (global route)
      - +36.0 / +11.3 (global route)
@@ -415,6 +416,17 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router)
      - 
      - this table
+   * - top-19e
+     - 7444f27, flow 83260ac, built by ``make signoff`` from a clean checkout
+     - top-19 after two ECO passes (217 and 29 cells added)
+     - routed, SIGNOFF PASS
+     - +6.2
+     - 0
+     - +32.0 / +5.4
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6193
+     - `make signoff <make_signoff.rst>`_
    * - top-20
      - 7444f27, slice-12's views, flow at 465bdd9
      - each row's slices balanced against the top registers on their boundary paths (27 balance buffers)

@@ -1,5 +1,115 @@
-Sign-off from a clean checkout: slice-10 and top-17
-===================================================
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` was run on a fresh clone of commit 83260ac (RTL 7444f27), with its build folder empty, as
+
+.. code-block:: text
+
+   make signoff TOP_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+
+It started at 12:59 and ended at 18:51, 5 h 52 min later, with exit status 2 from the own checks. Both sign-off
+runs gave SIGNOFF PASS and wrote their figures to ``runs/signoff.csv``.
+
+Results
+-------
+
+The slice came out as slice-12: its placement, clock-tree and global-route databases have the same bytes as those
+of the earlier slice-12 build at the same thread count, and its stage logs differ only in run times. The top's
+synthesized netlist, placement and clock tree are byte for byte those of top-19, and its routed database has the
+same size and the same router log. The two ECO passes then made top-19e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - time
+     - result
+   * - slice synthesis to GDS and views
+     - 13:41
+     - 42 min (route 1,707 s)
+     - slice-12
+   * - slice sign-off, beside the top's build
+     - 13:48
+     - 7 min
+     - SIGNOFF PASS, 26 checks; setup +50.2 ps, hold +7.5 ps at FF
+   * - top synthesis to detailed route
+     - 15:40
+     - 1 h 59 min (detailed route 6,016 s, peak 41.4 GB)
+     - top-19, 0 router violations
+   * - ECO pass 1
+     - 17:11
+     - 1 h 31 min (route 5,295 s, peak 27.9 GB)
+     - 217 cells added, 112 resized; 6,617 nets routed again
+   * - ECO pass 2
+     - 17:56
+     - 45 min (route 2,561 s, peak 26.7 GB)
+     - 29 cells added, 14 resized; 994 nets routed again
+   * - top final, GDS and views
+     - 17:59
+     - 3 min
+     - top-19e
+   * - top sign-off
+     - 18:48
+     - 49 min (DRC 2,619 s, mutants 1,588 s)
+     - SIGNOFF PASS, 28 checks
+   * - own checks
+     - 18:51
+     - 3 min, stopped at the cell count
+     - four-state and scan shift pass; cell count fails
+
+The top's sign-off figures:
+
+.. code-block:: text
+
+   setup/func/SS      0.006171 ns, wup0_ready to u_merge/wup1_data[12]$_DFFE_PP_/D
+   hold/func/FF       0.005357 ns, u_merge/row_data_q[61]$_DFF_P_/QN to u_merge/mid_data_q[61]$_DFF_P_/D
+   setup/shift/SS     0.11843 ns, u_csr_port/hold_addr_q[5]$_DFFE_PP_/QN to u_csr_port/read_hold_q[4]$_SDFFCE_PP0P_/D
+   slew/func/SS       0 pins over; worst place10185/Y 0.2911 ns (at most 0.32)
+   port_skew/func/SS/core_clk  0.046706 ns (at most 0.05555), 0 of 663 port registers over
+   drop/VDD           1.0739 % (at most 1.5)
+   SIGNOFF PASS pukeko_cce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Own checks
+----------
+
+The own checks run as one make target, which stopped at its first miss, so the die outline, IR drop, flat timing
+and clock skew did not run in this run. They were run afterwards by their make targets on the same build folder,
+from commit 3027d68 (the flat timing with the top's port reference of commit 868df63):
+
+.. code-block:: text
+
+   FOURSTATE PASS: no control output unknown in 600 core cycles after reset     (RTL and routed netlists)
+   pukeko_cce: 124 chains of 79 to 367 flops, 7797 of 7797 own scan flops on them   (and the 16 slice chains, all flushed)
+   PASS slice_utilization: 53.10%, target 53% within 1 point
+   PASS channel_width: widest 9.180 um, limit 12 um
+   PASS SLVT share block, 6 slices: 49470 of 351794 cells, 14.1%, limit 35%
+   FAIL cells_placed: 351794 cells, +143794 (+69.1%) against about 208000 (within 10%)
+   FAIL top_outline: die 321.408 x 462.240 um, specification 321.408 x 466.560 um
+   PASS ir_drop total VDD: 0.759% + 1.074% = 1.833%, limit 3%
+   PASS func setup slow: WNS 6.2 ps, TNS 0.0 ps
+   PASS func hold fast: WNS 5.4 ps, TNS 0.0 ps
+   PASS shift setup slow: WNS 118.4 ps, TNS 0.0 ps
+   PASS shift hold fast: WNS 5.4 ps, TNS 0.0 ps
+   PASS clock skew g_slice[5].u_slice: slice registers +31.6 ps from the top's port-side registers, limit 55.6 ps
+
+The clock skew across the levels, which top-17e missed by 0.2 ps, is -13.8 to +31.6 ps here: top-19's tree put
+the slices' clock pins 282 to 307 ps after the root against 321 to 331 ps on top-17e.
+
+The die outline is new as a miss. The slice is sized from its synthesized netlist at 53%, and the RTL of commit
+7444f27 synthesizes to 5,938.9 um2 of cells against 5,954.3, which took one pair of rows off the slice (133.380 um
+against 133.920) and moved the rows of slices 9.180 um apart instead of 10.800. The channel and utilization targets
+still hold.
+
+What changed after this run
+---------------------------
+
+``make signoff`` now calls every own check with ``make -k``, so that a miss no longer stops the checks after it.
+Two flow changes came after commit 83260ac and are not in this run: the flat timing's port reference (868df63) and
+the top clock tree's balance against each row's boundary registers (465bdd9).
+
+Earlier run: commit 412d67b
+---------------------------
 
 ``make signoff`` was run once on a fresh clone of commit 412d67b, with its build folder empty, as
 
@@ -9,9 +119,6 @@ Sign-off from a clean checkout: slice-10 and top-17
 
 The slice's stages run at their fixed eight threads and the top's at the eight given. The run started at 01:15:55
 and was stopped at 05:20, four hours in, at the start of its third part, the own checks.
-
-Results
--------
 
 The slice came out bit for bit as slice-10: its final netlist, DEF, abstract and Liberty views have the same SHA-256
 as those of the slice signed off before. Its sign-off run gave SIGNOFF PASS, with 27 checks passed. The top, built
@@ -63,8 +170,6 @@ figures with those of top-16 in ``signoff.csv``:
 With the pending list brought up to date, a second sign-off run of the same layout in the working tree, with
 ``--record``, gave SIGNOFF OPEN (see the `top sign-off run <top_signoff.rst>`_).
 
-Why the run was stopped
------------------------
 
 The own checks' target asked for the slice's views again, and that rule wrote them every time it ran. The top's
 stages go by file dates, so the rewritten views made the top's synthesis and every stage after it out of date, and
@@ -80,10 +185,6 @@ the working tree holds as copies of this run's build folder:
 
    make -k check-fourstate check-fourstate-gates own-checks
 
-Their results are in the README's targets table and in ``signoff/pending``. ``check-fourstate``, on the RTL, fails
+Their results stood in the README's targets table and in ``signoff/pending`` until the run above. ``check-fourstate``, on the RTL, fails
 to elaborate in Icarus, which a whole ``make signoff`` would have reported as well.
 
-Not done
---------
-
-A whole run of ``make signoff`` that reaches its end has still to be recorded.
