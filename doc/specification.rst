@@ -290,8 +290,8 @@ Floorplan and clocking
 
 The die is 321.408 x 466.560 um. It holds the six slices in two columns of three on either side of a spine 70.416 um wide, with a south band and a north band of 21.600 um each.
 
-The slice is sized from its synthesized netlist, so that standard cells and SRAMs fill 53% of its core at the
-floorplan. With the RTL of the current run this gives 121.392 x 133.920 um. The record SRAM sits flush with the outer
+The slice is 121.392 x 133.920 um. This outline was sized from the synthesized netlist of the frozen RTL, so that
+standard cells and SRAMs fill 53% of its core at the floorplan, and it is fixed from then on. The record SRAM sits flush with the outer
 and south edges, and the four rings stand along the north edge as two face-to-face pairs whose pins open south onto
 the match unit. The data, clock and reset pins face the spine, and the scan pins are on the outer edge. The west
 column holds the slices as drawn and the east column mirrors them (MY), so that every copy's pins face the spine.

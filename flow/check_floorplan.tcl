@@ -51,7 +51,7 @@ set fault [expr {[info exists ::env(FLOORPLAN_FAULT)] ? $::env(FLOORPLAN_FAULT) 
 switch $fault {
   "" {}
   utilization {
-    set utilization 0.60
+    set extra_area 900.0
   }
   orientation {
     foreach inst [macros $placed] {
@@ -105,13 +105,12 @@ if {$fault ne ""} {
 # Starting utilization: cells and SRAMs of the floorplan over the core
 set core [$floorplan getCoreArea]
 set core_area [expr {[microns $floorplan [$core dx]] * [microns $floorplan [$core dy]]}]
-set used 0.0
+set used [expr {[info exists extra_area] ? $extra_area : 0.0}]
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [microns $floorplan [$master getWidth]] * [microns $floorplan [$master getHeight]]}]
 }
 set measured [expr {$used / $core_area}]
-check utilization_setting [expr {abs($utilization - $target_utilization) < 1e-6}] "setting $utilization, target $target_utilization"
 check utilization_start [expr {abs($measured - $target_utilization) <= 0.005}] \
   [format "%.2f%% of a %.1f um2 core" [expr {100 * $measured}] $core_area]
 

@@ -1,4 +1,4 @@
-# Slice floorplan: scan flops, outline from the netlist's area, SRAMs, keep-outs and pins
+# Slice floorplan: scan flops, outline, SRAMs, keep-outs and pins
 
 source flow/cce_slice/settings.tcl
 set_thread_count $thread_count
@@ -51,14 +51,15 @@ if {[llength $record_srams] != 1 || [llength $ring_srams] != 4} {
   error "floorplan: expected 1 record SRAM and 4 rings, found [llength $record_srams] and [llength $ring_srams]"
 }
 
-# Outline. The core keeps the utilization, and a margin of 0.432 um and two rows keeps
-# its outer rails inside the die. The width stays on a 0.432 um grid (sites, M3 and M5 tracks)
-# and the height on two rows, so that a mirrored copy lands on the same tracks and rails.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {0.432 * round(sqrt($core_area / $aspect_ratio) / 0.432)}]
-set core_height [expr {0.54 * round($core_area / $core_width / 0.54)}]
-set width [expr {$core_width + 2 * $core_margin_x}]
-set height [expr {$core_height + 2 * $core_margin_y}]
+# Outline. It was sized at RTL freeze for 53% of the core, and it stays fixed from then on, so
+# that the top's die does not move with the synthesized area. The margins of 0.432 um and one
+# row keep the outer rails inside the die, the width stays on the 0.432 um grid of sites and
+# M3 and M5 tracks, and the height on two rows, so that a mirrored copy lands on the same
+# tracks and rails.
+set width $die_width
+set height $die_height
+set core_width [expr {$width - 2 * $core_margin_x}]
+set core_height [expr {$height - 2 * $core_margin_y}]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
   -core_area "$core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]"
 source $platform_dir/openRoad/make_tracks.tcl

@@ -4,8 +4,8 @@
 set thread_count 8
 
 # Floorplan
-set utilization 0.53
-set aspect_ratio 1.1
+set die_width 121.392
+set die_height 133.920
 set core_margin_x 0.432
 set core_margin_y 0.54
 set macro_halo 2.0
