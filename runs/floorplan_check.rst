@@ -38,3 +38,19 @@ The first version of the orientation and pin-side faults stopped the script with
 (a FIRM instance cannot be turned, and a pin box cannot be moved in place) instead of failing a
 check. The faults now unfix the SRAM before turning it and rebuild the pin, so each is caught by
 the check it aims at.
+
+Fixed slice outline
+-------------------
+
+From commit 058d18e the slice outline is a setting (121.392 x 133.920 um, the size that the frozen RTL gave at 53%)
+and no longer follows the synthesized area, so the check of the utilization setting went and the utilization fault
+now adds 900 um2 of cells to the measured floorplan instead. In the CI run of that commit (a fresh clone, 493 s) the
+12 checks pass and every fault is caught:
+
+.. code-block:: text
+
+   PASS utilization_start          52.88% of a 16010.9 um2 core
+   PASS chain_length               longest 367 flops
+   PASS chain_coverage             5871 of 5871 scan flops on chains, 0 flops without scan
+   12 passed, 0 failed
+   fault utilization: FAIL utilization_start          58.50% of a 16010.9 um2 core
