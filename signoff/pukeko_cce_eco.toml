@@ -103,3 +103,8 @@ plusargs = ["+test=ring +cases=build/eco/src/tests/cases"]
 
 [power]
 workload = "test=workload"
+
+# The top is the base revision's layout as it stands; only the slice inside it changed.
+[frozen]
+start = "build/pukeko_cce/final.odb"
+keep = ["netlist", "placement", "base_layers", "pins", "outline", "clock_tree"]
