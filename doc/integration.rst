@@ -83,5 +83,10 @@ Each revision (base and ECO) of each level is handed over as GDS, abstract LEF, 
 corners, the gate netlist, SPEF and the SDC of each mode. ``make final-views-cce_slice`` writes the slice's into
 ``build/cce_slice/`` (``cce_slice.gds``, ``cce_slice.lef``, ``cce_slice_slow.lib``, ``cce_slice_typical.lib``,
 ``cce_slice_fast.lib``, ``final.v``, ``final.spef``), and ``make gds-pukeko_cce views-pukeko_cce`` the top's into
-``build/pukeko_cce/``. The SDC of each mode is in ``constraints/``. Today the slice's base revision is built and
-signed off; the top's views wait for its detailed route, and the ECO revision is not built yet.
+``build/pukeko_cce/``. The SDC of each mode is in ``constraints/``.
+
+The ECO revision is the base layout with the immediate decrease patched into the slice. ``make views-cce_slice_eco``
+writes the patched slice's views into ``build/cce_slice_eco/`` under the same names, and its abstract must equal the
+base slice's, since outline and pins are frozen. The top's layout, netlist and abstract are the base revision's,
+and ``make gds-pukeko_cce_eco`` streams its GDS with the patched slice into ``build/pukeko_cce_eco/final.gds``. The
+README gives the sign-off state of each revision.

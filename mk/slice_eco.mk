@@ -31,7 +31,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sha
 	  || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
 	cp $(ECO_BUILD)/orfs/results/asap7/cce_slice_eco/base/1_2_yosys.v $@
 
-# Patch, route and final stages on the base slice's final database
+# Patch, route, timing and final stages on the base slice's final database
 $(ECO_BUILD)/eco.sha: build/cce_slice/final.odb flow/cce_slice_eco/eco.tcl $(ECO_BACKEND) FORCE
 	$(update_hash)
 
@@ -44,7 +44,13 @@ $(ECO_BUILD)/route.sha: $(ECO_BUILD)/7_eco_placed.odb flow/cce_slice_eco/route.t
 $(ECO_BUILD)/7_route.odb: $(ECO_BUILD)/route.sha
 	$(call run_eco_stage,flow/cce_slice_eco/route.tcl,7_route)
 
-$(ECO_BUILD)/final.sha: $(ECO_BUILD)/7_route.odb flow/cce_slice_eco/final.tcl $(ECO_BACKEND) FORCE
+$(ECO_BUILD)/timing.sha: $(ECO_BUILD)/7_route.odb flow/cce_slice_eco/timing.tcl $(ECO_BACKEND) FORCE
+	$(update_hash)
+
+$(ECO_BUILD)/7_timing.odb: $(ECO_BUILD)/timing.sha
+	$(call run_eco_stage,flow/cce_slice_eco/timing.tcl,7_timing)
+
+$(ECO_BUILD)/final.sha: $(ECO_BUILD)/7_timing.odb flow/cce_slice_eco/final.tcl $(ECO_BACKEND) FORCE
 	$(update_hash)
 
 $(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/final.sha

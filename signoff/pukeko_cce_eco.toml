@@ -39,6 +39,7 @@ name = "cce_slice"
 lef = "$slice_views/cce_slice.lef"
 gds = "$slice_views/cce_slice.gds"
 lib = { slow = "$slice_views/cce_slice_slow.lib", typical = "$slice_views/cce_slice_typical.lib", fast = "$slice_views/cce_slice_fast.lib" }
+report = "build/signoff/cce_slice_eco/report.json"
 
 # The kit's regfile model has other ports than its views, so both SRAMs simulate from our models.
 [[macro]]

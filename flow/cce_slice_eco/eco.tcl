@@ -141,17 +141,23 @@ foreach register {take_increase_i4$_SDFF_PP0_ take_decrease_i4$_DFF_P_ guard_cas
   [$cell findITerm Y] connect $net
 }
 
-# I3: tdec_next takes rx on a matched reply of the new case, as (select | old) & ~(select & ~rx)
+# I3: tdec_next takes rx on a matched reply of the new case, as (select | old) & ~(select & ~rx).
+# The select has 48 loads, which one NOR3 drove at 540 ps of slew, so each group of 24 gets a
+# buffer. The base tdec_next_i3 arrives late, and the cell that it enters is SLVT.
 set cell [add_cell "$window/eco_rx_select" NOR3x1_ASAP7_75t_L [list \
   A [pin_net "$window/matched_i3\$_DFF_P_" QN] B $first C $immediate_n]]
 set rx_select [output_net $cell Y]
+set cell [add_cell "$window/eco_rx_select_rx" BUFx4f_ASAP7_75t_L [list A $rx_select]]
+set rx_select_rx [output_net $cell Y]
+set cell [add_cell "$window/eco_rx_select_tdec" BUFx4f_ASAP7_75t_L [list A $rx_select]]
+set rx_select_tdec [output_net $cell Y]
 for {set bit 0} {$bit < 24} {incr bit} {
   set cell [add_cell "$window/eco_rx_$bit" NAND2x1_ASAP7_75t_L [list \
-    A $rx_select B [pin_net "$window/rx_i3\\\[$bit\\\]\$_DFF_P_" QN]]]
+    A $rx_select_rx B [pin_net "$window/rx_i3\\\[$bit\\\]\$_DFF_P_" QN]]]
   set rx_term [output_net $cell Y]
   set net [odb::dbNet_create $block "$window/eco_tdec_next_${bit}_y"]
   set old [move_d_pin "$window/tdec_next\\\[$bit\\\]\$_DFF_P_" $net]
-  set cell [add_cell "$window/eco_tdec_next_$bit" OA21x2_ASAP7_75t_L [list A1 $rx_select A2 $old B $rx_term]]
+  set cell [add_cell "$window/eco_tdec_next_$bit" OA21x2_ASAP7_75t_SL [list A1 $rx_select_tdec A2 $old B $rx_term]]
   [$cell findITerm Y] connect $net
 }
 

@@ -3,7 +3,7 @@
 source flow/cce_slice/backend_settings.tcl
 set_thread_count $thread_count
 source flow/common/corners.tcl
-read_db build/cce_slice_eco/7_route.odb
+read_db build/cce_slice_eco/7_timing.odb
 source $platform_dir/setRC.tcl
 
 # Outputs, written ahead of extraction, which drops the router's patches
