@@ -44,7 +44,10 @@ $(ECO_BUILD)/route.sha: $(ECO_BUILD)/7_eco_placed.odb flow/cce_slice_eco/route.t
 $(ECO_BUILD)/7_route.odb: $(ECO_BUILD)/route.sha
 	$(call run_eco_stage,flow/cce_slice_eco/route.tcl,7_route)
 
-$(ECO_BUILD)/timing.sha: $(ECO_BUILD)/7_route.odb flow/cce_slice_eco/timing.tcl $(ECO_BACKEND) FORCE
+$(ECO_BUILD)/7_route.spef: $(ECO_BUILD)/7_route.odb flow/cce_slice_eco/extract.tcl
+	$(call run_eco_stage,flow/cce_slice_eco/extract.tcl,7_extract)
+
+$(ECO_BUILD)/timing.sha: $(ECO_BUILD)/7_route.odb $(ECO_BUILD)/7_route.spef flow/cce_slice_eco/timing.tcl $(ECO_BACKEND) FORCE
 	$(update_hash)
 
 $(ECO_BUILD)/7_timing.odb: $(ECO_BUILD)/timing.sha

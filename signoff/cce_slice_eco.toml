@@ -69,7 +69,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=ring +cases=build/eco/src/tests/cases"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # The revision is a patch on the routed base slice. Its outline, pins, clock tree and every base
 # cell's place stay; the two new registers join existing clock leaves.

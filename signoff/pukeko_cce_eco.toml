@@ -103,7 +103,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=ring +cases=build/eco/src/tests/cases"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # The top is the base revision's layout as it stands; only the slice inside it changed.
 [frozen]

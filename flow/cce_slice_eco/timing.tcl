@@ -8,8 +8,6 @@ read_db build/cce_slice_eco/7_route.odb
 source $platform_dir/setRC.tcl
 set eco_build build/cce_slice_eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_build/7_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_build/7_route.spef
 }
