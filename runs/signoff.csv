@@ -14,6 +14,22 @@ cce_slice,setup_slack_ns,0.050177
 cce_slice,synth_cells,43935
 cce_slice,timed_endpoints,25154
 cce_slice,wire_length_um,222388
+cce_slice_eco,bench_idle_reply_latency_cycles,16
+cce_slice_eco,bench_replies_per_cycle,2
+cce_slice_eco,bench_sends_per_cycle,2
+cce_slice_eco,cell_area_um2,6719.63
+cce_slice_eco,core_area_um2,16010.9
+cce_slice_eco,die_area_um2,16256.8
+cce_slice_eco,eco_cells_changed,128
+cce_slice_eco,excepted_endpoints,0
+cce_slice_eco,exceptions,4
+cce_slice_eco,hold_slack_ns,0.005429
+cce_slice_eco,period_ns,1.111
+cce_slice_eco,power_mw,35.5146
+cce_slice_eco,setup_slack_ns,0.047487
+cce_slice_eco,synth_cells,44083
+cce_slice_eco,timed_endpoints,25162
+cce_slice_eco,wire_length_um,226245
 pukeko_cce,bench_idle_reply_latency_cycles,16
 pukeko_cce,bench_replies_per_cycle,2
 pukeko_cce,bench_sends_per_cycle,2
