@@ -166,6 +166,28 @@ so they are estimates. Hold columns give SS / FF.
      - 0 (router), 0 (DRC deck)
      - 6670
      - `Slice sign-off <slice_signoff.rst>`_; built again by ``make signoff`` of 83260ac, same bytes
+   * - slice-13
+     - 7444f27, flow 058d18e, built by ``make signoff`` from a clean checkout
+     - slice outline fixed at 121.392 x 133.920 um (52.88% starting utilization)
+     - routed, SIGNOFF PASS
+     - +47.1
+     - 0
+     - +23.9 / +6.8
+     - 0 (global route)
+     - 0 (router), 0 (DRC deck)
+     - 6706
+     - this table
+   * - slice-13 ECO
+     - ECO revision (eco/), flow 750dfa5
+     - immediate decrease patched into slice-13: 128 cells added, 15 swapped to SLVT after the route
+     - routed, SIGNOFF PASS (29 checks)
+     - +47.5
+     - 0
+     - +24.2 / +5.4
+     - 0 (incremental global route)
+     - 0 (router), 0 (DRC deck)
+     - 6720
+     - `Slice ECO <slice_eco.rst>`_
    * - check-01
      - 129c693
      - floorplan and scan check with each planted fault
@@ -436,5 +458,17 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - +30.0 / +7.7 (global route)
      - 0
      - 
+     - 
+     - this table
+   * - top-21
+     - 7444f27, slice-13's views, flow 058d18e, built by ``make signoff`` from a clean checkout
+     - fixed slice outline (die 321.408 x 466.560 um, channels 10.800 um) and the balance of 465bdd9
+     - detailed route, 0 router violations (4,373 s at 12 threads, peak 32.5 GB); first ECO pass's route retried
+       after DRT-1231 three times
+     - +10.1 at global route; after the route -53.9 on a max-delay bound of the flow (core_clk +21.0)
+     - 0 at global route; -549.8 after the route
+     - +29.7 / -14.1 at global route; +2.6 / -22.1 after the route
+     - 0
+     - 0 (router)
      - 
      - this table

@@ -101,6 +101,58 @@ The die outline is new as a miss. The slice is sized from its synthesized netlis
 against 133.920) and moved the rows of slices 9.180 um apart instead of 10.800. The channel and utilization targets
 still hold.
 
+Run of commit 058d18e
+---------------------
+
+A second ``make signoff`` was started at 19:35 on a fresh clone of commit 058d18e, as
+
+.. code-block:: text
+
+   make signoff TOP_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+
+It carries the fixed slice outline and the top clock tree of commit 465bdd9. Twelve threads for the top were chosen
+to shorten its detailed routes, which were most of the earlier run. When this record was written it was in the
+top's first ECO pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - slice synthesis to GDS and views
+     - 20:16 (41 min, route 1,723 s)
+     - slice-13, 52,258 cells, die 121.392 x 133.920 um at 52.88%
+   * - slice sign-off, beside the top's build
+     - 20:22
+     - SIGNOFF PASS, 26 checks; setup +47.1 ps, hold +6.8 ps at FF
+   * - top synthesis to global route
+     - 20:35
+     - setup +10.1 ps, hold +29.7 / -14.1 ps, no overflow; die 321.408 x 466.560 um
+   * - top detailed route
+     - 21:48 (4,373 s, peak 32.5 GB)
+     - top-21, 0 router violations
+   * - ECO pass 1, repair
+     - 21:50
+     - 198 cells added, 158 resized; 7,577 nets unrouted
+   * - ECO pass 1, detailed route
+     - not ended
+     - tries 1 to 3 stopped on DRT-1231 (21:58, 22:35 and 23:25); try 4 of 4 running
+
+Each stopped try named one flop D pin without an access point (in the merge queue, the class table and an input
+skid buffer). On the database that the repair wrote, the nets on those pins kept their wires and the cells beside
+them are unchanged, so the ECO's rule that unroutes the neighbours of changed cells did not reach them. The cause
+is not found yet. The die-outline, channel, utilization, SLVT and cell-count checks were run on top-21's routed
+database while the run went on:
+
+.. code-block:: text
+
+   PASS top_outline: die 321.408 x 466.560 um, specification 321.408 x 466.560 um
+   PASS slice_utilization: 52.88%, target 53% within 1 point
+   PASS channel_width: widest 10.800 um, limit 12 um
+   FAIL cells_placed: 356156 cells, +148156 (+71.2%) against about 208000 (within 10%)
+   PASS SLVT share block, 6 slices: 53980 of 356156 cells, 15.2%, limit 35%
+
 What changed after this run
 ---------------------------
 
