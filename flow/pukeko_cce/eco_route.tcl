@@ -5,30 +5,18 @@ set eco 7_eco$::env(ECO_PASS)
 read_db $top_build/${eco}_placed.odb
 set block [ord::get_db_block]
 
-# Pins that an earlier try found without an access point
-# The router stops for good on such a pin (DRT-1231), even on a net that the ECO did not touch.
-# Its net and every other net of its cell lose their wires, and keep their guides, so that
-# the router places them again around the new cells.
+# After a try that stopped on a pin without an access point (DRT-1231), every signal net loses
+# its wires and keeps its guides, and clock nets keep their wires. On top-21 each try stopped on
+# another unchanged flop's D pin whose net had kept its wires (three tries of 8 to 48 minutes),
+# so taking up one cell's wires at a time had not converged.
 set unrouted 0
 if {[file exists $::env(ECO_UNROUTE)]} {
-  set list [open $::env(ECO_UNROUTE)]
-  foreach pin [split [read $list] \n] {
-    if {$pin eq ""} {
-      continue
-    }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 30 "ECO route: no cell for pin $pin."
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-      }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
   }
-  close $list
 }
 puts "eco route: $unrouted more nets unrouted"
 

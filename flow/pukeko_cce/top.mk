@@ -144,9 +144,9 @@ $(TOP_BUILD)/7_eco2_placed.odb: $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef
 	$(call top_stage,7_eco2,flow/pukeko_cce/eco.tcl,ECO_PASS=2 ECO_IN=7_eco1)
 
 # Detailed route of an ECO pass. When the pass found no miss, its database is the one it started
-# from. Otherwise the router stops for good on a pin without an access point (DRT-1231). Each
-# such pin goes on a list, and the next try takes up the wires of its cell.
-ECO_ROUTE_TRIES ?= 4
+# from. Otherwise the router can stop for good on a pin without an access point (DRT-1231). Such
+# pins go on a list, and the second try routes every signal net again from its guides.
+ECO_ROUTE_TRIES ?= 2
 eco_route = rm -f $@ $(TOP_BUILD)/7_eco$(1)_unroute.txt; \
   if [ -f $(TOP_BUILD)/7_eco$(1)_kept.txt ]; then cp $< $@; exit 0; fi; \
   for try in $$(seq $(ECO_ROUTE_TRIES)); do \
