@@ -84,3 +84,9 @@ reason = "the immediate decrease adds these two registers, as the revised RTL ha
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 200
+
+# The recorded mutant draw puts no mutant on the new compare, so its edge is planted here
+[[fault]]
+patch = "eco/faults/immediate_at_twice_target.patch"
+build = "make eco-sources"
+fails = "bench"

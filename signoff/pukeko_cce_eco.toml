@@ -109,3 +109,9 @@ workload = "test=workload,cases=cases"
 [frozen]
 start = "build/pukeko_cce/final.odb"
 keep = ["netlist", "placement", "base_layers", "pins", "outline", "clock_tree"]
+
+# The recorded mutant draw puts no mutant on the new compare, so its edge is planted here
+[[fault]]
+patch = "eco/faults/immediate_at_twice_target.patch"
+build = "make eco-sources"
+fails = "bench"
