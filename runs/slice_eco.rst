@@ -91,5 +91,10 @@ with the ECO cases on the gate netlist, and the goal of at most 200 cells:
 new registers on chains 5 and 9). Its second half, the chains inside the top, needs the top's final netlist and was
 not run here.
 
+The recorded mutant draw puts no mutant on the new compare, so commit 2d18699 adds a planted fault to both ECO
+configurations that moves the immediate decrease to exactly twice the target. ``signoff run
+signoff/cce_slice_eco.toml --only faults`` caught it in the bench (``PASS faults 1 of 1 items passed, 63 s``). The
+full run above predates that entry.
+
 The 15 swapped cells count as resized, not as added or moved, and the frozen check passes with them. The top's
 ECO revision (the base top's layout streamed with this slice) had not been signed off when this record was written.
