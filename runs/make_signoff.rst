@@ -111,8 +111,9 @@ A second ``make signoff`` was started at 19:35 on a fresh clone of commit 058d18
    make signoff TOP_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
 
 It carries the fixed slice outline and the top clock tree of commit 465bdd9. Twelve threads for the top were chosen
-to shorten its detailed routes, which were most of the earlier run. When this record was written it was in the
-top's first ECO pass:
+to shorten its detailed routes, which were most of the earlier run. It was stopped at 23:41, in the fourth try of
+the first ECO pass's detailed route, so that the full reroute of commit 2cfec1a could be tried on the same database
+(below):
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +137,9 @@ top's first ECO pass:
      - 21:50
      - 198 cells added, 158 resized; 7,577 nets unrouted
    * - ECO pass 1, detailed route
-     - not ended
-     - tries 1 to 3 stopped on DRT-1231 (21:58, 22:35 and 23:25); try 4 of 4 running
+     - stopped at 23:41
+     - tries 1 to 3 stopped on DRT-1231 (21:58, 22:35 and 23:25); try 4 had 14,270 violations after its first
+       iteration when it was stopped
 
 Each stopped try named one flop D pin without an access point (in the merge queue, the class table and an input
 skid buffer). On the database that the repair wrote, the nets on those pins kept their wires and the cells beside
@@ -152,6 +154,27 @@ database while the run went on:
    PASS channel_width: widest 10.800 um, limit 12 um
    FAIL cells_placed: 356156 cells, +148156 (+71.2%) against about 208000 (within 10%)
    PASS SLVT share block, 6 slices: 53980 of 356156 cells, 15.2%, limit 35%
+
+Full reroute of the first ECO pass
+----------------------------------
+
+The route of commit 2cfec1a's second try was run by hand on the same database (``7_eco1_placed.odb`` of top-21),
+with the list of stopped pins present, from 23:43 at 12 threads. It took up the wires of all 35,214 signal nets
+that had them and routed from the guides. When this record was written, at 01:00, it had passed the iterations in
+which the earlier tries had stopped, with no DRT-1231:
+
+.. code-block:: text
+
+   eco route: 35214 more nets unrouted
+   [INFO DRT-0199]   Number of violations = 14188.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2261.
+   [INFO DRT-0199]   Number of violations = 1906.
+   [INFO DRT-0199]   Number of violations = 126.
+   ...
+   [INFO DRT-0199]   Number of violations = 26.        (8th iteration, stubborn tiles, peak 28.3 GB)
+
+It had not ended, and the second ECO pass, the final stage and the top's sign-off were not run. The base route of
+top-21 needed 24 iterations and 4,373 s to reach zero from a similar start.
 
 What changed after this run
 ---------------------------
