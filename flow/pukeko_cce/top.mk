@@ -143,25 +143,16 @@ $(TOP_BUILD)/7_eco2_placed.odb: $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef
   $(TOP_BACKEND)
 	$(call top_stage,7_eco2,flow/pukeko_cce/eco.tcl,ECO_PASS=2 ECO_IN=7_eco1)
 
-# Detailed route of an ECO pass. When the pass found no miss, its database is the one it started
-# from. Otherwise the router can stop for good on a pin without an access point (DRT-1231). Such
-# pins go on a list, and the second try routes every signal net again from its guides.
-ECO_ROUTE_TRIES ?= 2
-eco_route = rm -f $@ $(TOP_BUILD)/7_eco$(1)_unroute.txt; \
+# Detailed route of an ECO pass, in one try (flow/pukeko_cce/eco_route.tcl). When the pass found
+# no miss, its database is the one it started from.
+eco_route = rm -f $@; \
   if [ -f $(TOP_BUILD)/7_eco$(1)_kept.txt ]; then cp $< $@; exit 0; fi; \
-  for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-    log=$(TOP_BUILD)/logs/7_eco$(1)_route_$$try.log; \
-    start=$$SECONDS; \
-    if ECO_PASS=$(1) ECO_UNROUTE=$(TOP_BUILD)/7_eco$(1)_unroute.txt $(TOP_ENV) $(TOP_OPENROAD) -log $$log \
-      flow/pukeko_cce/eco_route.tcl && [ -f $@ ]; then \
-      echo "elapsed $$((SECONDS - start)) s" >> $$log; exit 0; \
-    fi; \
-    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
-    if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
-    echo "try $$try: no access point on $$pins"; \
-    echo "$$pins" >> $(TOP_BUILD)/7_eco$(1)_unroute.txt; \
-  done; \
-  exit 1
+  log=$(TOP_BUILD)/logs/7_eco$(1)_route.log; \
+  start=$$SECONDS; \
+  if ECO_PASS=$(1) $(TOP_ENV) $(TOP_OPENROAD) -log $$log flow/pukeko_cce/eco_route.tcl && [ -f $@ ]; then \
+    echo "elapsed $$((SECONDS - start)) s" >> $$log; exit 0; \
+  fi; \
+  tail -20 $$log; exit 1
 
 $(TOP_BUILD)/7_eco1.odb: $(TOP_BUILD)/7_eco1_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
 	$(call eco_route,1)
