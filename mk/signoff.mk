@@ -18,7 +18,7 @@ signoff-pukeko_cce: final-views-cce_slice gds-pukeko_cce views-pukeko_cce
 signoff-cce_slice_eco: views-cce_slice_eco synth-cce_slice_eco
 	signoff run signoff/cce_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-pukeko_cce_eco: gds-pukeko_cce_eco views-pukeko_cce
+signoff-pukeko_cce_eco: gds-pukeko_cce_eco views-pukeko_cce views-pukeko_cce_eco
 	signoff run signoff/pukeko_cce_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-own-checks: final-views-cce_slice gds-pukeko_cce

@@ -108,3 +108,22 @@ build/pukeko_cce_eco/final.gds: build/pukeko_cce/final.odb $(ECO_BUILD)/views.st
 check-scan-shift-eco: $(CHECKS_OUT)/cells.v
 	$(SCAN_SHIFT) --top cce_slice --netlist $(ECO_BUILD)/final.v --out $(CHECKS_OUT)/scan_slice_eco
 	$(SCAN_SHIFT) --top pukeko_cce --netlist $(ECO_BUILD)/final.v --netlist $(TOP_NETLIST) --out $(CHECKS_OUT)/scan_top_eco
+
+# Hand-off views of the top's ECO revision. The layout is the base top's, so its abstract is the
+# base top's LEF. Its Liberty views are written again from the base top's final database and
+# parasitics with the ECO slice's views, one corner in each session.
+.PHONY: views-pukeko_cce_eco
+views-pukeko_cce_eco: build/pukeko_cce_eco/views.stamp
+
+build/pukeko_cce_eco/views.stamp: build/pukeko_cce/final.odb build/pukeko_cce/pukeko_cce.lef $(ECO_BUILD)/views.stamp \
+  flow/pukeko_cce/views.tcl flow/pukeko_cce/view.sdc
+	@mkdir -p build/pukeko_cce_eco/logs
+	ln -sfn ../pukeko_cce/final.odb build/pukeko_cce_eco/final.odb
+	ln -sfn ../pukeko_cce/final.spef build/pukeko_cce_eco/final.spef
+	for corner in slow typical fast; do \
+	  TOP_BUILD=build/pukeko_cce_eco SLICE_VIEWS=$(ECO_BUILD) VIEW_CORNER=$$corner TOP_THREADS=$(TOP_THREADS) \
+	    FLOW_HOME=$(FLOW_HOME) $(TOP_OPENROAD) -log build/pukeko_cce_eco/logs/10_lib_$$corner.log \
+	    flow/pukeko_cce/views.tcl > /dev/null 2>&1 || { tail -20 build/pukeko_cce_eco/logs/10_lib_$$corner.log; exit 1; }; \
+	done
+	cp build/pukeko_cce/pukeko_cce.lef build/pukeko_cce_eco/pukeko_cce.lef
+	touch $@
