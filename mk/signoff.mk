@@ -40,7 +40,7 @@ SIGNOFF_SLICE_LOG := build/signoff-cce_slice.log
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory final-views-cce_slice views-cce_slice_eco synth-cce_slice_eco || exit 1; \
+	$(MAKE) --no-print-directory final-views-cce_slice views-cce_slice_eco eco-cells-cce_slice synth-cce_slice_eco || exit 1; \
 	( failed=0; signoff run signoff/cce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	  signoff run signoff/cce_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	  exit $$failed ) > $(SIGNOFF_SLICE_LOG) 2>&1 & slice=$$!; \

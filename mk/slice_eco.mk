@@ -70,6 +70,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/9_gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/9_gds.log; exit 1; }
 
+# Cells that the ECO touched, for the hand-off
+.PHONY: eco-cells-cce_slice
+eco-cells-cce_slice: $(ECO_BUILD)/eco_cells.txt
+
+$(ECO_BUILD)/eco_cells.txt: $(ECO_BUILD)/final.odb build/cce_slice/final.odb flow/cce_slice_eco/cells.tcl
+	BASE_ODB=build/cce_slice/final.odb ECO_ODB=$(ECO_BUILD)/final.odb CELLS_OUT=$@ $(OPENROAD) -exit -no_init \
+	  flow/cce_slice_eco/cells.tcl > $(ECO_BUILD)/logs/eco_cells.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_cells.log; exit 1; }
+
 # Views for the top's ECO revision. Outline and pins are frozen, so the abstract must come out
 # the same as the base slice's. Liberty is written at each corner in a session of its own.
 $(ECO_BUILD)/views.sha: $(ECO_BUILD)/final.gds build/cce_slice/cce_slice.lef flow/slice_views/write_lef.tcl \
