@@ -76,8 +76,9 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
    * - ``delay``
      - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
        with a window minimum of 0, and walks on three classes that produce first samples, increases, decreases,
-       guard holds and gradient holds. Then the datapath walks below in every slice, about 2,000 replies each.
-     - 21,312
+       guard holds and gradient holds. Then the datapath walks below in every slice, about 2,400 replies each, and
+       at idle a read of every counter of every slice and stream.
+     - 29,090
      - all
    * - ``classes``
      - Reads of ``ID``, ``CONFIG`` and ``STATUS``. Words 0 to 2 of class 1 are written while class 1 traffic runs,
@@ -176,7 +177,12 @@ Every slice gets these walks, since each slice is its own copy of the logic:
 * 48 cuts above the target at smoothed delays of random leading-one positions from 8 to 20 and random factors,
   six cuts whose product excess R(srtt) beta lies less than beta below (three) or above (three) a step of the
   factor, so that an excess product off by one unit moves the factor, and a decrease at each cap of 254, 248
-  and 224.
+  and 224,
+* edges at a random base at every leading-one position from 8 to 22 under a previous delay of 0x700000, which
+  fits the edge classes of both revisions, with the 0 threshold pairs above, the +1,000 and -1,000 pairs where
+  the delay range allows them, and holds one below the 0 threshold whose edge gradient is 1 at its largest
+  delay or 1,020 (up to position 16),
+* two floor decreases from 2^20 by factors of 68 and 76, which end less than 2^17 below the minimum.
 
 Where the two gradients of a cut would hold it, the walk puts a second lift at the same delay ahead of it, which
 leaves the previous gradient at 0.
@@ -192,6 +198,18 @@ of its rows and tree.
 
 At base delays below 256 a gradient step is more than one unit, and the generator leaves out the edges it cannot
 place exactly.
+
+The edges up to position 22 add what the other edge walks leave out. The gradient takes 11 bits of the product
+through the one-hot position of the base's leading one. At the largest delay of a gradient of 1 every product bit
+below the selected ones is set, and a gradient of 1,020 has bits 2 to 9 set and bits 0 and 1 clear. A select term
+that takes a bit from another position then raises the gradient, and the hold one below the threshold becomes a
+decrease. Bases at positions 21 and 22 also have set bits below their leading one, so a leading-one detector that
+marks a lower set bit as well gives another R(base), which the 0 threshold pairs show. The two floor decreases
+put the product less than 2^25 below the minimum times 256, where the carries of the clamp compare's upper bits
+decide its sign.
+
+At the end of ``delay`` every slice has issued more than 2,048 replies and counted more than 1,024 increases, so
+the counter reads show bits 10 and 11 of the read data set. The generator checks this in both revisions.
 
 Mutants
 -------
@@ -257,6 +275,24 @@ These survivors remain, and no short test can catch them:
    * - issue history without its reset (slice)
      - The history shifts in the issue flag every cycle, and no reply issues during the reset or the 264 cycles of
        initialization after it, so it is empty long before the first issue.
+
+A second draw of the slice (``--seed 2``) caught 24 of 30 on both revisions. Four of its survivors lay in the
+counter read data and in parts of the gradient and the low clamp compare that no walk drove, and the counter reads
+of ``delay``, its range walks and its band floor decreases were added for them. It now catches 28 of 30 and 20 of
+20 on both revisions (`run record <../runs/mutants_seed2.rst>`_). Its two survivors cannot be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - reason
+   * - test enable of counter 6's clock gate stuck at 0 (slice)
+     - ``scan_en`` is 0 in functional use, so the gate's enable is unchanged in every functional cycle. Raising
+       ``scan_en`` in a run would shift the netlists' scan flops, which the RTL does not describe.
+   * - read clock of ring 3 inverted (slice)
+     - The read moves from the end of the issue cycle to its middle and sees the same word, since writes land on
+       rising edges and no reply issues in the next cycle, where the match takes the data.
 
 Model tests
 -----------

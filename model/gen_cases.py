@@ -898,8 +898,55 @@ def datapath_walks(case, classes, grows, first_local):
     return walks
 
 
+# Previous delay of the range walks, high enough for the edge classes of either revision
+RANGE_PREVIOUS = 0x700000
+
+
+def range_walks(case, classes, first_local):
+    """Walks in every slice that go past the datapath walks: gradients of base delays up to the top of the
+    delay range, gradient holds that show which product bits the gradient takes, and decreases that end
+    just below the window minimum. classes are those of datapath_walks."""
+    lift, edge_zero, edge_high, edge_low, floor = classes[0], classes[2], classes[3], classes[4], classes[5]
+    entries = dict(zip(classes, DATAPATH_CLASSES))
+    walks = []
+    for slice_index in range(case.num_slices):
+        locals_used = iter(range(first_local, LOCAL_FLOWS))
+
+        def new_walk():
+            walk = Walk(flow_of(slice_index, next(locals_used), case.num_slices), entries, case.random)
+            walks.append(walk)
+            return walk
+
+        # Base delays at the leading-one positions 8 to 22 under a high previous delay. Each hold sits one
+        # below the zero threshold with an edge gradient of 1 at its largest delay, where the product bits
+        # below the selected ones are set, or of 1020, where the bits from 2 to 9 are set. A bit taken from
+        # the wrong place then turns the hold into a decrease. The large pair fits the delay range of the
+        # edge classes up to position 16.
+        for position in range(8, 23):
+            walk = new_walk()
+            walk.add(lift, (1 << position) | case.random.randrange(1 << position), FIRST)
+            walk.add(lift, RANGE_PREVIOUS, INCREASE)
+            for setter, value in ZERO_EDGES:
+                assert add_edge(walk, lift, edge_zero, setter, value, highest=value < 0)
+            assert add_edge(walk, lift, edge_zero, -2, 1, highest=True)
+            if position <= 16:
+                assert add_edge(walk, lift, edge_zero, -1021, 1020)
+            add_edge(walk, lift, edge_high, 0, 1000)
+            add_edge(walk, lift, edge_low, 0, -1000)
+            add_edge(walk, lift, edge_high, 0, 999, highest=True)
+            add_edge(walk, lift, edge_low, 0, -1001, highest=True)
+
+        # Decreases from 2^20 by factors of 68 and 76, which end less than 2^17 below the floor's minimum
+        walk = new_walk()
+        for factor in (68, 76):
+            add_cut(walk, lift, floor, 5000, factor=factor)
+            assert walk.record.win == FLOOR.wmin
+    return walks
+
+
 def build_delay():
-    """Delays at and around zero across the timestamp wrap, a zero window minimum, and every window case."""
+    """Delays at and around zero across the timestamp wrap, a zero window minimum, every window case, and
+    the counters after more than 2048 replies in each slice."""
     case = Case("delay", seed=7, timed=True)
     events = []
 
@@ -969,15 +1016,24 @@ def build_delay():
     for class_index, (step, _) in zip(grows, INCREASE_EDGES):
         cycle = case.write_class(cycle, class_index, grow_class(step), spacing=110)
     walks = datapath_walks(case, classes, grows, 20)
-    schedule_walks(case, events, walks, cycle + 200)
+    walks += range_walks(case, classes, 20 + len(walks) // case.num_slices)
+    cycle = schedule_walks(case, events, walks, cycle + 200)
 
     registers = case.items
     case.items = sorted_by_cycle(events) + registers
+
+    # Counters after the walks
+    read_all_counters(case, cycle + 300)
     case.finish()
     check_walks(case, walks)
 
     outcomes = {update.outcome for update in case.result.updates}
     assert outcomes == {"first", "increase", "hold", "guard", "decrease"}, outcomes
+
+    # Every slice's reads show bits 10 and 11 of the counter read data set
+    for slice_ in case.result.engines[0].slices:
+        assert any(count >> 10 & 1 for count in slice_.counters), slice_.counters
+        assert any(count >> 11 & 1 for count in slice_.counters), slice_.counters
     return case
 
 
