@@ -2,7 +2,7 @@
 
 source flow/pukeko_cce/backend.tcl
 source flow/pukeko_cce/stage_report.tcl
-read_db $top_build/7_eco2.odb
+read_db $top_build/7_swap.odb
 source $platform_dir/setRC.tcl
 
 # Outputs

@@ -160,7 +160,14 @@ $(TOP_BUILD)/7_eco1.odb: $(TOP_BUILD)/7_eco1_placed.odb flow/pukeko_cce/eco_rout
 $(TOP_BUILD)/7_eco2.odb: $(TOP_BUILD)/7_eco2_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
 	$(call eco_route,2)
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_eco2.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
+# Threshold-voltage swaps for the last slew misses on the final wires
+$(TOP_BUILD)/7_eco2.spef: $(TOP_BUILD)/7_eco2.odb flow/pukeko_cce/extract.tcl
+	$(call top_stage,7_eco2_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
+
+$(TOP_BUILD)/7_swap.odb: $(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.spef flow/pukeko_cce/swap.tcl $(TOP_BACKEND)
+	$(call top_stage,7_swap,flow/pukeko_cce/swap.tcl)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_swap.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
 	$(call top_stage,8_final,flow/pukeko_cce/final.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_final.odb
