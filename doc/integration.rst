@@ -88,5 +88,8 @@ corners, the gate netlist, SPEF and the SDC of each mode. ``make final-views-cce
 The ECO revision is the base layout with the immediate decrease patched into the slice. ``make views-cce_slice_eco``
 writes the patched slice's views into ``build/cce_slice_eco/`` under the same names, and its abstract must equal the
 base slice's, since outline and pins are frozen. The top's layout, netlist and abstract are the base revision's,
-and ``make gds-pukeko_cce_eco`` streams its GDS with the patched slice into ``build/pukeko_cce_eco/final.gds``. The
-README gives the sign-off state of each revision.
+and ``make gds-pukeko_cce_eco`` streams its GDS with the patched slice into ``build/pukeko_cce_eco/final.gds``.
+``make views-pukeko_cce_eco`` writes the top's Liberty views again with the patched slice's views into the same
+folder, beside a copy of the base abstract. ``make eco-cells-cce_slice`` lists every cell that the ECO added,
+resized, moved or took out of the slice (``build/cce_slice_eco/eco_cells.txt``), and the top has none. The README
+gives the sign-off state of each revision.
