@@ -5,7 +5,7 @@
 # and the target fails at the end if any did.
 
 SIGNOFF_JOBS ?= 8
-SIGNOFF_OWN_CHECKS ?= check-fourstate check-fourstate-gates own-checks check-scan-shift-eco
+SIGNOFF_OWN_CHECKS ?= check-fourstate check-fourstate-gates own-checks check-scan-shift-eco check-top-eco-frozen
 
 .PHONY: signoff signoff-cce_slice signoff-pukeko_cce signoff-own-checks
 .PHONY: signoff-cce_slice_eco signoff-pukeko_cce_eco

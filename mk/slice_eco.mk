@@ -117,17 +117,18 @@ check-scan-shift-eco: $(CHECKS_OUT)/cells.v
 	$(SCAN_SHIFT) --top cce_slice --netlist $(ECO_BUILD)/final.v --out $(CHECKS_OUT)/scan_slice_eco
 	$(SCAN_SHIFT) --top pukeko_cce --netlist $(ECO_BUILD)/final.v --netlist $(TOP_NETLIST) --out $(CHECKS_OUT)/scan_top_eco
 
-# Hand-off views of the top's ECO revision. The layout is the base top's, so its abstract is the
-# base top's LEF. Its Liberty views are written again from the base top's final database and
-# parasitics with the ECO slice's views, one corner in each session.
+# Hand-off views of the top's ECO revision. The layout is the base top's, whose database, DEF,
+# netlists and parasitics are copied into the revision's folder, and its abstract is the base
+# top's LEF. Its Liberty views are written again with the ECO slice's views, one corner in each
+# session.
 .PHONY: views-pukeko_cce_eco
 views-pukeko_cce_eco: build/pukeko_cce_eco/views.stamp
 
 build/pukeko_cce_eco/views.stamp: build/pukeko_cce/final.odb build/pukeko_cce/pukeko_cce.lef $(ECO_BUILD)/views.stamp \
   flow/pukeko_cce/views.tcl flow/pukeko_cce/view.sdc
 	@mkdir -p build/pukeko_cce_eco/logs
-	ln -sfn ../pukeko_cce/final.odb build/pukeko_cce_eco/final.odb
-	ln -sfn ../pukeko_cce/final.spef build/pukeko_cce_eco/final.spef
+	rm -f build/pukeko_cce_eco/final.odb build/pukeko_cce_eco/final.spef
+	for file in final.odb final.def final.v final_pg.v final.spef; do cp build/pukeko_cce/$$file build/pukeko_cce_eco/$$file; done
 	for corner in slow typical fast; do \
 	  TOP_BUILD=build/pukeko_cce_eco SLICE_VIEWS=$(ECO_BUILD) VIEW_CORNER=$$corner TOP_THREADS=$(TOP_THREADS) \
 	    FLOW_HOME=$(FLOW_HOME) $(TOP_OPENROAD) -log build/pukeko_cce_eco/logs/10_lib_$$corner.log \
@@ -135,3 +136,19 @@ build/pukeko_cce_eco/views.stamp: build/pukeko_cce/final.odb build/pukeko_cce/pu
 	done
 	cp build/pukeko_cce/pukeko_cce.lef build/pukeko_cce_eco/pukeko_cce.lef
 	touch $@
+
+# The top's ECO revision keeps the base top's layout, so the sign-off command's frozen check
+# finds its start equal to the final layout and cannot run. The revision's database, DEF and
+# abstract are compared with the base top's byte for byte instead. The fault compares the
+# database from before the swap stage, which differs in two cells.
+.PHONY: check-top-eco-frozen check-top-eco-frozen-fault
+FROZEN_BASE_ODB ?= build/pukeko_cce/final.odb
+check-top-eco-frozen:
+	cmp $(FROZEN_BASE_ODB) build/pukeko_cce_eco/final.odb
+	cmp build/pukeko_cce/final.def build/pukeko_cce_eco/final.def
+	cmp build/pukeko_cce/pukeko_cce.lef build/pukeko_cce_eco/pukeko_cce.lef
+	@echo "PASS top_eco_frozen: database, DEF and abstract of the top's ECO revision equal the base top's"
+
+check-top-eco-frozen-fault:
+	! $(MAKE) --no-print-directory check-top-eco-frozen FROZEN_BASE_ODB=build/pukeko_cce/7_eco2.odb
+	@echo "fault seen: the database from before the swap stage fails the check"

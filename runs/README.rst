@@ -472,3 +472,15 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router)
      - 
      - this table
+   * - top-21e
+     - 7444f27, layout of top-21; ECO passes from 56bfa96, swap stage 8465ea0
+     - two ECO passes that each route every signal net again (198 and 22 cells added), then SLVT swaps of 2 drivers
+       for the last slew miss
+     - routed, whole sign-off run: clocks fail (5 clock pins over 60 ps at TT)
+     - +15.6
+     - 0
+     - +25.2 / +6.6
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6274
+     - `make signoff <make_signoff.rst>`_

@@ -160,21 +160,149 @@ Full reroute of the first ECO pass
 
 The route of commit 2cfec1a's second try was run by hand on the same database (``7_eco1_placed.odb`` of top-21),
 with the list of stopped pins present, from 23:43 at 12 threads. It took up the wires of all 35,214 signal nets
-that had them and routed from the guides. When this record was written, at 01:00, it had passed the iterations in
-which the earlier tries had stopped, with no DRT-1231:
+that had them and routed from the guides, and passed the iterations in which the earlier tries had stopped, with
+no DRT-1231. It was at 26 violations in its eighth iteration when the machine stopped.
+
+Completion of top-21: top-21e
+-----------------------------
+
+From commit 56bfa96 the ECO route has one try, which routes every signal net again from its guides. The run was
+continued with make targets at 12 threads in a build folder whose slice and top databases up to
+``7_eco1_placed.odb`` have the same MD5 sums as those of the clean run above, so that make started at the first
+pass's route. Both passes repaired on extracted parasitics and then routed every signal net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - ECO pass 1, detailed route
+     - 02:50 (5,910 s, peak 28.8 GB)
+     - 0 router violations after 18 iterations
+   * - ECO pass 2, repair
+     - 02:52
+     - misses on the first pass's database: the register port's crossing at -17.2 ps against the flow's 860 ps
+       bound, 4 slew pins; 22 cells added, 22 resized
+   * - ECO pass 2, detailed route
+     - 04:29 (5,820 s, peak 28.8 GB)
+     - 0 router violations after 9 iterations
+   * - final, GDS and views
+     - 04:33
+     - 42,828 cells
+   * - first sign-off runs of both top revisions, stopped
+     - 04:57
+     - electrical failed on one chain repeater input at 321.5 ps against 320 (``scan_repeater_8412180/A``,
+       driven by ``wire21049``, a BUFx2 at the end of a crossing wire); clocks failed as below
+   * - SLVT swap stage (commit 8465ea0), final, GDS and views again
+     - 05:02
+     - top-21e: 2 drivers swapped to SLVT, 0 pins over 320 ps on the flow's parasitics
+   * - sign-off of top-21e and of the top's ECO revision, side by side
+     - 06:00 and 06:06 (DRC 3,648 s, mutants 2,331 s)
+     - top-21e: SIGNOFF FAIL, 28 checks pass, clocks fail; ECO revision: SIGNOFF FAIL, 29 checks pass, clocks fail
+       and the frozen check stops (below)
+
+The router followed the first route's convergence in both passes (9,614 and 9,731 violations after the first
+iteration against 8,338), and each took 5,820 to 5,910 s against the first route's 4,373 s. On the final database the
+flow's own report still shows the crossing at -9.9 ps against the flow's 860 ps bound, which is tighter than the
+specification's 1 ns, and hold at +6.6 ps at FF.
+
+Last slew miss and the swap stage
+---------------------------------
+
+The second pass repairs on the first pass's parasitics, and its own route then moves wires again, so the first
+sign-off run of top-21e found one pin over the limit in both modes:
 
 .. code-block:: text
 
-   eco route: 35214 more nets unrouted
-   [INFO DRT-0199]   Number of violations = 14188.     (iteration 0)
-   [INFO DRT-0199]   Number of violations = 2261.
-   [INFO DRT-0199]   Number of violations = 1906.
-   [INFO DRT-0199]   Number of violations = 126.
-   ...
-   [INFO DRT-0199]   Number of violations = 26.        (8th iteration, stubborn tiles, peak 28.3 GB)
+   fail slew/func/SS: 1 pins over; worst scan_repeater_8412180/A 0.3215 ns (at most 0.32)
 
-It had not ended, and the second ECO pass, the final stage and the top's sign-off were not run. The base route of
-top-21 needed 24 iterations and 4,373 s to reach zero from a similar start.
+The flow's own timing on the final parasitics shows the same pin at 321.51 ps. The new stage after the second pass
+swaps the drivers of standard-cell pins within 5% of the limit to their SLVT twins, which have the same outline and
+pins, so no cell moves and no wire changes:
+
+.. code-block:: text
+
+   swap: 1 pins over 320 ps before the swaps
+   swap: wire21049 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL for scan_repeater_8412180/A
+   swap: place10140 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL for place10140/Y
+   swap: 2 cells swapped to SLVT, 0 pins over 320 ps after the swaps
+   swap: slow setup -9.9 ps, hold 25.2 ps
+   swap: fast setup 199.1 ps, hold 6.6 ps
+
+The slow setup figure is the register port's crossing against the flow's bound of 860 ps, which the sign-off
+constraints bound at 1 ns. The tighter bound of the stage also reaches the slices' input pins, whose view carries no
+limit, and 512 pins lie over 304 ps, nearly all of them slice inputs (up to 900 ps on ``test_mode``). The stage
+leaves those alone, and the README lists them.
+
+Clock slew at TT
+----------------
+
+Both top sign-off runs fail one item of the clock check:
+
+.. code-block:: text
+
+   fail slew/func/TT: 179.77 ps (at most 60), u_dispatch_trunk/g_row[1].u_tap/slice_snd_data[21]$_DFF_P_/CLK; 5 of 7809 pins over
+
+The pin lies on ``clknet_leaf_29_core_clk``, which the tree builder made at the clock tree stage and which no later
+stage changed (the same net and driver in ``5_cts.odb``, ``6_grt.odb`` and ``7_route.odb``). Its driver,
+``clkbuf_leaf_29_core_clk``, stands at y 363.4 um. Ten of its thirteen sinks are merge registers at y 397 to 401 um,
+and three are dispatch-tap registers of rows 1 and 2 in the spine at y 253 to 265 um, about 110 um away, at the
+end of the net's longest wire. The stage reports judge the
+tree at SS and FF against the skew and insertion targets, not the clock slew at TT, so the leaf passed every stage.
+A fix bounds the builder's clusters and reports the TT clock slew from the clock tree stage on. It needs the top
+built again from the clock tree, with both ECO routes, and was not run.
+
+Sign-off figures of top-21e
+---------------------------
+
+.. code-block:: text
+
+   setup/func/SS      0.015563 ns, u_input_stage/g_skid[0].u_rpl/head_data[56]$_DFFE_PP_/QN to .../next_data[1]$_DFFE_PP_/D
+   hold/func/FF       0.00658 ns, u_input_stage/snd_valid[11]$_SDFF_PN0_/QN to u_dispatch_trunk/g_row[2].u_tap/slice_rpl_data[5]$_DFF_P_/SI
+   setup/shift/SS     0.13013 ns, u_csr_port/hold_addr_q[3]$_DFFE_PP_/QN to u_csr_port/read_hold_q[20]$_SDFFCE_PP0P_/D
+   slew/func/SS       0 pins over; worst scan_repeater_8412180/A 0.3062 ns (at most 0.32)
+   port_skew/func/FF/core_clk  0.054102 ns (at most 0.05555), 0 of 665 port registers over
+   drop/VDD           1.0756 % (at most 1.5)
+   mutants            27 of 30 caught, 18 of 20 in control logic
+   SIGNOFF FAIL pukeko_cce (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's ECO revision passes equivalence with the revised RTL, the bench with the ECO cases (17 items), its planted
+fault (caught by the bench in 50 s), DRC and LVS of the GDS streamed with the ECO slice. Its frozen check stops:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 6 s
+           error run: frozen.start is the final layout itself
+   SIGNOFF FAIL pukeko_cce_eco (not signed off): 29 passed; failed: frozen, clocks; not applicable: antenna, rebuilt, record
+
+The revision's top layout is the base top's, so the start and the final layout are the same. With the database
+copied into ``build/pukeko_cce_eco/`` the check stops the same way, since the copy is byte for byte equal. The row
+stands in ``signoff/pending`` as a fault of the command for this case, and ``make check-top-eco-frozen`` compares
+the revision's database, DEF and abstract with the base top's in its place (seen to fail on the database from
+before the swap stage). A whole sign-off run of the revision with the copied database has not been made.
+
+Own checks on slice-13 and top-21e
+----------------------------------
+
+Run by their make targets at commit 8465ea0, after the swap stage:
+
+.. code-block:: text
+
+   PASS slice_utilization: 52.88%, target 53% within 1 point
+   PASS channel_width: widest 10.800 um, limit 12 um
+   PASS SLVT share block, 6 slices: 54029 of 356376 cells, 15.2%, limit 35%
+   FAIL cells_placed: 356376 cells, +148376 (+71.3%) against about 208000 (within 10%)
+   PASS top_outline: die 321.408 x 466.560 um, specification 321.408 x 466.560 um
+   PASS func setup slow: WNS 15.6 ps, TNS 0.0 ps                        (flat, both levels)
+   PASS func hold fast: WNS 5.0 ps, TNS 0.0 ps
+   PASS shift setup slow: WNS 130.1 ps, TNS 0.0 ps
+   PASS shift hold fast: WNS 6.6 ps, TNS 0.0 ps
+   PASS clock skew g_slice[3].u_slice: slice registers +26.9 ps from the top's port-side registers, limit 55.6 ps
+   pukeko_cce: 124 chains of 79 to 367 flops, 7797 of 7797 own scan flops on them   (all flushed, and the ECO slice's)
+   FOURSTATE PASS: no control output unknown in 600 core cycles after reset     (RTL and routed netlists)
+   PASS ir_drop total VDD: 0.788% + 1.076% = 1.863%, limit 3%
+   PASS top_eco_frozen: database, DEF and abstract of the top's ECO revision equal the base top's
 
 What changed after this run
 ---------------------------

@@ -9,7 +9,7 @@ slice_views = "build/cce_slice_eco"
 
 [files]
 synth = "build/pukeko_cce/synth.v"
-odb = "build/pukeko_cce/final.odb"
+odb = "build/pukeko_cce_eco/final.odb"
 gds = "build/pukeko_cce_eco/final.gds"
 
 [[mode]]
