@@ -250,8 +250,18 @@ stage changed (the same net and driver in ``5_cts.odb``, ``6_grt.odb`` and ``7_r
 and three are dispatch-tap registers of rows 1 and 2 in the spine at y 253 to 265 um, about 110 um away, at the
 end of the net's longest wire. The stage reports judge the
 tree at SS and FF against the skew and insertion targets, not the clock slew at TT, so the leaf passed every stage.
-A fix bounds the builder's clusters and reports the TT clock slew from the clock tree stage on. It needs the top
-built again from the clock tree, with both ECO routes, and was not run.
+A probe that measures, for every clock net, the distance from its driver to its farthest sink ranks this leaf first
+(111.0 um) and a second one, ``clknet_leaf_8_core_clk``, fourth (88.1 um, also to a dispatch-tap register of row 0).
+
+A trial of the clock tree stage alone on ``4_place.odb`` with ``-sink_clustering_max_diameter 40
+-sink_clustering_size 12`` added to ``clock_tree_synthesis`` (six threads, a scratch folder) raised the clusters of
+``core_clk`` from 162 to 282, but the same register still hung 99.3 um from its leaf buffer
+(``clknet_leaf_50_core_clk``). The stage run again without the change gave ``5_cts.odb`` byte for byte, also at six
+threads. So the bound does not reach the cause: the taps' registers sit alone in the spine between the rows of
+other sinks, and the builder joins them to the nearest leaf of its tree. The next fix splits such leaves after the
+tree, with a buffer at the far sinks' centroid driven from the leaf's parent, as the balance buffers already are,
+and adds the TT clock slew and the leaf span to the stage reports. It needs the top built again from the clock tree,
+with both ECO routes, and was not run.
 
 Sign-off figures of top-21e
 ---------------------------
