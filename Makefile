@@ -133,7 +133,7 @@ build/$(1)/final.gds: build/$(1)/final.odb
 final-views-$(1): build/$(1)/views.stamp
 
 build/$(1)/views.sha: build/$(1)/final.gds flow/slice_views/write_lef.tcl flow/$(1)/views.tcl \
-  constraints/$(1).view.sdc FORCE
+  flow/slice_views/input_limits.tcl constraints/$(1).view.sdc constraints/$(1).inputs.sdc FORCE
 	$$(update_hash)
 
 build/$(1)/views.stamp: build/$(1)/views.sha

@@ -7,6 +7,6 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # scan_en and test_mode get no case analysis here, so the scan paths stay timed and get their hold
 # repair. Sign-off holds them in each mode.
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+source constraints/cce_slice.inputs.sdc
 
 source constraints/cce_slice.ports.sdc

@@ -10,6 +10,6 @@ set_case_analysis 0 [get_ports scan_en]
 # Held at 0 because the reset bypass of test mode is off in functional use.
 set_case_analysis 0 [get_ports test_mode]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+source constraints/cce_slice.inputs.sdc
 
 source constraints/cce_slice.ports.sdc

@@ -10,6 +10,6 @@ set_case_analysis 1 [get_ports scan_en]
 # Held at 1 as at the top, where test mode takes every reset from its pin.
 set_case_analysis 1 [get_ports test_mode]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+source constraints/cce_slice.inputs.sdc
 
 source constraints/cce_slice.ports.sdc

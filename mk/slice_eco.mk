@@ -81,7 +81,7 @@ $(ECO_BUILD)/eco_cells.txt: $(ECO_BUILD)/final.odb build/cce_slice/final.odb flo
 # Views for the top's ECO revision. Outline and pins are frozen, so the abstract must come out
 # the same as the base slice's. Liberty is written at each corner in a session of its own.
 $(ECO_BUILD)/views.sha: $(ECO_BUILD)/final.gds build/cce_slice/cce_slice.lef flow/slice_views/write_lef.tcl \
-  flow/cce_slice_eco/views.tcl \
+  flow/cce_slice_eco/views.tcl flow/slice_views/input_limits.tcl constraints/cce_slice.inputs.sdc \
   constraints/cce_slice.view.sdc FORCE
 	$(update_hash)
 
@@ -137,9 +137,9 @@ build/pukeko_cce_eco/views.stamp: build/pukeko_cce/final.odb build/pukeko_cce/pu
 	cp build/pukeko_cce/pukeko_cce.lef build/pukeko_cce_eco/pukeko_cce.lef
 	touch $@
 
-# The top's ECO revision keeps the base top's layout, so the sign-off command's frozen check
-# finds its start equal to the final layout and cannot run. The revision's database, DEF and
-# abstract are compared with the base top's byte for byte instead. The fault compares the
+# The top's ECO revision keeps the base top's layout, and its sign-off configuration has no
+# frozen table, since the ECO lands in the slice. The revision's database, DEF and abstract are
+# compared with the base top's byte for byte instead. The fault compares the
 # database from before the swap stage, which differs in two cells.
 .PHONY: check-top-eco-frozen check-top-eco-frozen-fault
 FROZEN_BASE_ODB ?= build/pukeko_cce/final.odb
@@ -150,5 +150,5 @@ check-top-eco-frozen:
 	@echo "PASS top_eco_frozen: database, DEF and abstract of the top's ECO revision equal the base top's"
 
 check-top-eco-frozen-fault:
-	! $(MAKE) --no-print-directory check-top-eco-frozen FROZEN_BASE_ODB=build/pukeko_cce/7_eco2.odb
+	! $(MAKE) --no-print-directory check-top-eco-frozen FROZEN_BASE_ODB=build/pukeko_cce/7_eco.odb
 	@echo "fault seen: the database from before the swap stage fails the check"

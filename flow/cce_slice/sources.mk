@@ -7,4 +7,4 @@ SOURCES_cce_slice = rtl/common/cce_pkg.sv \
 
 # The flow's constraints and the files that they source
 SDC_cce_slice = constraints/cce_slice.flow.sdc
-CONSTRAINTS_cce_slice = $(SDC_cce_slice) constraints/cce_slice.ports.sdc
+CONSTRAINTS_cce_slice = $(SDC_cce_slice) constraints/cce_slice.ports.sdc constraints/cce_slice.inputs.sdc

@@ -25,3 +25,6 @@ read_sdc constraints/cce_slice.view.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name cce_slice_$corner -cell_name cce_slice build/cce_slice/cce_slice_$corner.lib
+
+source flow/slice_views/input_limits.tcl
+add_input_limits build/cce_slice/cce_slice_$corner.lib
