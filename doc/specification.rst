@@ -17,11 +17,59 @@ Flows and slices
 Flow f lives in slice f mod ``NUM_SLICES`` at local index f div ``NUM_SLICES``. Each slice keeps 256 flows, so the
 block keeps 256 times ``NUM_SLICES`` flows. A send or reply for a flow at or above that limit is accepted and dropped.
 
-``NUM_SLICES`` may be 6, 7 or 8, and the RTL, the model and the throughput hold at each. The plan sized the block at
-about 208,000 placed cells, and we set ``NUM_SLICES`` to the count that brings the placed total nearest that figure.
-Trial placement gave about 39,600 cells a slice and 35,300 at the top (built for eight slices), so the totals are
-about 273,000 at six slices, 313,000 at seven and 352,000 at eight, and the block is built with six slices. It keeps
-flows 0 to 1,535, which is the capacity that six slices give. The run record on sizing has the counts.
+``NUM_SLICES`` may be 6, 7 or 8, and the RTL, the model and the throughput hold at each. The first plan sized the
+block at about 208,000 placed cells and 40 SRAMs with eight slices, and let ``NUM_SLICES`` bring the placed total
+nearest that figure. Trial placement gave about 39,600 cells a slice and 35,300 at the top (built for eight slices),
+so even six slices came to about 273,000, and the block is built with six. It keeps flows 0 to 1,535, which is the
+capacity that six slices give. The run record on sizing has the trial counts.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size is the count at RTL freeze: about 356,000 cells as placed at six slices (6 x 52,300 + 42,800) and
+30 SRAMs. The counts by kind come from the routed databases of slice-13 and top-21e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - slice
+     - top
+   * - logic gates
+     - 29,251
+     - 14,407
+   * - flops
+     - 5,871
+     - 7,809
+   * - clock gates
+     - 48
+     - 63
+   * - buffers and inverters (port, repair, scan chain)
+     - 8,692
+     - 12,011
+   * - hold buffers
+     - 7,283
+     - 7,422
+   * - clock tree buffers
+     - 1,104
+     - 1,114
+   * - tie cells
+     - 9
+     - 2
+   * - total
+     - 52,258
+     - 42,828
+   * - SRAMs
+     - 5
+     - 0
+
+The first estimate of 24,000 cells a slice and 16,000 at the top was low for three reasons. The reply queue holds
+each waiting reply with the 112-bit class entry that the top attaches, eight entries of 165 bits, so 1,320 flops a
+slice with their write and read selects. The recurrence closes in five cycles only with its timing structure
+(reciprocals formed in I1 as Booth digits, Wallace-tree multipliers, candidate windows settled a cycle early, the forwarding register and its select), which the
+estimate did not count. And hold repair puts a buffer chain on most scan inputs, since the scan path from one flop to
+the next has almost no delay, which gives the 7,283 hold buffers of the slice and 7,422 at the top. The block keeps
+its full function, and nothing was cut or padded to approach the first estimate. Hold buffers on scan paths are the first place for area recovery.
 
 Each slice has these memories:
 

@@ -82,7 +82,7 @@ endef
 $(eval $(call layout_check,slice-utilization,^FAIL slice_utilization))
 $(eval $(call layout_check,channels,^FAIL channel_width))
 $(eval $(call layout_check,slvt-share,^FAIL SLVT share cce_slice))
-$(eval $(call layout_check,cell-count,^FAIL cannot read))
+$(eval $(call layout_check,cell-count,^FAIL cells_placed))
 $(eval $(call layout_check,die-outline,^FAIL slices_inside))
 
 # Static IR drop of both levels, read from the sign-off command's reports

@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Slice outline at 53% starting utilization with its five SRAMs (121.392 x 133.920 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16260

@@ -94,3 +94,8 @@ min = 2.0
 [[goal]]
 figure = "bench_idle_reply_latency_cycles"
 max = 18
+
+# Die outline from the slice outline: two columns beside the spine, channels and bands (321.408 x 466.560 um)
+[[goal]]
+figure = "die_area_um2"
+max = 150000

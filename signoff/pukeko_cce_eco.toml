@@ -105,10 +105,9 @@ plusargs = ["+test=ring +cases=build/eco/src/tests/cases"]
 [power]
 workload = "test=workload,cases=cases"
 
-# The top is the base revision's layout as it stands; only the slice inside it changed.
-[frozen]
-start = "build/pukeko_cce/final.odb"
-keep = ["netlist", "placement", "base_layers", "pins", "outline", "clock_tree"]
+# No [frozen] table here. The ECO changes only the slice, whose configuration carries the frozen
+# check, and this revision keeps the base top's database as it is, so it has no start distinct
+# from its final layout. make check-top-eco-frozen compares the two tops instead.
 
 # The recorded mutant draw puts no mutant on the new compare, so its edge is planted here
 [[fault]]

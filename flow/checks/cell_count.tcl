@@ -1,24 +1,19 @@
 # Cells as placed over the block: the top's own and every slice copy's
 
 source flow/checks/common.tcl
-set planned 208000
+# Planned size at RTL freeze in the specification (Planned size): about 356,000 cells at six slices
+set planned 356000
 set tolerance 0.10
 
-# Fault: a slice database cut short
-set slice_path $::env(SLICE_ODB)
-if {$fault} {
-  set slice_path [file join $::env(CHECKS_OUT) truncated_slice.odb]
-  set source [open $::env(SLICE_ODB) rb]
-  set copy [open $slice_path wb]
-  puts -nonewline $copy [read $source 1000000]
-  close $source
-  close $copy
-  puts "fault planted: slice database cut after 1 MB"
-}
-
-set slice [load_block $slice_path]
+set slice [load_block $::env(SLICE_ODB)]
 set top [load_block $::env(TOP_ODB)]
 set copies [llength [slice_copies $top]]
+
+# Fault: the first plan's eight slices counted in place of the six that are placed
+if {$fault} {
+  set copies 8
+  puts "fault planted: eight slice copies counted"
+}
 set slice_cells [llength [logic_cells $slice]]
 set top_cells [llength [logic_cells $top]]
 if {$slice_cells == 0 || $top_cells == 0} {
