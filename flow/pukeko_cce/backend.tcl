@@ -13,6 +13,9 @@ set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 30
 set eco_hold_margin 5
+set eco_setup_margin 2
+set eco_slew_margin 5
+set eco_cap_margin 5
 # Slew and load margins: the first routed top (top-15) had 48 pins over the 320 ps slew limit
 # at the slow corner besides the slices' scan outputs, at repair on global-route parasitics
 # without a margin, and top-16 still had 15 at a margin of 15%. The slice passes at 25%.

@@ -115,6 +115,125 @@ for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Added clock buffers
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set buffer_width [$buffer_master getWidth]
+
+proc clock_buffer {name input x y} {
+  global block buffer_master buffer_width
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - $buffer_width / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Leaf spans
+# The builder's clusters can leave a few registers far from their leaf: on top-21 three dispatch
+# taps of the spine hung 111 um below a leaf whose other sinks lay 35 um above it, and their
+# clock pins reached 180 ps of slew at the typical corner against the kit's 60 ps. A register
+# more than leaf_reach from its leaf's driver moves to the nearest leaf of the same branch (the
+# same clock gate or the same clock port above it), or else to a new buffer at the centre of the
+# far registers, driven from the leaf's own input so that they keep the leaf's depth.
+set leaf_reach [expr {60 * $dbu}]
+
+proc tree_root {net} {
+  while {1} {
+    set output [$net getFirstOutput]
+    if {$output == "NULL"} {
+      return [$net getName]
+    }
+    set inst [$output getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  return [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set output [$net getFirstOutput]
+  if {$output == "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] > 0} {
+    lassign [$output getAvgXY] - x y
+    dict set leaves [$net getName] [list $net $x $y [tree_root $net] $registers]
+  }
+}
+
+set moved_sinks 0
+set split_buffers 0
+dict for {name leaf} $leaves {
+  lassign $leaf net x y root registers
+  set far {}
+  foreach iterm $registers {
+    if {[distance $iterm $x $y] <= $leaf_reach} {
+      continue
+    }
+    set best ""
+    set best_distance $leaf_reach
+    dict for {other candidate} $leaves {
+      lassign $candidate other_net other_x other_y other_root
+      if {$other eq $name || $other_root ne $root} {
+        continue
+      }
+      set d [distance $iterm $other_x $other_y]
+      if {$d <= $best_distance} {
+        set best $other_net
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      lappend far $iterm
+      continue
+    }
+    puts [format "cts: %s moves from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] $name \
+      [expr {[distance $iterm $x $y] / $dbu}] [$best getName] [expr {$best_distance / $dbu}]]
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+  }
+  if {[llength $far] > 0} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set split [clock_buffer clkbuf_leaf_split_$split_buffers [[$driver findITerm A] getNet] \
+      [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split
+    }
+    puts "cts: [llength $far] registers of $name on a new buffer clkbuf_leaf_split_$split_buffers"
+    incr split_buffers
+  }
+}
+puts "cts: $moved_sinks registers moved to a nearer leaf, $split_buffers leaves split"
+estimate_parasitics -placement
+
 # Slice trunk
 # A buffer at the foot of the spine drives a trunk up its middle, and a tap in each row drives
 # the clock pins of that row's two slices. The slice's registers see the clock its insertion
@@ -141,21 +260,6 @@ foreach iterm $slice_pins {
   dict lappend rows [expr {$index / 2}] $iterm
 }
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
-set buffer_width [$buffer_master getWidth]
-
-proc clock_buffer {name input x y} {
-  global block buffer_master buffer_width
-  set inst [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {$x - $buffer_width / 2}] $y
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
 # The trunk has a repeater every 70 um, as the tree builder spaces its own, and a tap leaves it
 # at each row's clock pins.
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]

@@ -1,25 +1,23 @@
 # Top ECO on the routed database
 #
 # The last slew, setup and hold misses of the routed top are repaired on its extracted
-# parasitics, each corner read on its own. Only new and resized cells move: every other cell is
-# locked while they are legalized. The nets of the cells that changed lose their wires and are
-# routed again from an incremental global route; every other wire stays.
-#
-# ECO_PASS numbers the pass and ECO_IN names the database that it starts from (7_route for the
-# first pass, the first pass's database for the second), with its parasitics in ECO_IN.spef.
+# parasitics, each corner read on its own, with small margins, since the stages before the route
+# already repair with estimates correlated to extraction. Only new and resized cells move: every
+# other cell is locked while they are legalized. The nets of the cells that changed lose their
+# wires and are routed again from an incremental global route; every other wire stays.
 
 source flow/pukeko_cce/backend.tcl
 source flow/pukeko_cce/stage_report.tcl
-set pass $::env(ECO_PASS)
-set eco 7_eco$pass
-read_db $top_build/$::env(ECO_IN).odb
+set eco 7_eco
+read_db $top_build/7_route.odb
 source $platform_dir/setRC.tcl
+source flow/pukeko_cce/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 foreach corner {slow fast} {
-  read_spef -corner $corner $top_build/$::env(ECO_IN).spef
+  read_spef -corner $corner $top_build/7_route.spef
 }
 top_stage_report ${eco}_before
 
@@ -43,14 +41,14 @@ if {[sta::max_capacitance_violation_count] > 0} {
 }
 file delete -force $top_build/${eco}_kept.txt
 if {[llength $misses] == 0} {
-  puts "eco: no miss on $::env(ECO_IN), whose route is kept"
+  puts "eco: no miss on 7_route, whose route is kept"
   write_db $top_build/${eco}_placed.odb
   set kept [open $top_build/${eco}_kept.txt w]
-  puts $kept "no miss on $::env(ECO_IN)"
+  puts $kept "no miss on 7_route"
   close $kept
   exit
 }
-puts "eco: misses on $::env(ECO_IN): [join $misses {, }]"
+puts "eco: misses on 7_route: [join $misses {, }]"
 
 # Every cell as routed
 set block [ord::get_db_block]
@@ -70,12 +68,13 @@ foreach net [$block getNets] {
 puts "eco: $freed nets freed for repair"
 
 # Repair
-# The hold margin is small: the routed top has thousands of endpoints within the flow's margin,
-# which a wider one would pad to no purpose (25 ps took 7,729 buffers on top-15).
+# The margins are small: the routed top has thousands of pins and endpoints within the flow's
+# margins, which wider ones would pad to no purpose (a 25 ps hold margin took 7,729 buffers on
+# top-15, the flow's 25% slew margin 114 buffers on top-21).
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalization of the new and resized cells alone, each kept a site away from its neighbours: on

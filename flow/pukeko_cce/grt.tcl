@@ -6,6 +6,7 @@ read_db $top_build/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
+source flow/pukeko_cce/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 

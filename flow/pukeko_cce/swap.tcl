@@ -1,23 +1,23 @@
 # Slew repair of the routed top by threshold voltage alone
 #
-# The second ECO pass repairs on the first pass's parasitics and then routes every signal net
-# again, so a pin can end a few ps over the limit on the final wires (top-21e: one chain repeater
-# input at 321.5 ps). Drivers of pins within 5% of the limit are swapped to their SLVT twins,
+# The ECO repairs on the routed parasitics and then routes the nets that it changed again, so a
+# pin can end a few ps over the limit on the final wires (top-21e: one chain repeater input at
+# 321.5 ps). Drivers of pins within 5% of the limit are swapped to their SLVT twins,
 # which have the same outline and pins, so no cell moves, no wire changes and the parasitics
 # stay valid.
 
 source flow/pukeko_cce/backend.tcl
-read_db $top_build/7_eco2.odb
+read_db $top_build/7_eco.odb
 source $platform_dir/setRC.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner $top_build/7_eco2.spef
+  read_spef -corner $corner $top_build/7_eco.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# Kit limit, in ps. The tighter bound set here reaches the slice's input pins too, whose view
-# has no limit of its own, so only standard-cell pins are taken from the report.
+# Kit limit, in ps. The bound set here reaches the slice's input pins too, which keep the tighter
+# limit of their view, and their drivers are swapped like any other.
 set slew_limit 320
 set swap_limit [expr {0.95 * $slew_limit}]
 puts "swap: [sta::max_slew_violation_count] pins over $slew_limit ps before the swaps"
@@ -49,7 +49,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set round_swaps 0
   foreach name $pins {
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    if {$pin eq ""} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
@@ -84,8 +84,7 @@ foreach line [lsort -unique $left] {
 }
 
 # Result against the kit's limit
-# A design bound far above the kit's leaves the standard cells' own limits in force and takes the
-# slice's input pins out again.
+# A design bound far above the kit's leaves the standard cells' and the slice's own limits in force.
 set_max_transition 100000 [current_design]
 puts "swap: [llength $swapped] cells swapped to SLVT, [sta::max_slew_violation_count] pins over $slew_limit ps after the swaps"
 foreach corner {slow fast} {

@@ -108,9 +108,9 @@ top_stage = start=$$SECONDS; $(3) $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/l
 cts-pukeko_cce: $(TOP_BUILD)/5_cts.odb
 grt-pukeko_cce: $(TOP_BUILD)/6_grt.odb
 route-pukeko_cce: $(TOP_BUILD)/7_route.odb
-eco-pukeko_cce: $(TOP_BUILD)/7_eco2.odb
+eco-pukeko_cce: $(TOP_BUILD)/7_eco.odb
 final-pukeko_cce: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/8_final_func.rpt \
-  $(TOP_BUILD)/reports/8_final_shift.rpt
+  $(TOP_BUILD)/reports/8_final_shift.rpt $(TOP_BUILD)/reports/8_final_clock.rpt
 gds-pukeko_cce: $(TOP_BUILD)/final.gds
 views-pukeko_cce: $(TOP_BUILD)/pukeko_cce.lef $(TOP_BUILD)/pukeko_cce_slow.lib \
   $(TOP_BUILD)/pukeko_cce_typical.lib $(TOP_BUILD)/pukeko_cce_fast.lib
@@ -118,53 +118,57 @@ views-pukeko_cce: $(TOP_BUILD)/pukeko_cce.lef $(TOP_BUILD)/pukeko_cce_slow.lib \
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/placed.odb flow/pukeko_cce/cts.tcl $(TOP_BACKEND)
 	$(call top_stage,5_cts,flow/pukeko_cce/cts.tcl)
 
-$(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb flow/pukeko_cce/grt.tcl $(TOP_BACKEND)
+# Clock slew at the typical corner and leaf spans, on the tree's estimates and on the final wires.
+# A register clock pin over the kit's 60 ps stops the flow.
+clock_report = $(call top_stage,$(1),flow/pukeko_cce/clock_report.tcl,$(2)); \
+  grep -E "^(clock|leaf|  over|  span|PASS|FAIL)" $(TOP_BUILD)/logs/$(1).log > $@
+
+$(TOP_BUILD)/reports/5_cts_clock.rpt: $(TOP_BUILD)/5_cts.odb flow/pukeko_cce/clock_report.tcl \
+  $(SLICE_VIEWS)/cce_slice_typical.lib
+	$(call clock_report,5_cts_clock,CLOCK_ODB=$<)
+
+$(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/reports/5_cts_clock.rpt flow/pukeko_cce/grt.tcl \
+  flow/pukeko_cce/layer_rc.tcl $(TOP_BACKEND)
 	$(call top_stage,6_grt,flow/pukeko_cce/grt.tcl)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/pukeko_cce/route.tcl flow/pukeko_cce/backend.tcl
 	$(call top_stage,7_route,flow/pukeko_cce/route.tcl)
 
 # ECO on the routed database: its parasitics in a session of their own, then the repair of the
-# last slew, setup and hold misses, then a detailed route of the nets that changed. A second pass
-# does the same on the first's database, since that route can leave a new miss on a net that it
-# routed again (top-17: one chain repeater's input at 384 ps). A pass that finds no miss keeps
-# the route as it is. The final database comes from the second pass.
+# last slew, setup and hold misses, then a detailed route of the nets that changed. An ECO that
+# finds no miss keeps the route as it is.
 $(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_route.odb flow/pukeko_cce/extract.tcl
 	$(call top_stage,7_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
 
-$(TOP_BUILD)/7_eco1.spef: $(TOP_BUILD)/7_eco1.odb flow/pukeko_cce/extract.tcl
-	$(call top_stage,7_eco1_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
+$(TOP_BUILD)/7_eco_placed.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/pukeko_cce/eco.tcl \
+  flow/pukeko_cce/layer_rc.tcl $(TOP_BACKEND)
+	$(call top_stage,7_eco,flow/pukeko_cce/eco.tcl)
 
-$(TOP_BUILD)/7_eco1_placed.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/pukeko_cce/eco.tcl \
-  $(TOP_BACKEND)
-	$(call top_stage,7_eco1,flow/pukeko_cce/eco.tcl,ECO_PASS=1 ECO_IN=7_route)
-
-$(TOP_BUILD)/7_eco2_placed.odb: $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/pukeko_cce/eco.tcl \
-  $(TOP_BACKEND)
-	$(call top_stage,7_eco2,flow/pukeko_cce/eco.tcl,ECO_PASS=2 ECO_IN=7_eco1)
-
-# Detailed route of an ECO pass, in one try (flow/pukeko_cce/eco_route.tcl). When the pass found
-# no miss, its database is the one it started from.
-eco_route = rm -f $@; \
-  if [ -f $(TOP_BUILD)/7_eco$(1)_kept.txt ]; then cp $< $@; exit 0; fi; \
-  log=$(TOP_BUILD)/logs/7_eco$(1)_route.log; \
-  start=$$SECONDS; \
-  if ECO_PASS=$(1) $(TOP_ENV) $(TOP_OPENROAD) -log $$log flow/pukeko_cce/eco_route.tcl && [ -f $@ ]; then \
-    echo "elapsed $$((SECONDS - start)) s" >> $$log; exit 0; \
-  fi; \
-  tail -20 $$log; exit 1
-
-$(TOP_BUILD)/7_eco1.odb: $(TOP_BUILD)/7_eco1_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
-	$(call eco_route,1)
-
-$(TOP_BUILD)/7_eco2.odb: $(TOP_BUILD)/7_eco2_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
-	$(call eco_route,2)
+# Detailed route of the ECO (flow/pukeko_cce/eco_route.tcl). A try that stops on a pin without an
+# access point adds the pin to the list that the next try takes up; the fourth stop ends the stage.
+ECO_ROUTE_TRIES ?= 4
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
+	rm -f $@ $(TOP_BUILD)/7_eco_unroute.txt; \
+	if [ -f $(TOP_BUILD)/7_eco_kept.txt ]; then cp $< $@; exit 0; fi; \
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  log=$(TOP_BUILD)/logs/7_eco_route_$$try.log; \
+	  start=$$SECONDS; \
+	  if ECO_UNROUTE=$(TOP_BUILD)/7_eco_unroute.txt $(TOP_ENV) $(TOP_OPENROAD) -log $$log \
+	    flow/pukeko_cce/eco_route.tcl && [ -f $@ ]; then \
+	    echo "elapsed $$((SECONDS - start)) s" >> $$log; exit 0; \
+	  fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "try $$try: no access point on $$pins"; \
+	  echo "$$pins" >> $(TOP_BUILD)/7_eco_unroute.txt; \
+	done; \
+	exit 1
 
 # Threshold-voltage swaps for the last slew misses on the final wires
-$(TOP_BUILD)/7_eco2.spef: $(TOP_BUILD)/7_eco2.odb flow/pukeko_cce/extract.tcl
-	$(call top_stage,7_eco2_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
+$(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/7_eco.odb flow/pukeko_cce/extract.tcl
+	$(call top_stage,7_eco_extract,flow/pukeko_cce/extract.tcl,EXTRACT_ODB=$< EXTRACT_SPEF=$@)
 
-$(TOP_BUILD)/7_swap.odb: $(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.spef flow/pukeko_cce/swap.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/7_swap.odb: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.spef flow/pukeko_cce/swap.tcl $(TOP_BACKEND)
 	$(call top_stage,7_swap,flow/pukeko_cce/swap.tcl)
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_swap.odb flow/pukeko_cce/final.tcl $(TOP_BACKEND)
@@ -172,6 +176,10 @@ $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_swap.odb flow/pukeko_cce/final.tcl $(TO
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_final.odb
 	ln -sf 8_final.odb $@
+
+$(TOP_BUILD)/reports/8_final_clock.rpt: $(TOP_BUILD)/8_final.odb flow/pukeko_cce/clock_report.tcl \
+  $(SLICE_VIEWS)/cce_slice_typical.lib
+	$(call clock_report,8_final_clock,CLOCK_ODB=$< CLOCK_SPEF=$(TOP_BUILD)/final.spef)
 
 # Timing in each sign-off mode's constraints, a session each
 $(TOP_BUILD)/reports/8_final_%.rpt: $(TOP_BUILD)/8_final.odb flow/pukeko_cce/mode_timing.tcl $(TOP_BACKEND)
@@ -201,3 +209,17 @@ $(TOP_BUILD)/pukeko_cce_%.lib: $(TOP_BUILD)/final.odb flow/pukeko_cce/views.tcl 
   $(SLICE_VIEWS)/cce_slice_%.lib $(TOP_CONSTRAINTS)
 	$(call top_stage,10_lib_$*,flow/pukeko_cce/views.tcl,VIEW_CORNER=$*)
 
+
+# Global-route estimates against the extracted routed top, on the same nets, endpoints and pins
+.PHONY: correlation-pukeko_cce
+CORRELATION_OUT ?= $(TOP_BUILD)/correlation
+correlation-pukeko_cce: $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef \
+  flow/pukeko_cce/correlation.tcl flow/pukeko_cce/correlation.py flow/pukeko_cce/layer_rc.tcl
+	mkdir -p $(CORRELATION_OUT)
+	$(call top_stage,correlation_grt,flow/pukeko_cce/correlation.tcl,CORRELATION_STAGE=grt \
+	  CORRELATION_ODB=$(TOP_BUILD)/6_grt.odb CORRELATION_OUT=$(CORRELATION_OUT))
+	$(call top_stage,correlation_route,flow/pukeko_cce/correlation.tcl,CORRELATION_STAGE=route \
+	  CORRELATION_ODB=$(TOP_BUILD)/7_route.odb CORRELATION_SPEF=$(TOP_BUILD)/7_route.spef CORRELATION_OUT=$(CORRELATION_OUT))
+	python3 flow/pukeko_cce/correlation.py $(CORRELATION_OUT) --route-spef $(TOP_BUILD)/7_route.spef \
+	  > $(TOP_BUILD)/reports/correlation.rpt
+	cat $(TOP_BUILD)/reports/correlation.rpt
