@@ -29,24 +29,43 @@ signoff-own-checks: final-views-cce_slice gds-pukeko_cce
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_OWN_CHECKS)"
 
-# The slice's sign-off runs, base and ECO, go beside the top's build, which needs only the base
-# slice's views; their output is shown when the top's sign-off has ended. They call the command
-# itself rather than make, so that two makes never check the slice's stage hashes at once. The
-# ECO slice is built before the top, since its detailed route and the top's together need more
-# memory than the machine has. SIGNOFF_FLAGS goes to every sign-off run (--record after a change
-# that moves the recorded figures).
+# Order and parallel parts
+# The slice is built first, since the top reads its views. Its ECO revision and both slice
+# sign-off runs then go beside the top's build: the ECO's detailed route (27 minutes, 17 GB) ends
+# early in the top's detailed route, whose first iterations need the least memory. The two top
+# revisions are signed off side by side, since each run is mostly DRC and mutants on a few jobs.
+# The slice's part calls make only for the ECO revision's targets, whose stage hashes no other
+# make checks meanwhile. SIGNOFF_FLAGS goes to every sign-off run (--record after a change that
+# moves the recorded figures). Thread counts are pinned, so that every run repeats exactly.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SLICE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_TOP_ECO_JOBS ?= 7
 SIGNOFF_SLICE_LOG := build/signoff-cce_slice.log
+SIGNOFF_TOP_ECO_LOG := build/signoff-pukeko_cce_eco.log
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory final-views-cce_slice views-cce_slice_eco eco-cells-cce_slice synth-cce_slice_eco || exit 1; \
-	( failed=0; signoff run signoff/cce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	  signoff run signoff/cce_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	@status=0; start=$$SECONDS; \
+	stamp() { echo "--- $$1 at $$(date +%H:%M), $$(( (SECONDS - start) / 60 )) min"; }; \
+	$(MAKE) --no-print-directory final-views-cce_slice || exit 1; \
+	stamp "slice views"; \
+	( failed=0; \
+	  signoff run signoff/cce_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	  $(MAKE) --no-print-directory views-cce_slice_eco eco-cells-cce_slice synth-cce_slice_eco || exit 1; \
+	  signoff run signoff/cce_slice_eco.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	  exit $$failed ) > $(SIGNOFF_SLICE_LOG) 2>&1 & slice=$$!; \
-	$(MAKE) --no-print-directory signoff-pukeko_cce || status=1; \
+	$(MAKE) --no-print-directory final-pukeko_cce gds-pukeko_cce views-pukeko_cce || status=1; \
+	stamp "top final, GDS and views"; \
 	wait $$slice || status=1; \
+	stamp "slice ECO revision and slice sign-off runs"; \
 	echo "--- sign-off of cce_slice and cce_slice_eco ($(SIGNOFF_SLICE_LOG))"; cat $(SIGNOFF_SLICE_LOG); \
-	$(MAKE) --no-print-directory signoff-pukeko_cce_eco || status=1; \
+	$(MAKE) --no-print-directory gds-pukeko_cce_eco views-pukeko_cce_eco || status=1; \
+	signoff run signoff/pukeko_cce_eco.toml -j $(SIGNOFF_TOP_ECO_JOBS) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_TOP_ECO_LOG) 2>&1 & top_eco=$$!; \
+	signoff run signoff/pukeko_cce.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$top_eco || status=1; \
+	echo "--- sign-off of pukeko_cce_eco ($(SIGNOFF_TOP_ECO_LOG))"; cat $(SIGNOFF_TOP_ECO_LOG); \
+	stamp "top sign-off runs"; \
 	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
+	stamp "own checks"; \
 	exit $$status
