@@ -145,13 +145,15 @@ $(TOP_BUILD)/7_eco_placed.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spe
 	$(call top_stage,7_eco,flow/pukeko_cce/eco.tcl)
 
 # Detailed route of the ECO (flow/pukeko_cce/eco_route.tcl). A try that stops on a pin without an
-# access point adds the pin to the list that the next try takes up; the fourth stop ends the stage.
+# access point adds the pin to the list that the next try takes up. The last try takes up every
+# signal net and routes it from its guides, which has never stopped on such a pin (top-21).
 ECO_ROUTE_TRIES ?= 4
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco_placed.odb flow/pukeko_cce/eco_route.tcl flow/pukeko_cce/backend.tcl
 	rm -f $@ $(TOP_BUILD)/7_eco_unroute.txt; \
 	if [ -f $(TOP_BUILD)/7_eco_kept.txt ]; then cp $< $@; exit 0; fi; \
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  log=$(TOP_BUILD)/logs/7_eco_route_$$try.log; \
+	  if [ $$try -eq $(ECO_ROUTE_TRIES) ]; then echo ALL >> $(TOP_BUILD)/7_eco_unroute.txt; fi; \
 	  start=$$SECONDS; \
 	  if ECO_UNROUTE=$(TOP_BUILD)/7_eco_unroute.txt $(TOP_ENV) $(TOP_OPENROAD) -log $$log \
 	    flow/pukeko_cce/eco_route.tcl && [ -f $@ ]; then \
