@@ -70,8 +70,10 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
        while A2 and A3 of the same flow arrive on ``rpl1`` and must wait behind it. Then flows B and C in slice 0:
        B0 issues, reply queue 0 holds B1 and C1, and C2 arrives on stream 1 after C1. Then same-cycle replies of one
        flow on both streams, where stream 0 goes first. Last, ``rpl1`` backs up behind 30 replies to slice 2 while
-       ``rpl0`` carries replies of other flows, which must pass its older entries without a cycle of delay.
-     - 1,298
+       ``rpl0`` carries replies of other flows, which must pass its older entries without a cycle of delay. Then in
+       every slice 64 triples of one flow on streams 0, 1 and 0, so that a reply enters queue 0 behind an older
+       reply of its flow at the head of queue 1 for every pair of slots of the two queues.
+     - 2,599
      - all
    * - ``delay``
      - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
@@ -468,8 +470,10 @@ of a drain by less than 40 cycles (the bench ends a drain only after the block h
 also check their own intent, for example that every latency is 16, that A1 really waits in the input stage, that
 the ``delay`` case reaches every window case, that every walk gives its planned windows, that every counter has
 moved before it is read in ``classes`` and before the reset in ``reset_core``, and that a pair of sends meets a
-single credit in ``backlog``. The model keeps two records for this alone: the pairs of sends to one slice that
-find one credit and none arriving, and the update queue slots that are written while the queue is full. The
+single credit in ``backlog``, and that ``order`` pairs every slot of reply queue 0 with every slot of queue 1. The
+model keeps three records for this alone: the pairs of sends to one slice that find one credit and none arriving,
+the update queue slots that are written while the queue is full, and the slot pairs at which a reply enters queue 0
+behind an older reply of its flow in queue 1. The
 ``backpressure`` rounds fill the update queues of every slice from five to seven of their eight slots.
 
 Running the model

@@ -283,10 +283,30 @@ class Slice:
         self.issue_log = []
         self.update_pushes = 0
         self.full_tails = set()
+        self.reply_pushes = [0, 0]
+        self.crossed_slots = set()
 
     def idle(self):
         return not (self.reply_queues[0] or self.reply_queues[1] or self.send_queue or self.results
                     or self.clears or self.update_queue)
+
+    def push_reply(self, stream, stamp, reply):
+        queue = self.reply_queues[stream]
+
+        # Slot pairs at which a reply enters queue 0 behind an older reply of its flow in queue 1, for the
+        # cases' coverage. With at most four replies in queue 1, the slot four on from that older reply is
+        # empty, so its age matrix column reads differently from the older reply's own.
+        waiting = self.reply_queues[1]
+        if stream == 0 and len(waiting) <= 4:
+            first_slot = self.reply_pushes[1] - len(waiting)
+            for position, (_, other) in enumerate(waiting):
+                if other.local == reply.local:
+                    self.crossed_slots.add((self.reply_pushes[0] % REPLY_QUEUE_DEPTH,
+                                            (first_slot + position) % REPLY_QUEUE_DEPTH))
+
+        queue.append((stamp, reply))
+        self.reply_pushes[stream] += 1
+        assert len(queue) <= REPLY_QUEUE_DEPTH
 
     def step(self, cycle):
         """One cycle. Returns the freed reply queues, whether a send entry was freed and the output update."""
@@ -467,8 +487,7 @@ class Engine:
         for index, kind, stream, item in sorted(self.slice_arrivals.pop(cycle, []), key=lambda a: (a[1], a[2])):
             slice_ = self.slices[index]
             if kind == "reply":
-                slice_.reply_queues[stream].append(((cycle, stream), item))
-                assert len(slice_.reply_queues[stream]) <= REPLY_QUEUE_DEPTH
+                slice_.push_reply(stream, (cycle, stream), item)
             else:
                 slice_.send_queue.append(item)
                 assert len(slice_.send_queue) <= SEND_QUEUE_DEPTH

@@ -762,14 +762,51 @@ def build_order():
         case.send(cycle + position, passing[position], stream=0)
     cycle += 100
     passing_replies = []
+    backed_cycle = cycle
     for position in range(30):
         last_backed = case.reply(cycle + position, backed[position], 0, delay=1500, stream=1)
         passing_replies.append(case.reply(cycle + position, passing[position], 0, delay=1600, stream=0))
+    cycle += 200
+
+    # In every slice, triples of one flow on streams 0, 1 and 0. The first reply issues, the second waits
+    # in reply queue 1 for five cycles, and the third enters reply queue 0 behind it and must wait for it.
+    # A triple moves queue 0 on by two slots and queue 1 by one, and a reply of another flow on stream 0
+    # after every eight triples moves queue 0 on by one more, so the 64 triples of a slice pair every
+    # slot of queue 0 with every slot of queue 1.
+    events = []
+
+    def probed_reply(reply_cycle, flow, stream, delay):
+        seq = case.next_seq.get(flow, 0)
+        case.next_seq[flow] = seq + 1
+        send_cycle = reply_cycle - 100
+        send_time = case.timestamp(send_cycle)
+        events.append((send_cycle, Stim(send_cycle, OP_SEND, stream, 0, send_word(flow, seq, send_time))))
+        rx = send_time + delay + 0x100
+        events.append((reply_cycle, Stim(reply_cycle, OP_REPLY, stream, 0, reply_word(flow, 0, seq, rx, 0x100))))
+
+    triple_spacing = 18
+    for slice_index in range(case.num_slices):
+        for round_ in range(8):
+            round_start = cycle + 3 * slice_index + 8 * triple_spacing * round_
+            if round_:
+                probed_reply(round_start - 2, flow_of(slice_index, 230 + round_), 0, 1800)
+            for position in range(8):
+                flow = flow_of(slice_index, 160 + 8 * round_ + position)
+                triple_start = round_start + triple_spacing * position
+                probed_reply(triple_start, flow, 0, 1500)
+                probed_reply(triple_start + 1, flow, 1, 2600 + 8 * position)
+                probed_reply(triple_start + 2, flow, 0, 1100)
+    case.items += sorted_by_cycle(events)
     case.finish()
 
+    for slice_index, slice_ in enumerate(case.result.engines[0].slices):
+        missing = {(slot0, slot1) for slot0 in range(8) for slot1 in range(8)} - slice_.crossed_slots
+        assert not missing, f"slice {slice_index} never pairs reply queue slots {sorted(missing)}"
+
     accepted = case.result.accepted
-    assert accepted[last_backed] > cycle + 40, "rpl1 must back up"
-    assert [accepted[index] for index in passing_replies] == list(range(cycle, cycle + 30)), "rpl0 must not wait"
+    assert accepted[last_backed] > backed_cycle + 40, "rpl1 must back up"
+    assert [accepted[index] for index in passing_replies] == list(range(backed_cycle, backed_cycle + 30)), \
+        "rpl0 must not wait"
     assert accepted[a1] < hold + 150 and accepted[a1] < accepted[a1 + 1], "A1 must wait inside the input stage"
     for flow in (a_flow, c_flow, d_flow):
         origins = [update.origin.index for update in case.result.updates if update.flow == flow]
