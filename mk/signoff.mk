@@ -1,6 +1,6 @@
 # Sign-off of every level from a clean checkout: the slice and the top to GDS with their views,
 # the ECO revision of both, the sign-off command on each, then the project's own checks on the
-# final layouts. Each part,
+# final layouts and the hand-off. Each part,
 # and each own check within own-checks (make -k), runs even when an earlier one reports a miss,
 # and the target fails at the end if any did.
 
@@ -68,4 +68,6 @@ signoff:
 	stamp "top sign-off runs"; \
 	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
 	stamp "own checks"; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	stamp "hand-off"; \
 	exit $$status
