@@ -166,11 +166,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Picture of the routed slice for the documents
-doc/images/cce_slice.png: build/cce_slice/final.odb
-	PICTURE_DEF=build/cce_slice/final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
-	  klayout -zz -r flow/common/layout_picture.py > build/cce_slice/logs/picture.log 2>&1
-
 # Floorplan and scan targets of the slice, on its floorplan and its placement. The second target
 # plants each known fault in turn and passes only if the check catches every one.
 FLOORPLAN_FAULTS := utilization keepout orientation pin_side chain_break chain_length layer
