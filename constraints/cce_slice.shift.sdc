@@ -10,6 +10,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Held at 1 as at the top, where test mode takes every reset from its pin.
 set_case_analysis 1 [get_ports test_mode]
 
-source constraints/cce_slice.inputs.sdc
+# Inputs driven as sign-off requires. The flow closes the slice at the slow end of the input slew
+# that its views allow (constraints/cce_slice.inputs.sdc), the sign-off modes at this fast end,
+# which is the worse one for hold.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source constraints/cce_slice.ports.sdc

@@ -137,7 +137,8 @@ proc clock_buffer {name input x y} {
 # clock pins reached 180 ps of slew at the typical corner against the kit's 60 ps. A register
 # more than leaf_reach from its leaf's driver moves to the nearest leaf of the same branch (the
 # same clock gate or the same clock port above it), or else to a new buffer at the centre of the
-# far registers, driven from the leaf's own input so that they keep the leaf's depth.
+# far registers, driven from the leaf's own input so that they keep the leaf's depth. Clock gates
+# stay where the passes above put them: on a leaf they would come a level later again.
 set leaf_reach [expr {60 * $dbu}]
 
 proc tree_root {net} {
@@ -170,7 +171,8 @@ foreach net [$block getNets] {
   }
   set registers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
       lappend registers $iterm
     }
   }
