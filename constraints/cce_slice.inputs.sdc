@@ -1,8 +1,6 @@
-# cce_slice input slew, read by the flow
+# cce_slice input slew, read by every mode and by the flow
 # The slice's timing views carry these values as the max_transition of each input pin, so the
-# top's repair and sign-off hold its nets into the slice to what the slice is closed at. The sign-off
-# modes drive the inputs from a BUFx4 instead, since the sign-off command wants a driving cell, so
-# the slice is timed at both ends of the slew that its pins may see. The data
+# top's repair and sign-off hold its nets into the slice to what the slice is closed at. The data
 # and control pins keep a quarter of the kit's 320 ps below the limit for the wire to the first
 # cell. The clock pin gets 80 ps rather than the kit's 60 ps clock limit, which holds at the
 # typical corner, since the top's trunk taps reach 56 to 62 ps at the slow corner (top-21e).
