@@ -10,9 +10,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Held at 0 because the reset bypass of test mode is off in functional use.
 set_case_analysis 0 [get_ports test_mode]
 
-# Inputs driven as sign-off requires. The flow closes the slice at the slow end of the input slew
-# that its views allow (constraints/cce_slice.inputs.sdc), the sign-off modes at this fast end,
-# which is the worse one for hold.
+# Inputs from a BUFx4, as sign-off wants a driving cell. The flow closes the slice from 0 to
+# 240 ps of input slew (constraints/cce_slice.inputs.sdc), which holds this drive.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source constraints/cce_slice.ports.sdc
