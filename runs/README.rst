@@ -484,3 +484,38 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router), 0 (DRC deck)
      - 6274
      - `make signoff <make_signoff.rst>`_
+   * - slice-14
+     - 7444f27, flow d1cc8aa, built by ``make signoff`` from a clean checkout
+     - inputs closed at the views' 240 ps input slew (clock 80 ps) in place of a BUFx4 drive
+     - routed, whole sign-off run: slack fails (hold at FF on input paths under the sign-off's BUFx4 drive)
+     - +50.2
+     - 0
+     - +28.6 / -15.8 (sign-off at FF)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6597
+     - `make signoff <make_signoff.rst>`_
+   * - slice-14 ECO
+     - 7444f27 with the ECO patches, flow d1cc8aa
+     - immediate decrease patched into slice-14 (128 cells changed)
+     - routed, whole sign-off run: slack fails (the same input hold paths)
+     - +6.0
+     - 0
+     - -15.5 (sign-off at FF)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6610
+     - `make signoff <make_signoff.rst>`_
+   * - top-22
+     - 7444f27, slice-14's views, flow d1cc8aa, built by ``make signoff`` from a clean checkout
+     - leaf moves of far registers, TT clock report, layer values from the correlation, slice input limits, one
+       ECO pass (25 cells added, 2 resized) that routes only the nets it changed
+     - routed, whole sign-off run: slack, clocks and electrical fail (2 hold endpoints, port skew 0.05 ps over,
+       4 crossing slew pins); clock slew at TT passes (52.0 ps)
+     - +24.0
+     - 0
+     - +21.5 / -6.1
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6359
+     - `make signoff <make_signoff.rst>`_, `correlation <top_correlation.rst>`_

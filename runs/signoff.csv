@@ -2,63 +2,63 @@ name,figure,value
 cce_slice,bench_idle_reply_latency_cycles,16
 cce_slice,bench_replies_per_cycle,2
 cce_slice,bench_sends_per_cycle,2
-cce_slice,cell_area_um2,6706.42
+cce_slice,cell_area_um2,6597.06
 cce_slice,core_area_um2,16010.9
 cce_slice,die_area_um2,16256.8
 cce_slice,excepted_endpoints,0
 cce_slice,exceptions,4
-cce_slice,hold_slack_ns,0.006773
+cce_slice,hold_slack_ns,-0.015754
 cce_slice,period_ns,1.111
-cce_slice,power_mw,35.5035
-cce_slice,setup_slack_ns,0.047086
+cce_slice,power_mw,35.4641
+cce_slice,setup_slack_ns,0.050179
 cce_slice,synth_cells,43935
 cce_slice,timed_endpoints,25154
-cce_slice,wire_length_um,224349
+cce_slice,wire_length_um,214732
 cce_slice_eco,bench_idle_reply_latency_cycles,16
 cce_slice_eco,bench_replies_per_cycle,2
 cce_slice_eco,bench_sends_per_cycle,2
-cce_slice_eco,cell_area_um2,6719.63
+cce_slice_eco,cell_area_um2,6610.27
 cce_slice_eco,core_area_um2,16010.9
 cce_slice_eco,die_area_um2,16256.8
 cce_slice_eco,eco_cells_changed,128
 cce_slice_eco,excepted_endpoints,0
 cce_slice_eco,exceptions,4
-cce_slice_eco,hold_slack_ns,0.005429
+cce_slice_eco,hold_slack_ns,-0.015509
 cce_slice_eco,period_ns,1.111
-cce_slice_eco,power_mw,35.5146
-cce_slice_eco,setup_slack_ns,0.047487
+cce_slice_eco,power_mw,35.4751
+cce_slice_eco,setup_slack_ns,0.006011
 cce_slice_eco,synth_cells,44083
 cce_slice_eco,timed_endpoints,25162
-cce_slice_eco,wire_length_um,226245
+cce_slice_eco,wire_length_um,216772
 pukeko_cce,bench_idle_reply_latency_cycles,16
 pukeko_cce,bench_replies_per_cycle,2
 pukeko_cce,bench_sends_per_cycle,2
-pukeko_cce,cell_area_um2,6273.61
+pukeko_cce,cell_area_um2,6358.96
 pukeko_cce,core_area_um2,149262
 pukeko_cce,die_area_um2,149956
 pukeko_cce,excepted_endpoints,2058
 pukeko_cce,exceptions,18
-pukeko_cce,hold_slack_ns,0.00658
+pukeko_cce,hold_slack_ns,-0.006141
 pukeko_cce,max_delays_ns,1
 pukeko_cce,period_ns,1.111
-pukeko_cce,power_mw,234.994
-pukeko_cce,setup_slack_ns,0.015563
+pukeko_cce,power_mw,234.456
+pukeko_cce,setup_slack_ns,0.023998
 pukeko_cce,synth_cells,30565
 pukeko_cce,timed_endpoints,38020
-pukeko_cce,wire_length_um,809066
+pukeko_cce,wire_length_um,802589
 pukeko_cce_eco,bench_idle_reply_latency_cycles,16
 pukeko_cce_eco,bench_replies_per_cycle,2
 pukeko_cce_eco,bench_sends_per_cycle,2
-pukeko_cce_eco,cell_area_um2,6273.61
+pukeko_cce_eco,cell_area_um2,6358.96
 pukeko_cce_eco,core_area_um2,149262
 pukeko_cce_eco,die_area_um2,149956
 pukeko_cce_eco,excepted_endpoints,2058
 pukeko_cce_eco,exceptions,18
-pukeko_cce_eco,hold_slack_ns,0.00658
+pukeko_cce_eco,hold_slack_ns,-0.006141
 pukeko_cce_eco,max_delays_ns,1
 pukeko_cce_eco,period_ns,1.111
-pukeko_cce_eco,power_mw,235.061
-pukeko_cce_eco,setup_slack_ns,0.015563
+pukeko_cce_eco,power_mw,234.522
+pukeko_cce_eco,setup_slack_ns,0.023998
 pukeko_cce_eco,synth_cells,30565
 pukeko_cce_eco,timed_endpoints,38020
-pukeko_cce_eco,wire_length_um,809066
+pukeko_cce_eco,wire_length_um,802589
