@@ -401,3 +401,82 @@ the working tree holds as copies of this run's build folder:
 Their results stood in the README's targets table and in ``signoff/pending`` until the run above. ``check-fourstate``, on the RTL, fails
 to elaborate in Icarus, which a whole ``make signoff`` would have reported as well.
 
+
+Run of commit d1cc8aa: slice-14 and top-22
+------------------------------------------
+
+``make signoff`` was started on a fresh clone of commit 5d14e1e at 07:09, as
+
+.. code-block:: text
+
+   make signoff TOP_THREADS=12 SIGNOFF_FLAGS=--record
+
+It built slice-14 (07:10 to 07:49) and was stopped twice in the top's clock tree, to take the leaf moves off the
+clock gates (commit a0722ed) and to give the slice's sign-off modes their BUFx4 drive back (the sign-off command's
+constraint check wants a driving cell on every input). The clone was brought to commit d1cc8aa, whose slice stage
+inputs have the same bytes as those of 5d14e1e, and ``make signoff`` was started again at 08:18. It kept the slice
+and built everything else. The slice part of the timeline below is that of the first start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - slice synthesis to GDS and views (first start)
+     - 07:49 (39 min, route 1,647 s)
+     - slice-14, 51,189 cells; views with max_transition on 448 input pins and buses
+   * - top clock tree, with the clock report
+     - 08:22 (248 s)
+     - 3 registers moved to a nearer leaf; worst register clock slew at TT 36.8 ps on the estimates
+   * - top global route and repair
+     - 08:31 (479 s)
+     - setup -15.5 ps (the flow's crossing bound), hold +31.8 / +13.2 ps, no overflow
+   * - top detailed route
+     - 09:48 (4,671 s)
+     - top-22, 0 router violations
+   * - ECO repair on the extracted parasitics
+     - 09:50 (79 s)
+     - 25 cells added, 2 resized; 776 nets unrouted
+   * - ECO detailed route
+     - 10:24
+     - try 1 stopped after four minutes on DRT-1231 (``u_class_table/entry\[704\]$_DFF_P_/SE``); try 2, with that
+       cell's nets taken up too, 0 violations in 1,792 s (peak 29.3 GB)
+   * - SLVT swap, final, GDS and views
+     - 10:29
+     - 4 drivers swapped; 4 crossing pins left over 320 ps; worst register clock slew at TT 52.0 ps extracted
+   * - slice sign-off and slice ECO revision with its sign-off, beside the top
+     - by 10:29
+     - both SIGNOFF FAIL on input hold (below)
+   * - sign-off of both top revisions, side by side
+     - 11:11 (top), 11:17 (ECO top; DRC 3,630 s and mutants 1,404 s of the top's run)
+     - both SIGNOFF FAIL (below)
+   * - own checks and hand-off
+     - 11:32 and 11:37
+     - every own check passes but flat timing (hold -6.1 ps func, -6.7 ps shift at FF, the top's skid endpoints);
+       hand-off of 80 files (`manifest <handoff_d1cc8aa.rst>`_); make exits with status 2
+
+Sign-off figures:
+
+.. code-block:: text
+
+   cce_slice      SIGNOFF FAIL, 26 passed; failed: slack
+                  fail hold/func/FF: -0.015754 ns (at least 0), rpl0_data[2] to g_input[0].reply_q[2]$_DFF_P_/D; 425 of 12496 endpoints miss
+                  setup_slack_ns=0.050179
+   cce_slice_eco  SIGNOFF FAIL, 28 passed; failed: slack (the same input paths, -0.015509 ns); setup_slack_ns=0.006011, eco_cells_changed=128
+   pukeko_cce     SIGNOFF FAIL, 24 passed; failed: slack, clocks, electrical, levels
+                  fail slew/func/SS: 4 pins over; worst scan_repeater_8416412/A 0.399 ns (at most 0.32)
+                  fail hold/func/FF: -0.006141 ns, rpl0_valid to u_input_stage/g_skid[0].u_rpl/head_data[51]$_DFFE_PP_/D; 2 of 18252 endpoints miss
+                  fail port_skew/func/FF/core_clk: 0.055596 ns (at most 0.05555), 3 of 666 port registers over
+                  fail levels: cce_slice: build/signoff/cce_slice/report.json says FAIL
+                  setup_slack_ns=0.023998 clock_slew_ps=52.047 ir_drop_pct=1.074
+
+The whole run took 3 h 57 min of machine time: 39 min for the slice in the first start and 3 h 18 min from the
+second start at 08:18 to the end of the hand-off at 11:37, inside the five hours that a working day allows. The top's
+detailed route (78 min) is now the longest part, and the ECO route 30 min.
+
+The clock slew at TT, the fault of top-21e, passes. The slice's hold miss comes from this session's input slew
+limit: the flow closed the slice at 240 ps on every input for setup and hold alike, and sign-off drives the inputs
+from a BUFx4, so input paths lost 15 to 17 ps of hold. From commit 7679446 the flow gives hold a zero input slew
+(``set_input_transition -min 0``); a probe on slice-14 under that constraint reads the sign-off's -17 ps, which the
+repair will then see. The top's three items are few pins each, and their causes are in the correlation record.
