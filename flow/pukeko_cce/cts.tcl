@@ -236,6 +236,86 @@ dict for {name leaf} $leaves {
 puts "cts: $moved_sinks registers moved to a nearer leaf, $split_buffers leaves split"
 estimate_parasitics -placement
 
+# Port registers
+# Sign-off holds every register on a port path within 5% of the period of the mean of its
+# clock's registers. On top-22 the input skid buffers of stream 0, in the south band beside
+# the spine, hung on leaves two long hops below their branch: 36 ps after the mean on these
+# estimates, 52 ps at global route and 55.6 ps at the fast corner after extraction, against
+# 55.55 ps, with two of their input paths 6 ps short of hold. A leaf that holds a port
+# register more than port_reach after the mean is driven instead from a new buffer at the
+# centre of such leaves, fed from the net three levels above the leaf, which takes one level
+# of the tree and its long wire off their path. A new buffer for each leaf, fed two levels
+# above it, took the skid only from 36 to 31 ps at the fast corner on top-22's tree, since
+# eleven new loads slowed the branch that they shared.
+set port_reach 25.0
+set port_registers [top_port_registers]
+set late [dict create]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [expr {1e12 * [dict get $corners slow]}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict for {pin corners} $pins {
+    set name [plain_name [sta::get_full_name [$pin instance]]]
+    set offset [expr {1e12 * [dict get $corners slow] - $mean}]
+    if {$offset <= $port_reach || ![dict exists $port_registers $name]} {
+      continue
+    }
+    set clock_pin [sta::sta_to_db_pin $pin]
+    if {$clock_pin == "NULL" || [$clock_pin getNet] == "NULL"} {
+      continue
+    }
+    set leaf [$clock_pin getNet]
+    dict incr late [$leaf getName]
+    dict set late_offset [$leaf getName] $offset
+  }
+}
+proc buffer_input {net} {
+  if {$net == "NULL"} {
+    return "NULL"
+  }
+  set output [$net getFirstOutput]
+  if {$output == "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+    return "NULL"
+  }
+  return [[[$output getInst] findITerm A] getNet]
+}
+set groups [dict create]
+dict for {leaf_name count} $late {
+  set leaf [$block findNet $leaf_name]
+  set above [buffer_input [buffer_input [buffer_input $leaf]]]
+  if {$above == "NULL"} {
+    puts "cts: leaf $leaf_name with $count late port registers has no tree three levels above it"
+    continue
+  }
+  puts [format "cts: leaf %s, %d port registers up to %.1f ps after the mean" $leaf_name $count \
+    [dict get $late_offset $leaf_name]]
+  dict lappend groups [$above getName] [[$leaf getFirstOutput] getInst]
+}
+set port_buffers 0
+dict for {above_name drivers} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach driver $drivers {
+    lassign [[$driver findITerm A] getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set net [clock_buffer clkbuf_port_$port_buffers [$block findNet $above_name] \
+    [expr {int($sum_x / [llength $drivers])}] [expr {int($sum_y / [llength $drivers])}]]
+  foreach driver $drivers {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+  }
+  puts "cts: [llength $drivers] leaves on clkbuf_port_$port_buffers, driven from $above_name"
+  incr port_buffers
+}
+if {$port_buffers > 0} {
+  estimate_parasitics -placement
+}
+puts "cts: $port_buffers buffers for leaves with late port registers"
+
 # Slice trunk
 # A buffer at the foot of the spine drives a trunk up its middle, and a tap in each row drives
 # the clock pins of that row's two slices. The slice's registers see the clock its insertion

@@ -128,8 +128,26 @@ proc top_scan_stitch {clock_port first_chain chain_count chain_max} {
 
 # A slice chain whose port is on the far edge crosses the die in a channel, which holds no
 # cells, so placement drops its buffers far from the wire (up to 120 um in a trial run). We
-# give each such crossing one repeater of our own in the middle of the spine, at the height
-# of the port's channel or band, and keep repair off its two nets.
+# give each such crossing two repeaters of our own, one at each edge of the spine, at the
+# height of the port's channel or band, and keep repair off its nets. With one repeater in the
+# middle of the spine (top-22), each leg ran about 160 um and the routed top had four repeater
+# and crossing-buffer inputs at 379 to 400 ps of slew against 320 ps, none of which the
+# post-route ECO could repair, since a channel holds no cell. At the spine's edges the longest
+# leg is the slice column and its strip, about 127 um.
+# Buffers on the nets from a port to its slice pin
+proc crossing_buffers {port} {
+  set found {}
+  foreach net [nets_to_slice_pin $port] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [lsearch -exact $found $inst] < 0} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
 proc top_scan_crossings {repeater} {
   set block [ord::get_db_block]
   set spine_left 0
@@ -145,9 +163,13 @@ proc top_scan_crossings {repeater} {
       }
     }
   }
-  set x [ord::dbu_to_microns [expr {($spine_left + $spine_right) / 2}]]
+  set inset [ord::microns_to_dbu 3.0]
+  set west_x [ord::dbu_to_microns [expr {$spine_left + $inset}]]
+  set east_x [ord::dbu_to_microns [expr {$spine_right - $inset}]]
+  set die_middle [expr {[[$block getDieArea] xMax] / 2}]
 
   set count 0
+  set repeaters 0
   foreach {pattern far_column} {{^scan_in\[} 1 {^scan_out\[} 0} {
     foreach name [ports $pattern] {
       set port [$block findBTerm $name]
@@ -181,12 +203,61 @@ proc top_scan_crossings {repeater} {
         remove_buffers {*}$buffers
       }
 
-      set net [$port getNet]
+      # Both repeaters go on the port's net; the one that ends up beside the port takes the
+      # spine edge on the port's side.
       set box [[lindex [$port getBPins] 0] getBBox]
       set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      insert_buffer -buffer_cell $repeater -net [get_nets [$net getName]] -location [list $x $y] \
-        -buffer_name scan_repeater_$count -net_name scan_crossing_$count
-      set_dont_touch [get_nets [list [$net getName] scan_crossing_$count]]
+      # The command makes each name unique with a suffix of its own, so the new repeater is
+      # found as the buffer that the crossing did not have before.
+      set pair {}
+      foreach side {0 1} {
+        set before [crossing_buffers $port]
+        set net [$port getNet]
+        insert_buffer -buffer_cell $repeater -net [get_nets [$net getName]] -location [list $west_x $y] \
+          -buffer_name scan_repeater_$repeaters -net_name scan_crossing_$repeaters
+        set new {}
+        foreach inst [crossing_buffers $port] {
+          if {[lsearch -exact $before $inst] < 0} {
+            lappend new $inst
+          }
+        }
+        if {[llength $new] != 1} {
+          error "scan: [llength $new] new buffers on the crossing of $name, not 1"
+        }
+        lappend pair [lindex $new 0]
+        incr repeaters
+      }
+      set port_net [$port getNet]
+      set near ""
+      foreach inst $pair {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] eq $port_net} {
+            set near $inst
+          }
+        }
+      }
+      if {$near eq ""} {
+        error "scan: no repeater of $name is on its port's net"
+      }
+      set far [lindex $pair [expr {1 - [lsearch -exact $pair $near]}]]
+      if {[$box xMin] < $die_middle} {
+        set near_x $west_x
+        set far_x $east_x
+      } else {
+        set near_x $east_x
+        set far_x $west_x
+      }
+      set width [[$near getMaster] getWidth]
+      $near setLocation [expr {[ord::microns_to_dbu $near_x] - $width / 2}] [ord::microns_to_dbu $y]
+      $far setLocation [expr {[ord::microns_to_dbu $far_x] - $width / 2}] [ord::microns_to_dbu $y]
+      set kept {}
+      foreach net [nets_to_slice_pin $port] {
+        lappend kept [$net getName]
+      }
+      if {[llength $kept] != 3} {
+        error "scan: $name reaches its slice pin through [llength $kept] nets, not 3"
+      }
+      set_dont_touch [get_nets $kept]
       incr count
     }
   }
