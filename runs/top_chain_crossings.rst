@@ -81,3 +81,40 @@ chains were not shifted in simulation. Hold was read with ideal clocks only.
 A clean rebuild of top-07 from synthesis into a separate folder gave the same figures. With
 four threads the stages took 98 s (synthesis), 15 s (floorplan), 182 s (power grid), 272 s
 (placement) and 24 s (report).
+
+Two repeaters for each crossing
+-------------------------------
+
+From top-16 on, the global-route stage also puts one buffer on each crossing beside the
+slice's outer edge, so a crossing ran from that buffer or the chain port to the repeater in
+the middle of the spine and on, about 160 um a leg, through a channel. The make signoff of
+commit d1cc8aa (top-22) ended with four such inputs over the kit's 320 ps, which the ECO on the
+routed database could not repair, since a channel holds no cell and the ECO's buffers were
+legalized away from the wire:
+
+.. code-block:: text
+
+   extracted  global-route estimate   pin (slow corner, top-22 correlation report)
+       399.6     296.7  scan_repeater_8416412/A   from crossing_buffer_8424453 at x 1.1 um, repeater at x 161.0 um
+       391.9     300.6  crossing_buffer_2324392/A from scan_repeater_2316351 at x 159.1 um, buffer at x 318.2 um
+       390.6     298.8  crossing_buffer_4324412/A
+       378.7     299.6  crossing_buffer_2824397/A
+
+Each crossing now has two repeaters, one 3 um inside each edge of the spine (x 127.4 and
+191.8 um), so that the legs are the slice column with its strip, about 127 um, and the spine,
+about 64 um. The stage inserts both on the port's net, finds each new repeater as the buffer
+that the crossing did not have before (the insertion command adds a suffix of its own to the
+name), puts the one beside the port on the port's side of the spine, and stops if a crossing
+does not reach its slice pin through exactly three nets. On top-22's placed database the
+stage gave, for example:
+
+.. code-block:: text
+
+   scan_in[20]  (x 0):  scan_repeater_916597 at x 127.4 -> scan_repeater_816596 at x 191.8
+                        -> g_slice[1].u_slice/scan_in[4]
+   scan_out[0]  (x 321.3): g_slice[0].u_slice/scan_out[0] -> scan_repeater_9616684 at x 127.4
+                        -> scan_repeater_9716685 at x 191.8 -> scan_out[0]
+
+For a wire whose slew is set by its own resistance and capacitance, the slew grows with the
+square of the length, so 127 um legs should take about 0.63 of the 160 um legs' slew. The
+routed result is in the make signoff of commit b818c6f.

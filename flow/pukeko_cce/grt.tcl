@@ -91,21 +91,25 @@ global_route -congestion_report_file $top_build/reports/6_congestion.rpt -verbos
 estimate_parasitics -global_routing
 top_stage_report 6_grt_before_repair
 
-# Repair, with the moved cells routed again
+# Repair, then the whole design routed again
+# An incremental route of the nets that the repair changed ended in congestion (GRT-0116) on
+# the build of commit b818c6f, where a full global route of the same repaired placement had no
+# overflow on any layer; so each repair is followed by a full global route.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $top_build/reports/6_congestion_repair.rpt
+global_route -congestion_report_file $top_build/reports/6_congestion_repair.rpt
 
 # A repair buffer that lands in a channel or over a slice is legalized into the spine or a
-# band, away from its wire, so a second setup repair sizes the buffers where they stand.
+# band, away from its wire, so a second setup repair sizes the buffers where they stand. Its
+# incremental route serves the repair's own estimates; the full route after it is the result.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $top_build/reports/6_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $top_build/reports/6_congestion_repair.rpt
 check_placement -verbose
 global_connect
 
