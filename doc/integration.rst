@@ -257,6 +257,17 @@ The views of slice-13 and top-21e were written before these limits and carry non
 flow carry them. On top-21e a probe with a 304 ps bound on every pin found 512 pins over it, nearly all of them slice
 inputs.
 
+Output port slew
+----------------
+
+Sign-off judges slew at cell pins against the Liberty limits, and the top's output ports carry no limit of their own,
+so nothing holds the edge that leaves the macro. A probe on top-23's final database (flow constraints, extracted
+parasitics, slow corner, the flow's port loads) found 12 output ports over the kit's 320 ps: the worst are
+``scan_out[106]`` at 401 ps, ``bus_out[487]`` at 398 ps, ``scan_out[108]`` at 395 ps and ``bus_out[471]`` at 391 ps.
+The chain outputs of the top's own chains and some receive-bus outputs are driven from the spine across a slice
+column to the east or west edge. The chip's first cell on these nets should expect edges of up to about 400 ps at SS
+until the top's repair holds its output ports to a limit; this stands open.
+
 Revisions
 ---------
 

@@ -519,3 +519,39 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router), 0 (DRC deck)
      - 6359
      - `make signoff <make_signoff.rst>`_, `correlation <top_correlation.rst>`_
+   * - slice-15
+     - 7444f27, flow 79c7345, built by ``make signoff`` from a clean checkout
+     - hold repaired at a zero input slew (``set_input_transition -min 0``), setup at 240 ps
+     - routed, whole sign-off run: SIGNOFF PASS, 27 checks
+     - +41.1
+     - 0
+     - +28.7 / +8.4 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6685
+     - `make signoff <make_signoff.rst>`_
+   * - slice-15 ECO
+     - 7444f27 with the ECO patches, flow 79c7345
+     - immediate decrease patched into slice-15 (128 cells added)
+     - routed, whole sign-off run: SIGNOFF PASS, 29 checks
+     - +9.4
+     - 0
+     - +29.5 / +7.2 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6698
+     - `make signoff <make_signoff.rst>`_
+   * - top-23
+     - 7444f27, slice-15's views, flow 79c7345, built by ``make signoff`` from a clean checkout
+     - two repeaters on each chain crossing at the spine's edges; leaves with late port registers fed from higher
+       in the tree; a full global route after each repair; one ECO pass (63 cells added, 3 resized)
+     - routed, whole sign-off run: slack fails (hold -7.8 ps at FF on 48 input endpoints of the stream-0 skid);
+       slew, port skew and clock slew pass
+     - +9.3 (sign-off, with the ECO slice)
+     - 0
+     - +23.5 / -7.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 6315
+     - `make signoff <make_signoff.rst>`_, `port registers <top_port_registers.rst>`_, `chain crossings
+       <top_chain_crossings.rst>`_

@@ -480,3 +480,81 @@ limit: the flow closed the slice at 240 ps on every input for setup and hold ali
 from a BUFx4, so input paths lost 15 to 17 ps of hold. From commit 7679446 the flow gives hold a zero input slew
 (``set_input_transition -min 0``); a probe on slice-14 under that constraint reads the sign-off's -17 ps, which the
 repair will then see. The top's three items are few pins each, and their causes are in the correlation record.
+
+Run of commit 79c7345: slice-15 and top-23
+------------------------------------------
+
+``make signoff`` was run on a fresh clone of commit 79c7345, with its build folder empty, from 16:29:47, as
+
+.. code-block:: text
+
+   make signoff TOP_THREADS=12 SIGNOFF_FLAGS=--record
+
+An earlier start on commit b818c6f stopped in the top's global-route stage with GRT-0116 after the incremental route
+of the first repair; commit 79c7345 routes the whole design again after each repair (a full global route of that
+repaired placement had no overflow), and the run was started again from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - slice synthesis to GDS and views
+     - 17:10 (40 min, route 1,715 s)
+     - slice-15, 52,379 cells; flow setup +41.1 ps, hold +30.1 / +8.1 ps
+   * - top synthesis, floorplan, power grid, placement
+     - 17:14
+     - 96 chain crossings, each with two repeaters at the spine's edges
+   * - top clock tree, with the clock report
+     - 17:19 (241 s)
+     - 1 register moved to a nearer leaf; 10 leaves with late port registers on ``clkbuf_port_0``; worst register
+       clock slew at TT 44.2 ps on the estimates
+   * - top global route and repair
+     - 17:32 (793 s)
+     - setup -6.3 ps (the flow's crossing bound), hold +34.6 / +1.3 ps, no overflow; ``core_clk`` port register
+       offset 36.3 / 31.3 ps (top-22: 50.4 / 52.5)
+   * - top detailed route
+     - 18:37 (3,887 s, peak 37.8 GB)
+     - top-23, 0 router violations
+   * - ECO repair on the extracted parasitics
+     - 18:38 (78 s)
+     - misses on the routed top: setup -22.7 ps, hold -3.2 ps, 9 slew pins; 63 cells added (15 slew buffers, 48
+       hold buffers), 3 resized; 2,953 nets unrouted (133 on the changed cells, the rest their neighbours')
+   * - ECO detailed route
+     - 19:28 (2,988 s, peak 30.6 GB)
+     - try 1, 0 violations
+   * - SLVT swap, final, GDS and views
+     - 19:34
+     - no pin over 320 ps, no swap; flow setup -26.1 ps (``u_csr_port/read_hold_q``), hold -8.5 ps at FF on the
+       flow's constraints; worst register clock slew at TT 50.2 ps extracted; ``core_clk`` port register offset
+       41.9 / 34.9 ps
+   * - slice sign-off and slice ECO revision with its sign-off, beside the top
+     - 17:21 and 18:08
+     - both SIGNOFF PASS (below)
+
+Sign-off figures of the slices, and of the ECO top's slack, clocks and electrical groups (the rest of the top's two
+sign-off runs, the own checks and the hand-off were still running when this part of the record was written):
+
+.. code-block:: text
+
+   cce_slice      SIGNOFF PASS, 27 passed; setup_slack_ns=0.041076 hold_slack_ns=0.00838 ir_drop_pct=0.788
+   cce_slice_eco  SIGNOFF PASS, 29 passed; setup_slack_ns=0.009353 hold_slack_ns=0.007213 eco_cells_changed=128
+   pukeko_cce_eco FAIL  slack        28 of 30 items passed
+                  fail hold/func/FF: -0.007826 ns (at least 0), rpl0_data[40] to
+                       u_input_stage/g_skid[0].u_rpl/next_data[40]$_DFFE_PP_/D; 48 of 18252 endpoints miss, by 0.1419 ns in all
+                  fail hold/shift/FF: the same 48 endpoints
+                  PASS  electrical   13 of 13 items passed
+                  PASS  clocks       22 of 22 items passed
+                  worst setup +9.3 ps (func, SS), +113.9 ps (shift, SS); worst hold +23.5 ps (SS), +5.6 ps (TT)
+
+The chain crossings pass: no pin is over 320 ps, and the swap stage found none before its swaps. The port register
+offset of ``core_clk`` stayed at 41.9 ps (SS) and 34.9 ps (FF) after extraction, against 55.55 ps.
+
+The hold miss comes from the ECO. Before it, the routed top missed hold at FF by 3.2 ps on the flow's constraints;
+the ECO added 48 hold buffers with a 5 ps margin, and the route of its 2,953 nets (133 on the changed cells, the rest
+their neighbours', taken up against DRT-1231) ended with -8.5 ps on the flow's constraints and -7.8 ps in sign-off.
+The failing paths run from ``rpl0_data`` through four or six hold buffers into the skid of stream 0, whose leaves
+now hang on ``clkbuf_port_0``; that buffer's hop is 97 ps at FF, and its registers are captured 79 ps after the
+register that the port budget refers to. A hold repair on the database after the ECO route, or a larger hold
+margin for the input paths in the ECO, are the next steps.

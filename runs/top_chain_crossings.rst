@@ -116,5 +116,8 @@ stage gave, for example:
                         -> scan_repeater_9716685 at x 191.8 -> scan_out[0]
 
 For a wire whose slew is set by its own resistance and capacitance, the slew grows with the
-square of the length, so 127 um legs should take about 0.63 of the 160 um legs' slew. The
-routed result is in the make signoff of commit b818c6f.
+square of the length, so 127 um legs should take about 0.63 of the 160 um legs' slew. On the
+global-route database of the trial build of commit b818c6f the worst crossing input was ``scan_repeater_917258/A``
+at 248 ps (top-22 at the same stage: about 300 ps). In the make signoff of commit 79c7345 (top-23) no pin of the
+routed top is over 320 ps (swap stage: 0 pins over before its swaps), and sign-off's slew items pass on both top
+levels.

@@ -101,4 +101,29 @@ constraints and placement estimates, not in a flow run:
 The first version hung eleven new buffers on ``clkbuf_3_0_0``, whose other leaves then came
 later (the slow skew rose to 102 ps), and it left the stream-0 skid at 31 ps. The kept version
 moved ten leaves (180 port registers) onto ``clkbuf_port_0``; the worst port register is no
-longer in the skid buffer. The routed result is in the make signoff of commit b818c6f.
+longer in the skid buffer. 
+In the make signoff of commit 79c7345 (top-23) the step moved ten leaves onto ``clkbuf_port_0``, driven from
+``clknet_3_0_0_core_clk``. The ``core_clk`` port register offset (slow / fast, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-22
+     - top-23
+   * - clock tree
+     - 35.2 / 36.2
+     - 30.4 / 25.7
+   * - global route
+     - 50.4 / 52.5
+     - 36.3 / 31.3
+   * - routed, before the ECO
+     - 53.9 / 55.9
+     - 41.5 / 34.7
+   * - final
+     - 53.6 / 55.6
+     - 41.9 / 34.9
+
+Sign-off's port skew items pass on both top levels. The skid of stream 0 still misses hold by 7.8 ps at FF on 48
+input paths after the post-route ECO (``make signoff`` record): ``clkbuf_port_0`` drives ten leaves spread across
+the south band, a 97 ps hop at FF.
