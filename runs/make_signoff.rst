@@ -558,3 +558,27 @@ The failing paths run from ``rpl0_data`` through four or six hold buffers into t
 now hang on ``clkbuf_port_0``; that buffer's hop is 97 ps at FF, and its registers are captured 79 ps after the
 register that the port budget refers to. A hold repair on the database after the ECO route, or a larger hold
 margin for the input paths in the ECO, are the next steps.
+
+The run ended at 20:38 with make's exit status 2, 4 h 08 min after its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - sign-off of both top revisions, side by side
+     - about 20:20
+     - both SIGNOFF FAIL on slack alone (hold at FF, the 48 paths above); 27 and 28 checks pass, ``levels`` passes
+       now that both slices pass; setup +9.3 ps, IR drop 1.077%, mutants 28 of 30 and 18 of 20, DRC 0
+   * - own checks
+     - about 20:36
+     - every own check passes but flat timing: hold at FF -7.8 ps (func) and -13.6 ps (shift, TNS -492 ps), setup
+       +9.3 ps (func) and +113.9 ps (shift); cells as placed 357,818 (+0.5% of the plan); summed IR drop 1.865%
+       (VDD); scan shift through all 16 slice chains and 124 top chains; the ECO top equals the base top
+   * - hand-off
+     - 20:38
+     - 80 files of 4 levels, 2.04 GB (`manifest <handoff_79c7345.rst>`_)
+
+The run fits the five hours that a working day allows. The top's ECO route took 50 min of it, longer than top-22's
+full reroute, since the ECO took up the wires of 2,883 neighbouring nets besides the 133 of its own cells.

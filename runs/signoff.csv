@@ -2,63 +2,63 @@ name,figure,value
 cce_slice,bench_idle_reply_latency_cycles,16
 cce_slice,bench_replies_per_cycle,2
 cce_slice,bench_sends_per_cycle,2
-cce_slice,cell_area_um2,6597.06
+cce_slice,cell_area_um2,6684.84
 cce_slice,core_area_um2,16010.9
 cce_slice,die_area_um2,16256.8
 cce_slice,excepted_endpoints,0
 cce_slice,exceptions,4
-cce_slice,hold_slack_ns,-0.015754
+cce_slice,hold_slack_ns,0.00838
 cce_slice,period_ns,1.111
-cce_slice,power_mw,35.4641
-cce_slice,setup_slack_ns,0.050179
+cce_slice,power_mw,35.5649
+cce_slice,setup_slack_ns,0.041076
 cce_slice,synth_cells,43935
 cce_slice,timed_endpoints,25154
-cce_slice,wire_length_um,214732
+cce_slice,wire_length_um,223111
 cce_slice_eco,bench_idle_reply_latency_cycles,16
 cce_slice_eco,bench_replies_per_cycle,2
 cce_slice_eco,bench_sends_per_cycle,2
-cce_slice_eco,cell_area_um2,6610.27
+cce_slice_eco,cell_area_um2,6698.05
 cce_slice_eco,core_area_um2,16010.9
 cce_slice_eco,die_area_um2,16256.8
 cce_slice_eco,eco_cells_changed,128
 cce_slice_eco,excepted_endpoints,0
 cce_slice_eco,exceptions,4
-cce_slice_eco,hold_slack_ns,-0.015509
+cce_slice_eco,hold_slack_ns,0.007213
 cce_slice_eco,period_ns,1.111
-cce_slice_eco,power_mw,35.4751
-cce_slice_eco,setup_slack_ns,0.006011
+cce_slice_eco,power_mw,35.5756
+cce_slice_eco,setup_slack_ns,0.009353
 cce_slice_eco,synth_cells,44083
 cce_slice_eco,timed_endpoints,25162
-cce_slice_eco,wire_length_um,216772
+cce_slice_eco,wire_length_um,225141
 pukeko_cce,bench_idle_reply_latency_cycles,16
 pukeko_cce,bench_replies_per_cycle,2
 pukeko_cce,bench_sends_per_cycle,2
-pukeko_cce,cell_area_um2,6358.96
+pukeko_cce,cell_area_um2,6314.61
 pukeko_cce,core_area_um2,149262
 pukeko_cce,die_area_um2,149956
 pukeko_cce,excepted_endpoints,2058
 pukeko_cce,exceptions,18
-pukeko_cce,hold_slack_ns,-0.006141
+pukeko_cce,hold_slack_ns,-0.007826
 pukeko_cce,max_delays_ns,1
 pukeko_cce,period_ns,1.111
-pukeko_cce,power_mw,234.456
-pukeko_cce,setup_slack_ns,0.023998
+pukeko_cce,power_mw,234.893
+pukeko_cce,setup_slack_ns,0.009336
 pukeko_cce,synth_cells,30565
 pukeko_cce,timed_endpoints,38020
-pukeko_cce,wire_length_um,802589
+pukeko_cce,wire_length_um,800533
 pukeko_cce_eco,bench_idle_reply_latency_cycles,16
 pukeko_cce_eco,bench_replies_per_cycle,2
 pukeko_cce_eco,bench_sends_per_cycle,2
-pukeko_cce_eco,cell_area_um2,6358.96
+pukeko_cce_eco,cell_area_um2,6314.61
 pukeko_cce_eco,core_area_um2,149262
 pukeko_cce_eco,die_area_um2,149956
 pukeko_cce_eco,excepted_endpoints,2058
 pukeko_cce_eco,exceptions,18
-pukeko_cce_eco,hold_slack_ns,-0.006141
+pukeko_cce_eco,hold_slack_ns,-0.007826
 pukeko_cce_eco,max_delays_ns,1
 pukeko_cce_eco,period_ns,1.111
-pukeko_cce_eco,power_mw,234.522
-pukeko_cce_eco,setup_slack_ns,0.023998
+pukeko_cce_eco,power_mw,234.957
+pukeko_cce_eco,setup_slack_ns,0.009336
 pukeko_cce_eco,synth_cells,30565
 pukeko_cce_eco,timed_endpoints,38020
-pukeko_cce_eco,wire_length_um,802589
+pukeko_cce_eco,wire_length_um,800533
