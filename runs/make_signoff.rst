@@ -578,7 +578,7 @@ The run ended at 20:38 with make's exit status 2, 4 h 08 min after its start:
        (VDD); scan shift through all 16 slice chains and 124 top chains; the ECO top equals the base top
    * - hand-off
      - 20:38
-     - 80 files of 4 levels, 2.04 GB (`manifest <handoff_79c7345.rst>`_)
+     - 80 files of 4 levels, 2.04 GB (`manifest of commit 79c7345 <handoff_79c7345.rst>`_)
 
 The run fits the five hours that a working day allows. The top's ECO route took 50 min of it, longer than top-22's
 full reroute, since the ECO took up the wires of 2,883 neighbouring nets besides the 133 of its own cells.
