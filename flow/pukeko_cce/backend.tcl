@@ -43,3 +43,16 @@ source flow/common/corners.tcl
 foreach corner {slow fast} {
   read_liberty -corner $corner $slice_views/cce_slice_$corner.lib
 }
+
+# Constraints read on the parasitics in hand
+# The port budgets are referred to the register whose clock arrival is nearest its clock's mean
+# at every corner, and the constraints pick that register when they are read, from the
+# parasitics loaded at that moment, as sign-off picks it from the extracted ones. Read before
+# any parasitics, they picked another core_clk register on the routed top of commit 79c7345:
+# the input paths into the stream-0 skid then showed +10.4 ps of hold at the fast corner where
+# sign-off found -7.1 ps, and neither the global-route repair nor the ECO saw the miss. So each
+# stage reads them again once its parasitics are in place.
+proc read_constraints {} {
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}

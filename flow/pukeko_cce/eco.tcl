@@ -13,12 +13,11 @@ read_db $top_build/7_route.odb
 source $platform_dir/setRC.tcl
 source flow/pukeko_cce/layer_rc.tcl
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 foreach corner {slow fast} {
   read_spef -corner $corner $top_build/7_route.spef
 }
+read_constraints
 top_stage_report ${eco}_before
 
 # Misses of the database in the flow's constraints, without margins. With none, its route is

@@ -89,6 +89,7 @@ set_global_routing_layer_adjustment M3 0.5
 pin_access
 global_route -congestion_report_file $top_build/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 top_stage_report 6_grt_before_repair
 
 # Repair, then the whole design routed again
@@ -119,6 +120,7 @@ repair_antennas -iterations $antenna_iterations
 check_antennas -report_file $top_build/reports/6_antenna.rpt
 
 estimate_parasitics -global_routing
+read_constraints
 report_clock_skew
 top_stage_report 6_grt
 write_db $top_build/6_grt.odb
