@@ -50,8 +50,12 @@ foreach corner {slow fast} {
 # parasitics loaded at that moment, as sign-off picks it from the extracted ones. Read before
 # any parasitics, they picked another core_clk register on the routed top of commit 79c7345:
 # the input paths into the stream-0 skid then showed +10.4 ps of hold at the fast corner where
-# sign-off found -7.1 ps, and neither the global-route repair nor the ECO saw the miss. So each
-# stage reads them again once its parasitics are in place.
+# sign-off found -7.1 ps, and neither the global-route repair nor the ECO saw the miss. So the
+# global route and the ECO read them once their parasitics are in place, and only then. A second
+# read in one session picks a new register, but the port delays of the first read may stay beside
+# it (the sign-off's helper refuses to replace some of them), and on the global route of commit
+# 7575c08, which read them three times, the worst hold (the core reset synchronizer's first stage)
+# went from +13.4 ps after the repair to -42.9 ps at the end of the stage.
 proc read_constraints {} {
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]

@@ -4,10 +4,8 @@ source flow/pukeko_cce/backend.tcl
 source flow/pukeko_cce/stage_report.tcl
 read_db $top_build/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 source flow/pukeko_cce/layer_rc.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # Slice chains that cross the die
@@ -120,7 +118,6 @@ repair_antennas -iterations $antenna_iterations
 check_antennas -report_file $top_build/reports/6_antenna.rpt
 
 estimate_parasitics -global_routing
-read_constraints
 report_clock_skew
 top_stage_report 6_grt
 write_db $top_build/6_grt.odb
