@@ -7,9 +7,11 @@ dispatch, the class table, the merge, the register port and the two stages of th
 in bands along the south and north edges. Both levels come in two revisions, the base and the ECO revision with the
 immediate decrease, and the chip takes one of them.
 
-Figures on this page name the run that made them, as the run table does. The base revision is slice-13 inside
-top-21e. The ECO revision is slice-13 ECO, which is slice-13 patched on its routed database, inside the same top
-layout. Their sign-off runs are those of commit 77bede1 for the slices and commit 8465ea0 for the top.
+Figures on this page name the run that made them, as the run table does. The latest are from the make signoff of
+commit 66777b7: slice-16 and its ECO revision slice-16 ECO, which is slice-16 patched on its routed database, inside
+top-24. Both slice revisions are signed off; both top revisions miss sign-off by a few ps (the README gives the open
+items). Older figures name slice-13 and top-21e, whose sign-off runs are those of commit 77bede1 for the slices and
+commit 8465ea0 for the top.
 
 Placement and pins
 ------------------
@@ -114,9 +116,8 @@ other clocks. In scan shift every clock runs at 100 MHz.
 
 Each clock's insertion delay from its pin to the registers is in the Liberty views as the pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's tree balances against the top's figures. The slice's
-figures are what the top's own tree was balanced against, and ``make check-clock-skew`` found the slices' registers
-+18.9 to +26.9 ps from the top's registers on their boundary paths in top-21e, against a limit of 55.6 ps. Rising
-edges, in ps:
+figures are what the top's own tree was balanced against. Rising edges, in ps, printed by
+``flow/common/insertion_delays.py`` from the views of the make signoff of commit 66777b7 (slice-16 and top-24):
 
 .. list-table::
    :header-rows: 1
@@ -126,34 +127,42 @@ edges, in ps:
      - SS min, max
      - TT min, max
      - FF min, max
-   * - ``pukeko_cce_*.lib`` of top-21e
+   * - ``pukeko_cce_*.lib`` of top-24
      - ``core_clk``
-     - 468.6, 602.9
-     - 364.6, 479.7
-     - 306.4, 416.3
-   * - ``pukeko_cce_*.lib`` of top-21e
+     - 257.5, 566.8
+     - 206.4, 448.7
+     - 177.7, 384.4
+   * - ``pukeko_cce_*.lib`` of top-24
      - ``bus_clk``
-     - 148.3, 186.2
-     - 120.0, 152.9
-     - 105.1, 135.7
-   * - ``pukeko_cce_*.lib`` of top-21e
+     - 144.8, 189.4
+     - 117.2, 158.9
+     - 102.2, 143.3
+   * - ``pukeko_cce_*.lib`` of top-24
      - ``csr_clk``
-     - 88.0, 102.1
-     - 69.0, 80.8
-     - 58.1, 69.1
-   * - ``cce_slice_*.lib`` of slice-13
+     - 71.3, 79.7
+     - 58.7, 65.0
+     - 51.0, 56.5
+   * - ``cce_slice_*.lib`` of slice-16
      - ``core_clk``
-     - 186.0, 267.9
-     - 141.3, 202.5
-     - 116.2, 166.6
-   * - ``cce_slice_*.lib`` of slice-13 ECO
+     - 185.5, 263.4
+     - 140.9, 198.0
+     - 115.6, 162.3
+   * - ``cce_slice_*.lib`` of slice-16 ECO
      - ``core_clk``
-     - 186.3, 268.0
-     - 141.5, 202.4
-     - 116.4, 166.4
+     - 186.2, 264.7
+     - 141.4, 199.5
+     - 116.0, 164.0
 
-The top's views of the ECO revision, written with the ECO slice's views, give the same rising-edge figures as
-top-21e's to 0.1 ps.
+The top's views of the ECO revision, written with the ECO slice's views, give the same ``core_clk`` figures as
+top-24's.
+
+The top's ``core_clk`` minimum is not a register. The timing-model writer takes the six slices' clock pins as sinks
+and does not add the slice's own insertion delay behind them, so the minimum is the arrival at the earliest slice
+clock pin. A probe on top-23's final database (extracted parasitics, midpoint of the early and late arrivals at SS)
+found the slices' clock pins at 248 to 278 ps and the top's earliest register at 465 ps, with the slices' own
+registers a further 186 to 263 ps behind their pins. A chip tree that balances against the view's minimum would
+therefore see the block's registers about 200 ps later than that figure at SS. The maximum is a register. This
+stands open: the view should carry the registers' minimum.
 
 Port budgets
 ------------
@@ -253,9 +262,8 @@ trunk taps reach the slices' clock pins at 56 to 62 ps at the slow corner (top-2
 25% slew reserve, so it takes a net into a slice data pin to about 180 ps. The chip sees none of these pins, since
 the slices sit inside the top's macro.
 
-The views of slice-13 and top-21e were written before these limits and carry none, and views written by the current
-flow carry them. On top-21e a probe with a 304 ps bound on every pin found 512 pins over it, nearly all of them slice
-inputs.
+The slice views of slice-16 carry these limits (on 448 pins), and the top's sign-off judged the top's nets into
+the slices against them. The top's own views carry no ``max_transition`` on their pins.
 
 Output port slew
 ----------------

@@ -582,3 +582,56 @@ The run ended at 20:38 with make's exit status 2, 4 h 08 min after its start:
 
 The run fits the five hours that a working day allows. The top's ECO route took 50 min of it, longer than top-22's
 full reroute, since the ECO took up the wires of 2,883 neighbouring nets besides the 133 of its own cells.
+
+Run of commit 66777b7: slice-16 and top-24
+------------------------------------------
+
+The cause that the record of 79c7345 gave for top-23's hold miss was wrong: the ECO had read the constraints before
+the routed top's parasitics and so referred the port budgets to another register than sign-off does, and it never
+saw the 48 paths as missing (`port reference <top_port_reference.rst>`_). Commit 66777b7 reads the constraints once,
+after the parasitics, in the global route and in the ECO. A start on commit 7575c08, which read them repeatedly in
+the global route, was stopped in the slice's route once a trial of that global route showed the repeated reads; the
+run below started again from an empty build folder.
+
+``make signoff`` was run on a fresh clone of commit 66777b7, with its build folder empty, from 21:41, as
+
+.. code-block:: text
+
+   make signoff TOP_THREADS=12 SIGNOFF_FLAGS=--record
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - slice synthesis to GDS and views
+     - 22:21 (40 min)
+     - slice-16, the same figures as slice-15 (the slice's flow did not change)
+   * - top synthesis, floorplan, power grid, placement, clock tree
+     - 22:33 (clock tree 335 s)
+     - 10 leaves with late port registers (up to 39.2 ps after the mean) on ``clkbuf_port_0``, driven from
+       ``clknet_3_0_0_core_clk``; worst register clock slew at TT 44.2 ps on the estimates
+   * - top global route and repair
+     - 22:50 (1,010 s)
+     - before repair setup -57.2 ps, hold -11.8 ps at FF (791 endpoints); 160 hold buffers; at the end setup -26.7 ps
+       (the flow's read-hold bound), ``core_clk`` +7.9 ps, hold -11.6 ps at FF (TNS -347.6 ps)
+   * - top detailed route
+     - 23:57 (4,021 s, peak 40.0 GB)
+     - top-24, 0 router violations
+   * - ECO repair on the extracted parasitics
+     - 23:58 (85 s)
+     - misses on the routed top: setup -17.5 ps, hold -26.7 ps at FF (TNS -165.5 ps, 100 endpoints, now on the
+       sign-off's reference), 2 slew pins; 116 cells added (12 slew buffers, 104 hold buffers), 5 resized; 1,804 nets
+       unrouted (248 on the changed cells, the rest their neighbours')
+   * - ECO detailed route
+     - 00:35 (2,214 s)
+     - try 1, 0 violations
+   * - SLVT swap, final, GDS and views
+     - 00:41
+     - 1 pin over 320 ps, which the swap leaves (its driver is an input port); flow setup +2.5 ps, hold -4.4 ps at FF
+       (TNS -12.4 ps); worst register clock slew at TT 51.7 ps extracted, clock gates up to 158.4 ps;
+       ``core_clk`` port register offset 41.6 / 35.3 ps
+   * - slice sign-off and slice ECO revision with its sign-off, beside the top
+     - 00:41
+     - both SIGNOFF PASS: ``cce_slice`` 27 checks, ``cce_slice_eco`` 29 checks
