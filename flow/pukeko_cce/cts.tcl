@@ -302,7 +302,15 @@ dict for {above_name drivers} $groups {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set net [clock_buffer clkbuf_port_$port_buffers [$block findNet $above_name] \
+  # The buffer at the leaves' centre is fed by a buffer of its own beside the branch's driver,
+  # so that its long wire hangs on that buffer alone. On top-24 the wire, about 100 um, hung
+  # on clknet_3_0_0_core_clk beside the class table's sixteen clock gates, whose clock pins then
+  # saw 119 ps of slew at FF on the routed top and 152 ps after the ECO's route, which moved
+  # the capture clock of six scan paths 12 ps later and left them short of hold in sign-off.
+  set above [$block findNet $above_name]
+  lassign [[$above getFirstOutput] getAvgXY] - source_x source_y
+  set feed [clock_buffer clkbuf_port_feed_$port_buffers $above $source_x $source_y]
+  set net [clock_buffer clkbuf_port_$port_buffers $feed \
     [expr {int($sum_x / [llength $drivers])}] [expr {int($sum_y / [llength $drivers])}]]
   foreach driver $drivers {
     [$driver findITerm A] disconnect

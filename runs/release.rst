@@ -1,0 +1,32 @@
+Release runs
+============
+
+A release run is the sign-off command with its release bars, ``signoff run signoff/LEVEL.toml --release``: an item
+on the pending list fails it instead of leaving it open. It is run from the repository's own checkout, where the
+command also compares the locked limits (``lock``), on the build folder of the make signoff whose figures it
+releases, each level with its own ``--out`` so that the make signoff's reports stay as they were.
+
+Build of commit 66777b7 (slice-16, top-24)
+------------------------------------------
+
+The checkout was at commit 098979a, whose changes after 66777b7 are documents only, with ``build`` pointing at the
+build folder of the make signoff of commit 66777b7. The two slice levels ran one after the other at two cores each,
+beside the top's detailed route and ECO:
+
+.. code-block:: text
+
+   signoff run signoff/cce_slice.toml --release --out build/release/cce_slice -j 2
+   SIGNOFF PASS cce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/cce_slice_eco.toml --release --out build/release/cce_slice_eco -j 2
+   SIGNOFF PASS cce_slice_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Against the make signoff's own runs of the same levels (27 and 29 checks), each release run adds ``lock`` (PASS,
+no locked file missing or changed) and ``record`` (PASS, every figure within its tolerance of the one recorded in
+the checkout's ``runs/signoff.csv``, which then held the figures of the make signoff of commit 79c7345, slice-15,
+built from the same slice sources and flow). The ECO revision's ``faults`` item (its planted fault fails as intended) passes
+in both.
+
+The two top levels were not run with the release bars on this build: both miss sign-off (hold at FF by 4.4 ps on
+six scan paths, slew by 1.9 ps on one pin; ``signoff/pending``), so a release run of either would fail on those
+items, and a release of 1.0 waits for a build in which they pass.
