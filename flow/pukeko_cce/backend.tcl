@@ -14,7 +14,10 @@ set hold_margin 15
 set hold_buffer_percent 30
 set eco_hold_margin 5
 set eco_setup_margin 2
-set eco_slew_margin 5
+# The ECO's route takes up the wires of the changed cells' neighbours too, and on top-24 it
+# took the 152 um net from input port bus_in[451] to its first repeater from 295.1 ps, inside the
+# 5% margin, to 321.9 ps at SS. Pins within 10% of the limit are repaired.
+set eco_slew_margin 10
 set eco_cap_margin 5
 # Slew and load margins: the first routed top (top-15) had 48 pins over the 320 ps slew limit
 # at the slow corner besides the slices' scan outputs, at repair on global-route parasitics
