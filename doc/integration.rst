@@ -116,7 +116,9 @@ other clocks. In scan shift every clock runs at 100 MHz.
 
 Each clock's insertion delay from its pin to the registers is in the Liberty views as the pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's tree balances against the top's figures. The slice's
-figures are what the top's own tree was balanced against. Rising edges, in ps, printed by
+figures are what the top's own tree was balanced against, and ``make check-clock-skew`` found the slices' registers
++14.2 to +36.4 ps from the top's port-side registers in top-24, against a limit of 55.6 ps. Rising edges, in ps,
+printed by
 ``flow/common/insertion_delays.py`` from the views of the make signoff of commit 66777b7 (slice-16 and top-24):
 
 .. list-table::
@@ -291,9 +293,9 @@ folders of each level. Both revisions have the same outline, pins and abstract, 
 layout byte for byte (``make check-top-eco-frozen``), so only the slices' contents and the timing views differ. The
 registers read the same in both revisions, so software cannot tell them apart.
 
-The ECO was made as a script on slice-13's routed database with every base cell locked. Its list of cells
-(``eco_cells.txt``) gives 128 cells added and 15 resized to their SLVT twins, with none moved or taken out, and the
-same list holds in each of the six slice copies. The top itself has no changed cell.
+The ECO was made as a script on slice-16's routed database with every base cell locked. Its list of cells
+(``eco_cells.txt``) gives 128 cells added, with none resized, moved or taken out, and the same list holds in each
+of the six slice copies. The top itself has no changed cell.
 
 .. list-table::
    :header-rows: 1
@@ -302,25 +304,25 @@ same list holds in each of the six slice copies. The top itself has no changed c
      - sign-off verdict
      - setup WNS at SS, func
      - hold WNS at FF, func
-   * - slice-13
+   * - slice-16
      - SIGNOFF PASS, 27 checks
-     - +47.1 ps
-     - +6.8 ps
-   * - slice-13 ECO
-     - SIGNOFF PASS, 30 checks
-     - +47.5 ps
-     - +5.4 ps
-   * - top-21e
-     - SIGNOFF FAIL, 28 checks pass
-     - +15.6 ps
-     - +6.6 ps
-   * - top-21e with slice-13 ECO
-     - SIGNOFF FAIL, 29 checks pass
-     - +15.6 ps
-     - +6.6 ps
+     - +41.1 ps
+     - +8.4 ps
+   * - slice-16 ECO
+     - SIGNOFF PASS, 29 checks
+     - +9.4 ps
+     - +7.2 ps
+   * - top-24
+     - SIGNOFF FAIL, 26 checks pass
+     - +28.4 ps
+     - -4.4 ps
+   * - top-24 with slice-16 ECO
+     - SIGNOFF FAIL, 27 checks pass
+     - +28.4 ps
+     - -4.4 ps
 
-Both tops fail on the clock slew at TT, where 5 of 7,809 clock pins on one stretched leaf of the register tree exceed
-60 ps (worst 179.8 ps), and the fix needs the top built again from its clock tree. The README gives the open items.
+Both tops fail on hold at FF on six scan paths of the class table (-4.4 ps) and on slew at one pin on an input-port
+net of ``bus_in`` (321.9 ps against 320 ps). The README gives the open items.
 
 Scan chains
 -----------
@@ -328,7 +330,7 @@ Scan chains
 Every flop except the reset synchronizers is on a scan chain of at most 400 flops, and no chain mixes clock domains.
 The chain inputs are on the west edge and the outputs on the east edge. ``make check-scan-shift`` traces the chain
 map from the final netlists and flushes every chain in simulation, and ``make check-scan-shift-eco`` does the same
-with the ECO slice. On slice-13 and top-21e they found:
+with the ECO slice. On slice-16, slice-16 ECO and top-24 they found:
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +344,7 @@ with the ECO slice. On slice-13 and top-21e they found:
      - ``core_clk``, through slice s
      - 96
      - 366 to 367
-     - 366 to 368
+     - 366 to 369
    * - 96 to 119
      - ``core_clk``, top
      - 24
@@ -385,20 +387,20 @@ pins is not in the figures.
      - 1.5%
      - 0.79%
      - 0.75%
-     - slice-13 sign-off
+     - slice-16 sign-off
    * - top
      - 1.5%
      - 1.08%
      - 0.97%
-     - top-21e sign-off
+     - top-24 sign-off
    * - sum
      - 3%
-     - 1.86%
+     - 1.87%
      - 1.72%
      - ``make check-ir-drop``
 
-The sign-off's power on the bench's sustained workload at TT is 35.5 mW for a slice (slice-13) and 235.0 mW for the
-whole macro with its six slices (top-21e).
+The sign-off's power on the bench's sustained workload at TT is 35.6 mW for a slice (slice-16) and 234.9 mW for the
+whole macro with its six slices (top-24).
 
 Estimates
 ---------
@@ -412,8 +414,9 @@ Some figures rest on models rather than characterized data, and we mark them as 
   values, beside what their Liberty models state.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
 - The top's sign-off times the slices through their Liberty views. ``make check-flat-timing`` times both levels flat
-  on slice-13 and top-21e, with setup +15.6 ps (func) and +130.1 ps (shift) at SS and hold +5.0 ps (func) and
-  +6.6 ps (shift) at FF.
+  on slice-16 and top-24, with setup +28.4 ps (func) and +142.5 ps (shift) at SS and hold -4.4 ps (func) and
+  -2.0 ps (shift) at FF, the misses on the top's class-table scan paths; the paths across the slice boundary keep
+  +16.2 ps of hold.
 
 Software
 --------

@@ -555,3 +555,38 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 6315
      - `make signoff <make_signoff.rst>`_, `port registers <top_port_registers.rst>`_, `chain crossings
        <top_chain_crossings.rst>`_
+   * - slice-16
+     - 7444f27, flow 66777b7, built by ``make signoff`` from a clean checkout
+     - none in the slice's flow (the run of 66777b7 changed the top's), so the same build as slice-15
+     - routed, whole sign-off run: SIGNOFF PASS, 27 checks; release run SIGNOFF PASS, 29 checks
+     - +41.1
+     - 0
+     - +28.7 / +8.4 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6685
+     - `make signoff <make_signoff.rst>`_, `release runs <release.rst>`_
+   * - slice-16 ECO
+     - 7444f27 with the ECO patches, flow 66777b7
+     - immediate decrease patched into slice-16 (128 cells added)
+     - routed, whole sign-off run: SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 31 checks
+     - +9.4
+     - 0
+     - +29.5 / +7.2 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6698
+     - `make signoff <make_signoff.rst>`_, `release runs <release.rst>`_
+   * - top-24
+     - 7444f27, slice-16's views, flow 66777b7, built by ``make signoff`` from a clean checkout
+     - constraints read once, after the parasitics, in the global route and the ECO (port budgets on the sign-off's
+       reference register); one ECO pass (116 cells added, 5 resized)
+     - routed, whole sign-off run: slack fails (hold -4.4 ps at FF on 6 class-table scan endpoints) and electrical
+       (one input-port net at 321.9 ps); port skew, clock slew and the skid inputs pass
+     - +28.4 (sign-off)
+     - 0
+     - +30.7 / -4.4 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6308
+     - `make signoff <make_signoff.rst>`_, `port reference <top_port_reference.rst>`_
