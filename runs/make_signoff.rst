@@ -635,3 +635,51 @@ run below started again from an empty build folder.
    * - slice sign-off and slice ECO revision with its sign-off, beside the top
      - 00:41
      - both SIGNOFF PASS: ``cce_slice`` 27 checks, ``cce_slice_eco`` 29 checks
+   * - sign-off of both top revisions, side by side
+     - 01:29
+     - both SIGNOFF FAIL: slack (hold at FF -4.4 ps, 6 endpoints ``u_class_table/entry[...]/SI`` in both modes) and
+       electrical (slew 321.9 ps at ``u_bus_stage/wire5148/A``, on input port ``bus_in[451]``'s net); 26 and 27
+       checks pass; setup +28.4 ps (func) and +142.5 ps (shift), hold +30.7 ps at SS and +10.7 ps at TT, clock slew
+       51.7 ps, port skew 41.6 ps, IR drop 1.077%, mutants 28 of 30 and 18 of 20, DRC 0
+   * - own checks
+     - 01:54
+     - every own check passes but flat timing: hold at FF -4.4 ps (func, the same six endpoints) and -2.0 ps
+       (shift, one endpoint), setup +28.4 ps and +142.5 ps, the slice-boundary paths +16.2 ps of hold; cells as
+       placed 357,726 (+0.5% of the plan); summed IR drop 1.865% (VDD); clock skew across the levels +14.2 to
+       +36.4 ps; scan shift through all 16 slice chains and 124 top chains, base and ECO; the ECO top equals the
+       base top
+   * - hand-off
+     - 02:00
+     - 80 files of 4 levels, 2.04 GB (`manifest of commit 66777b7 <handoff_66777b7.rst>`_)
+
+The run ended at 02:00 with make's exit status 2, 4 h 19 min after its start. The slices' release runs
+(`release runs <release.rst>`_) ran beside it from the repository's checkout, at two cores each.
+
+The ECO now sees the port paths as sign-off does: the 48 skid input paths that top-23 missed pass. What is left
+comes from the ECO's own route. Both misses were inside the ECO's margins on the routed top and outside them after
+its route, which takes up 1,675 neighbouring nets besides the 248 of the changed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item, FF or SS as judged
+     - routed top (``7_route``, flow constraints)
+     - final
+     - cause
+   * - hold, ``entry[684]`` to ``entry[432]/SI``, FF
+     - +8.7 ps
+     - -4.4 ps
+     - the capture clock's net ``clknet_3_0_0_core_clk`` carries the 100 um branch to ``clkbuf_port_0`` beside
+       the class table's 16 clock gates; its wire delay to ``g_entry[12]``'s gate went from 37.4 to 49.3 ps and
+       the slew there from 119.2 to 151.8 ps
+   * - slew at ``u_bus_stage/wire5148/A``, SS
+     - 295.1 ps
+     - 321.9 ps
+     - the net runs 152 um from the pin ``bus_in[451]`` on the south edge to its first repeater, driven by the
+       port's ``BUFx4``; the ECO's slew margin of 5% left it as it was, and its route took the net up again
+
+Commit 6340261 feeds ``clkbuf_port_0`` from a buffer of its own beside its branch's driver, so that the long wire no
+longer loads the clock gates (a trial of the clock-tree stage on top-24's placement, at two threads: worst
+clock-gate slew at TT on the estimates 94.1 ps against 112.2 ps, ``core_clk`` skew 60.0 ps against 72.4 ps, port
+register offset 22.5 / 17.3 ps against 30.4 / 25.7 ps). Commit bc850f2 widens the ECO's slew margin to 10%. Neither
+has been through a whole run.
