@@ -519,5 +519,6 @@ The target was run twice with ``HANDOFF_OUT`` outside the build folder, on the b
 and top-21e and their sign-off runs. Each run collected 82 files (2.04 GB) in five to seven minutes at two threads.
 The manifest marked the GDS of every level, the top's mode SDC and the databases behind the SDF of the base slice,
 the ECO slice and the base top as ``same``. The slice's mode SDC came out ``changed``, since the slice's input slew
-constraints were added after its sign-off run. ``make handoff-fault`` stopped on the missing list as intended. The
-hand-off has not yet run at the end of a whole ``make signoff``.
+constraints were added after its sign-off run. ``make handoff-fault`` stopped on the missing list as intended. At
+the end of the make signoff of commit 66777b7 it collected 80 files of 4 levels (2.04 GB); its manifest marks 24
+sources ``same`` as their sign-off read them and none ``changed``, and is copied in the run records.
