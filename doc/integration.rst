@@ -278,6 +278,11 @@ The chain outputs of the top's own chains and some receive-bus outputs are drive
 column to the east or west edge. The chip's first cell on these nets should expect edges of up to about 400 ps at SS
 until the top's repair holds its output ports to a limit; this stands open.
 
+The receive bus inputs ``bus_in`` have no port buffer of their own. On top-24 the net from ``bus_in[451]`` runs
+152 um from its pin on the south edge to its first repeater, driven by the ``BUFx4_ASAP7_75t_R`` that the constraints
+assume at the chip boundary, and reached 321.9 ps at SS at that repeater, one of the top's two sign-off misses. A
+chip driver weaker than that cell gives slower edges there.
+
 Revisions
 ---------
 
