@@ -6,6 +6,28 @@ on the pending list fails it instead of leaving it open. It is run from the repo
 command also compares the locked limits (``lock``), on the build folder of the make signoff whose figures it
 releases, each level with its own ``--out`` so that the make signoff's reports stay as they were.
 
+Build of commit 0e7bf5a (slice-17, top-25)
+------------------------------------------
+
+The checkout was at commit 0fd4ef4, whose change after 0e7bf5a is a record script that no make target runs
+(``flow/common/handoff_record.py``), with ``build`` pointing at the build folder of the make signoff of commit
+0e7bf5a. The two slice levels ran one after the other at two cores each, beside the top's detailed route and ECO:
+
+.. code-block:: text
+
+   signoff run signoff/cce_slice.toml --release --out build/release/cce_slice -j 2
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/cce_slice_eco.toml --release --out build/release/cce_slice_eco -j 2
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cce_slice_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The checkout's ``runs/signoff.csv`` then held the figures of the make signoff of commit 66777b7 (slice-16), built
+from the same slice sources and flow, and every slice figure of slice-17 lies within its tolerance of them.
+
 Build of commit 66777b7 (slice-16, top-24)
 ------------------------------------------
 
