@@ -33,32 +33,32 @@ cce_slice_eco,wire_length_um,225141
 pukeko_cce,bench_idle_reply_latency_cycles,16
 pukeko_cce,bench_replies_per_cycle,2
 pukeko_cce,bench_sends_per_cycle,2
-pukeko_cce,cell_area_um2,6307.75
+pukeko_cce,cell_area_um2,6297.76
 pukeko_cce,core_area_um2,149262
 pukeko_cce,die_area_um2,149956
 pukeko_cce,excepted_endpoints,2058
 pukeko_cce,exceptions,18
-pukeko_cce,hold_slack_ns,-0.004436
+pukeko_cce,hold_slack_ns,0.004779
 pukeko_cce,max_delays_ns,1
 pukeko_cce,period_ns,1.111
-pukeko_cce,power_mw,234.911
-pukeko_cce,setup_slack_ns,0.028407
+pukeko_cce,power_mw,234.919
+pukeko_cce,setup_slack_ns,0.009262
 pukeko_cce,synth_cells,30565
 pukeko_cce,timed_endpoints,38020
-pukeko_cce,wire_length_um,800605
+pukeko_cce,wire_length_um,800972
 pukeko_cce_eco,bench_idle_reply_latency_cycles,16
 pukeko_cce_eco,bench_replies_per_cycle,2
 pukeko_cce_eco,bench_sends_per_cycle,2
-pukeko_cce_eco,cell_area_um2,6307.75
+pukeko_cce_eco,cell_area_um2,6297.76
 pukeko_cce_eco,core_area_um2,149262
 pukeko_cce_eco,die_area_um2,149956
 pukeko_cce_eco,excepted_endpoints,2058
 pukeko_cce_eco,exceptions,18
-pukeko_cce_eco,hold_slack_ns,-0.004436
+pukeko_cce_eco,hold_slack_ns,0.004779
 pukeko_cce_eco,max_delays_ns,1
 pukeko_cce_eco,period_ns,1.111
-pukeko_cce_eco,power_mw,234.975
-pukeko_cce_eco,setup_slack_ns,0.028407
+pukeko_cce_eco,power_mw,234.984
+pukeko_cce_eco,setup_slack_ns,0.009262
 pukeko_cce_eco,synth_cells,30565
 pukeko_cce_eco,timed_endpoints,38020
-pukeko_cce_eco,wire_length_um,800605
+pukeko_cce_eco,wire_length_um,800972
