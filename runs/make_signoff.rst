@@ -683,3 +683,83 @@ longer loads the clock gates (a trial of the clock-tree stage on top-24's placem
 clock-gate slew at TT on the estimates 94.1 ps against 112.2 ps, ``core_clk`` skew 60.0 ps against 72.4 ps, port
 register offset 22.5 / 17.3 ps against 30.4 / 25.7 ps). Commit bc850f2 widens the ECO's slew margin to 10%. Neither
 has been through a whole run.
+
+Run of commit 0e7bf5a: slice-17 and top-25
+------------------------------------------
+
+Commit 0e7bf5a carries the two fixes that followed the run of 66777b7: the clock tree feeds the port-register buffer
+``clkbuf_port_N`` from a buffer of its own placed at its branch's driver (6340261), and the ECO repairs slew within
+10% of the limit (bc850f2). ``make signoff`` was run on a fresh clone of commit 0e7bf5a, with its build folder empty,
+from 02:29, as
+
+.. code-block:: text
+
+   make signoff TOP_THREADS=12 SIGNOFF_FLAGS=--record
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - slice synthesis to GDS and views
+     - 03:25 (56 min)
+     - slice-17, the same figures as slice-16 (the slice's flow did not change); every stage took about 40% longer
+       than in the run of 66777b7 at the same thread counts (detailed route 2,384 s against 1,731 s), on the same
+       machine
+   * - top synthesis, floorplan, power grid, placement, clock tree
+     - 03:36 (clock tree 292 s)
+     - ``core_clk`` skew 60.0 ps at SS on the estimates, port register offset 22.5 / 17.3 ps (SS / FF), the figures
+       of the clock-tree trial on top-24's placement
+   * - top global route and repair
+     - 03:51 (902 s)
+     - before repair setup -72.9 ps, hold -32.0 ps at FF; 853 hold buffers; at the end setup +5.9 ps, hold -4.6 ps
+       at FF (TNS -22.0 ps)
+   * - top detailed route
+     - 05:14 (4,965 s, peak 30.5 GB)
+     - top-25, 0 router violations
+   * - ECO repair on the extracted parasitics
+     - 05:16
+     - misses on the routed top: hold -13.5 ps at FF (TNS -24.4 ps), 1 slew pin, setup +8.5 ps; 35 cells added (14
+       slew buffers on 15 nets within 10% of the limit, 21 hold buffers), none resized; 890 nets unrouted (68 on the
+       changed cells, 857 on their neighbours)
+   * - ECO detailed route
+     - 06:00 (2,635 s)
+     - try 1, 0 violations
+   * - SLVT swap, final, GDS and views
+     - 06:07 (219 min)
+     - 0 pins over 320 ps before the swap, so no cell swapped; flow setup +7.6 ps, hold +31.4 ps at SS and +4.8 ps at
+       FF; worst register clock slew at TT 47.2 ps extracted, clock gates up to 117.6 ps (158.4 ps on top-24);
+       ``core_clk`` port register offset 27.5 / 24.3 ps
+   * - slice sign-off and slice ECO revision with its sign-off, beside the top
+     - before 06:07
+     - both SIGNOFF PASS: ``cce_slice`` 27 checks, ``cce_slice_eco`` 29 checks (128 cells added, none resized)
+   * - sign-off of both top revisions, side by side
+     - 06:51 (263 min)
+     - every timing, electrical and physical item passes; both SIGNOFF FAIL only on ``pending``: the rows of the hold
+       and slew misses of top-24 in ``signoff/pending``, which the command fails once nothing under them fails
+       ("nothing fails under the pending row pukeko_cce:slack:hold/*: remove the row"); 26 and 27 checks pass.
+       Setup +9.3 ps (func) and +147.6 ps (shift) at SS, hold +31.4 ps at SS, +14.5 ps at TT, +4.8 ps at FF, no pin
+       over its slew or load limit, clock slew 47.2 ps at TT, port skew 36.3 ps, IR drop 1.077%, mutants 28 of 30
+       and 18 of 20, DRC 0
+   * - own checks
+     - 07:17 (288 min)
+     - every own check passes: flat timing setup +9.3 ps (func) and +147.6 ps (shift) at SS, hold +2.4 ps at FF in
+       both modes (on paths from slice 2's window-update outputs to the merge), the worst setup path across the slice
+       boundary +62.6 ps; cells as placed 357,583 (+0.4% of the plan); summed IR drop 1.865% (VDD) and 1.721% (VSS);
+       clock skew across the levels -3.8 to +16.7 ps; scan shift through all 16 slice chains and 124 top chains, base
+       and ECO; the ECO top equals the base top
+   * - hand-off
+     - 07:22 (294 min)
+     - 80 files of 4 levels, 2.04 GB (`manifest of commit 0e7bf5a <handoff_0e7bf5a.rst>`_)
+
+The run ended at 07:22 with make's exit status 2, 4 h 54 min after its start, inside the five hours. The status 2
+comes from the two top sign-off runs alone, which failed on nothing but the stale pending rows; commit 3510db1 takes
+those rows out, and the release runs on this build then judge every item of both tops (`release runs
+<release.rst>`_). The slices' release runs and the tops' ran beside the run from the repository's checkout, the
+tops' from 06:56, once their sign-off runs in the clone had ended.
+
+Both fixes hold: the class table's clock gates see at most 117.6 ps of clock slew at TT on the final top, against
+158.4 ps on top-24, and the worst hold at FF is +4.8 ps on another class-table scan path; the ECO's wider slew margin
+took 15 nets within 10% of the limit, and no pin is over its limit after the ECO's route. The ECO added 35 cells in one
+pass and routed 925 nets, against 116 cells and 1,923 nets on top-24.
