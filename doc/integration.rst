@@ -8,9 +8,8 @@ in bands along the south and north edges. Both levels come in two revisions, the
 immediate decrease, and the chip takes one of them.
 
 Figures on this page name the run that made them, as the run table does. The latest are from the make signoff of
-commit 66777b7: slice-16 and its ECO revision slice-16 ECO, which is slice-16 patched on its routed database, inside
-top-24. Both slice revisions are signed off; both top revisions miss sign-off by a few ps (the README gives the open
-items). Older figures name slice-13 and top-21e, whose sign-off runs are those of commit 77bede1 for the slices and
+commit 0e7bf5a, which release 1.0 comes from: slice-17 and its ECO revision slice-17 ECO, which is slice-17 patched
+on its routed database, inside top-25. The release notes give what is signed off. Older figures name slice-13 and top-21e, whose sign-off runs are those of commit 77bede1 for the slices and
 commit 8465ea0 for the top.
 
 Placement and pins
@@ -117,9 +116,9 @@ other clocks. In scan shift every clock runs at 100 MHz.
 Each clock's insertion delay from its pin to the registers is in the Liberty views as the pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's tree balances against the top's figures. The slice's
 figures are what the top's own tree was balanced against, and ``make check-clock-skew`` found the slices' registers
-+14.2 to +36.4 ps from the top's port-side registers in top-24, against a limit of 55.6 ps. Rising edges, in ps,
+-3.8 to +16.7 ps from the top's port-side registers in top-25 at SS, against a limit of 55.6 ps. Rising edges, in ps,
 printed by
-``flow/common/insertion_delays.py`` from the views of the make signoff of commit 66777b7 (slice-16 and top-24):
+``flow/common/insertion_delays.py`` from the views of the make signoff of commit 0e7bf5a (slice-17 and top-25):
 
 .. list-table::
    :header-rows: 1
@@ -129,34 +128,34 @@ printed by
      - SS min, max
      - TT min, max
      - FF min, max
-   * - ``pukeko_cce_*.lib`` of top-24
+   * - ``pukeko_cce_*.lib`` of top-25
      - ``core_clk``
-     - 257.5, 566.8
-     - 206.4, 448.7
-     - 177.7, 384.4
-   * - ``pukeko_cce_*.lib`` of top-24
+     - 243.7, 554.1
+     - 193.8, 437.1
+     - 165.9, 373.4
+   * - ``pukeko_cce_*.lib`` of top-25
      - ``bus_clk``
-     - 144.8, 189.4
-     - 117.2, 158.9
-     - 102.2, 143.3
-   * - ``pukeko_cce_*.lib`` of top-24
+     - 145.8, 191.0
+     - 117.9, 160.6
+     - 103.1, 145.1
+   * - ``pukeko_cce_*.lib`` of top-25
      - ``csr_clk``
-     - 71.3, 79.7
-     - 58.7, 65.0
-     - 51.0, 56.5
-   * - ``cce_slice_*.lib`` of slice-16
+     - 71.4, 79.6
+     - 58.8, 65.1
+     - 51.2, 56.5
+   * - ``cce_slice_*.lib`` of slice-17
      - ``core_clk``
      - 185.5, 263.4
      - 140.9, 198.0
      - 115.6, 162.3
-   * - ``cce_slice_*.lib`` of slice-16 ECO
+   * - ``cce_slice_*.lib`` of slice-17 ECO
      - ``core_clk``
      - 186.2, 264.7
      - 141.4, 199.5
      - 116.0, 164.0
 
 The top's views of the ECO revision, written with the ECO slice's views, give the same ``core_clk`` figures as
-top-24's.
+top-25's.
 
 The top's ``core_clk`` minimum is not a register. The timing-model writer takes the six slices' clock pins as sinks
 and does not add the slice's own insertion delay behind them, so the minimum is the arrival at the earliest slice
@@ -264,7 +263,7 @@ trunk taps reach the slices' clock pins at 56 to 62 ps at the slow corner (top-2
 25% slew reserve, so it takes a net into a slice data pin to about 180 ps. The chip sees none of these pins, since
 the slices sit inside the top's macro.
 
-The slice views of slice-16 carry these limits (on 448 pins), and the top's sign-off judged the top's nets into
+The slice views of slice-17 carry these limits (on 448 pins), and the top's sign-off judged the top's nets into
 the slices against them. The top's own views carry no ``max_transition`` on their pins.
 
 Output port slew
@@ -278,10 +277,11 @@ The chain outputs of the top's own chains and some receive-bus outputs are drive
 column to the east or west edge. The chip's first cell on these nets should expect edges of up to about 400 ps at SS
 until the top's repair holds its output ports to a limit; this stands open.
 
-The receive bus inputs ``bus_in`` have no port buffer of their own. On top-24 the net from ``bus_in[451]`` runs
+The receive bus inputs ``bus_in`` have no port buffer of their own. On top-24 the net from ``bus_in[451]`` ran
 152 um from its pin on the south edge to its first repeater, driven by the ``BUFx4_ASAP7_75t_R`` that the constraints
-assume at the chip boundary, and reached 321.9 ps at SS at that repeater, one of the top's two sign-off misses. A
-chip driver weaker than that cell gives slower edges there.
+assume at the chip boundary, and reached 321.9 ps at SS at that repeater, one of that run's two sign-off misses. On
+top-25 the ECO repaired every pin within 10% of its limit (15 nets) and sign-off found no pin over 320 ps, but these
+nets still hang on the chip's driver: a driver weaker than that cell gives slower edges there.
 
 Revisions
 ---------
@@ -298,7 +298,7 @@ folders of each level. Both revisions have the same outline, pins and abstract, 
 layout byte for byte (``make check-top-eco-frozen``), so only the slices' contents and the timing views differ. The
 registers read the same in both revisions, so software cannot tell them apart.
 
-The ECO was made as a script on slice-16's routed database with every base cell locked. Its list of cells
+The ECO was made as a script on slice-17's routed database with every base cell locked. Its list of cells
 (``eco_cells.txt``) gives 128 cells added, with none resized, moved or taken out, and the same list holds in each
 of the six slice copies. The top itself has no changed cell.
 
@@ -309,25 +309,24 @@ of the six slice copies. The top itself has no changed cell.
      - sign-off verdict
      - setup WNS at SS, func
      - hold WNS at FF, func
-   * - slice-16
+   * - slice-17
      - SIGNOFF PASS, 27 checks
      - +41.1 ps
      - +8.4 ps
-   * - slice-16 ECO
+   * - slice-17 ECO
      - SIGNOFF PASS, 29 checks
      - +9.4 ps
      - +7.2 ps
-   * - top-24
-     - SIGNOFF FAIL, 26 checks pass
-     - +28.4 ps
-     - -4.4 ps
-   * - top-24 with slice-16 ECO
-     - SIGNOFF FAIL, 27 checks pass
-     - +28.4 ps
-     - -4.4 ps
+   * - top-25
+     - SIGNOFF PASS in its release run, 30 checks (in the make signoff, 26 pass and two fail on stale pending rows)
+     - +9.3 ps
+     - +4.8 ps
+   * - top-25 with slice-17 ECO
+     - SIGNOFF PASS in its release run, 31 checks (in the make signoff, 27 pass and the same two rows fail)
+     - +9.3 ps
+     - +4.8 ps
 
-Both tops fail on hold at FF on six scan paths of the class table (-4.4 ps) and on slew at one pin on an input-port
-net of ``bus_in`` (321.9 ps against 320 ps). The README gives the open items.
+The verdicts are those of the make signoff of commit 0e7bf5a and of the release runs on its build (release notes).
 
 Scan chains
 -----------
@@ -335,7 +334,7 @@ Scan chains
 Every flop except the reset synchronizers is on a scan chain of at most 400 flops, and no chain mixes clock domains.
 The chain inputs are on the west edge and the outputs on the east edge. ``make check-scan-shift`` traces the chain
 map from the final netlists and flushes every chain in simulation, and ``make check-scan-shift-eco`` does the same
-with the ECO slice. On slice-16, slice-16 ECO and top-24 they found:
+with the ECO slice. On slice-17, slice-17 ECO and top-25 they found:
 
 .. list-table::
    :header-rows: 1
@@ -392,20 +391,20 @@ pins is not in the figures.
      - 1.5%
      - 0.79%
      - 0.75%
-     - slice-16 sign-off
+     - slice-17 sign-off
    * - top
      - 1.5%
      - 1.08%
      - 0.97%
-     - top-24 sign-off
+     - top-25 sign-off
    * - sum
      - 3%
      - 1.87%
      - 1.72%
      - ``make check-ir-drop``
 
-The sign-off's power on the bench's sustained workload at TT is 35.6 mW for a slice (slice-16) and 234.9 mW for the
-whole macro with its six slices (top-24).
+The sign-off's power on the bench's sustained workload at TT is 35.6 mW for a slice (slice-17) and 234.9 mW for the
+whole macro with its six slices (top-25).
 
 Estimates
 ---------
@@ -419,9 +418,10 @@ Some figures rest on models rather than characterized data, and we mark them as 
   values, beside what their Liberty models state.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
 - The top's sign-off times the slices through their Liberty views. ``make check-flat-timing`` times both levels flat
-  on slice-16 and top-24, with setup +28.4 ps (func) and +142.5 ps (shift) at SS and hold -4.4 ps (func) and
-  -2.0 ps (shift) at FF, the misses on the top's class-table scan paths; the paths across the slice boundary keep
-  +16.2 ps of hold.
+  on slice-17 and top-25, with setup +9.3 ps (func) and +147.6 ps (shift) at SS and hold +2.4 ps at FF in both
+  modes. The worst hold paths flat cross the slice boundary, from slice 2's window-update outputs to the merge's row
+  registers, and have 2.4 ps less than the sign-off's +4.8 ps through the slice views; the worst setup path across
+  the boundary keeps +62.6 ps (func).
 
 Software
 --------
@@ -525,5 +525,6 @@ and top-21e and their sign-off runs. Each run collected 82 files (2.04 GB) in fi
 The manifest marked the GDS of every level, the top's mode SDC and the databases behind the SDF of the base slice,
 the ECO slice and the base top as ``same``. The slice's mode SDC came out ``changed``, since the slice's input slew
 constraints were added after its sign-off run. ``make handoff-fault`` stopped on the missing list as intended. At
-the end of the make signoff of commit 66777b7 it collected 80 files of 4 levels (2.04 GB); its manifest marks 24
-sources ``same`` as their sign-off read them and none ``changed``, and is copied in the run records.
+the end of the make signoff of commit 0e7bf5a, which release 1.0 comes from, it collected 80 files of 4 levels
+(2.04 GB); its manifest marks 24 sources ``same`` as their sign-off read them and none ``changed``, and is printed
+with the timing summaries in the run records (hand-off of commit 0e7bf5a).

@@ -590,3 +590,38 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router), 0 (DRC deck)
      - 6308
      - `make signoff <make_signoff.rst>`_, `port reference <top_port_reference.rst>`_
+   * - slice-17
+     - 7444f27, flow 0e7bf5a, built by ``make signoff`` from a clean checkout
+     - none in the slice's flow, so the same build as slice-16
+     - routed, whole sign-off run: SIGNOFF PASS, 27 checks; release run SIGNOFF PASS, 29 checks
+     - +41.1
+     - 0
+     - +28.7 / +8.4 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6685
+     - `make signoff <make_signoff.rst>`_, `release runs <release.rst>`_
+   * - slice-17 ECO
+     - 7444f27 with the ECO patches, flow 0e7bf5a
+     - immediate decrease patched into slice-17 (128 cells added)
+     - routed, whole sign-off run: SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 31 checks
+     - +9.4
+     - 0
+     - +29.5 / +7.2 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6698
+     - `make signoff <make_signoff.rst>`_, `release runs <release.rst>`_
+   * - top-25
+     - 7444f27, slice-17's views, flow 0e7bf5a, built by ``make signoff`` from a clean checkout
+     - the port-register buffer of the clock tree fed from a buffer of its own; ECO slew margin 10%; one ECO pass
+       (35 cells added, none resized)
+     - routed, whole sign-off run: every timing, electrical and physical item passes, SIGNOFF FAIL only on the two
+       stale ``signoff/pending`` rows of top-24's misses; release run SIGNOFF PASS, 30 checks (31 with the ECO slice)
+     - +9.3 (sign-off)
+     - 0
+     - +31.4 / +4.8 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6298
+     - `make signoff <make_signoff.rst>`_, `release runs <release.rst>`_

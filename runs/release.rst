@@ -28,6 +28,28 @@ The checkout was at commit 0fd4ef4, whose change after 0e7bf5a is a record scrip
 The checkout's ``runs/signoff.csv`` then held the figures of the make signoff of commit 66777b7 (slice-16), built
 from the same slice sources and flow, and every slice figure of slice-17 lies within its tolerance of them.
 
+The two top levels ran side by side at six cores each from 06:56, once their sign-off runs in the clone had ended,
+beside the make signoff's own checks and hand-off. The checkout was then at commit 3510db1, which takes the four rows
+of top-24's hold and slew misses out of ``signoff/pending`` (the make signoff's runs had failed both tops on nothing
+but those rows) and holds in ``runs/signoff.csv`` the figures that the make signoff's ``--record`` wrote:
+
+.. code-block:: text
+
+   signoff run signoff/pukeko_cce.toml --release --out build/release/pukeko_cce -j 6
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3223 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pukeko_cce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/pukeko_cce_eco.toml --release --out build/release/pukeko_cce_eco -j 6
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3220 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pukeko_cce_eco: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both ended at 07:52. Against the make signoff's own runs of the same levels, each adds ``lock`` and ``record`` and
+passes ``slack`` and ``electrical``, which have no pending row left. Release 1.0 rests on these four release runs.
+
 Build of commit 66777b7 (slice-16, top-24)
 ------------------------------------------
 
