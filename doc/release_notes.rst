@@ -4,12 +4,12 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0``, which carries these notes. Its design, constraints and flow are those of commit 0e7bf5a, and
-every figure of the release comes from one ``make signoff`` of commit 0e7bf5a on a fresh clone with an empty build
-folder (slice-17 and top-25, started at 02:29, 4 h 54 min; `run record <../runs/make_signoff.rst>`_). The commits
-after 0e7bf5a change documents and records, a record script that no make target runs
-(``flow/common/handoff_record.py``), and ``signoff/pending``, out of which they take the four rows of top-24's hold
-and slew misses, which top-25 passes. ``git diff 0e7bf5a v1.0 --stat`` lists them.
+Release 1.0 is the commit tagged ``v1.0``, which carries these notes. Its design, constraints and flow are those of
+commit 0e7bf5a, and every figure of the release comes from one ``make signoff`` of commit 0e7bf5a on a fresh clone
+with an empty build folder (slice-17 and top-25, started at 02:29, 4 h 54 min; `run record
+<../runs/make_signoff.rst>`_). The commits after 0e7bf5a change documents and records, a record script that no make
+target runs (``flow/common/handoff_record.py``), and ``signoff/pending``, out of which they take the four rows of
+top-24's hold and slew misses, which top-25 passes. ``git diff 0e7bf5a v1.0 --stat`` lists them.
 
 What it is
 ~~~~~~~~~~
@@ -58,8 +58,9 @@ What stays listed
   run's misses were still in the checkout that it built; the release runs on its build, after the rows were taken
   out, did. A make signoff of the release commit, in which the in-run verdict of every level is SIGNOFF PASS, has
   not been run.
-- ``make signoff`` took 4 h 54 min on this machine, inside its five hours but with little room; every stage ran about 40%
-  slower than in the run of commit 66777b7 (4 h 19 min) at the same thread counts, with the same results.
+- ``make signoff`` took 4 h 54 min on this machine, inside its five hours but with little room: the slice's stages
+  ran about 40% slower than in the run of commit 66777b7 (4 h 19 min) at the same thread counts, with the same
+  figures, and the top's detailed route and ECO route about 20% slower.
 - The top's output ports carry no slew limit in sign-off, which judges cell pins; a probe on top-23 found 12 output
   ports over 320 ps at SS on the flow's port loads (worst ``scan_out[106]`` at 401 ps).
 - The top's Liberty views give the slices' clock pins, not a register, as the ``core_clk`` minimum insertion delay,
