@@ -4,12 +4,16 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0``, which carries these notes. Its design, constraints and flow are those of
-commit 0e7bf5a, and every figure of the release comes from one ``make signoff`` of commit 0e7bf5a on a fresh clone
-with an empty build folder (slice-17 and top-25, started at 02:29, 4 h 54 min; `run record
-<../runs/make_signoff.rst>`_). The commits after 0e7bf5a change documents and records, a record script that no make
-target runs (``flow/common/handoff_record.py``), and ``signoff/pending``, out of which they take the four rows of
-top-24's hold and slew misses, which top-25 passes. ``git diff 0e7bf5a v1.0 --stat`` lists them.
+Release 1.0 is commit 99e39c5, tagged ``v1.0``. Its design, constraints and flow are those of commit 0e7bf5a; the
+commits between them change documents and records, a record script that no make target runs
+(``flow/common/handoff_record.py``), and ``signoff/pending``, out of which they take the four rows of top-24's hold
+and slew misses, which top-25 passes (``git diff 0e7bf5a v1.0 --stat`` lists them). The figures of the release come
+from one ``make signoff`` of commit 0e7bf5a on a fresh clone with an empty build folder (slice-17 and top-25, started
+at 02:29, 4 h 54 min). One ``make signoff`` of the release commit itself, on a fresh clone with an empty build folder,
+started at 08:22 later the same day and ended at 12:39 (4 h 17 min, exit status 0), gave SIGNOFF PASS at all
+four levels in its own sign-off runs, passed every own check, and rebuilt the same layouts byte for byte but for
+their date stamps, with the same figures (`run record <../runs/make_signoff.rst>`_). These notes were brought up to
+date with that run after the tag, in documents only.
 
 What it is
 ~~~~~~~~~~
@@ -18,7 +22,8 @@ One hard macro, ``pukeko_cce``, 321.408 x 466.560 um, with six hardened flow-sta
 133.920 um, each in two revisions: the base revision and the ECO revision with the immediate window decrease
 (specification, section Reply processing). The hand-off views of both revisions at both levels, which ``make
 handoff`` collected at the end of the run, are described in the integration notes; their manifest and timing
-summaries are in the run records (`hand-off of commit 0e7bf5a <../runs/handoff_0e7bf5a.rst>`_).
+summaries are in the run records (`hand-off of commit 0e7bf5a <../runs/handoff_0e7bf5a.rst>`_, `hand-off of commit
+99e39c5 <../runs/handoff_99e39c5.rst>`_).
 
 Signed off
 ~~~~~~~~~~
@@ -28,18 +33,23 @@ Signed off
 
    * - level
      - make signoff of 0e7bf5a
-     - release run (``signoff run signoff/LEVEL.toml --release``) on the same build
+     - make signoff of 99e39c5 (``v1.0``)
+     - release run (``signoff run signoff/LEVEL.toml --release``)
    * - ``cce_slice`` (slice-17)
+     - SIGNOFF PASS, 27 checks
      - SIGNOFF PASS, 27 checks
      - SIGNOFF PASS, 29 checks
    * - ``cce_slice_eco`` (slice-17 ECO)
      - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 31 checks
    * - ``pukeko_cce`` (top-25)
      - SIGNOFF FAIL, 26 checks pass; ``slack`` and ``electrical`` fail only on the stale pending rows
+     - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 30 checks
    * - ``pukeko_cce_eco`` (top-25 with the ECO slice)
      - SIGNOFF FAIL, 27 checks pass; the same two stale rows
+     - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 31 checks
 
 The release runs were made from the repository's checkout at commit 3510db1 (the pending rows taken out, the run's
@@ -54,13 +64,9 @@ skew, ``check-scan-shift-eco`` and ``check-top-eco-frozen``); the run record giv
 What stays listed
 ~~~~~~~~~~~~~~~~~
 
-- The make signoff itself did not give SIGNOFF PASS for the two top levels, since the pending rows of the earlier
-  run's misses were still in the checkout that it built; the release runs on its build, after the rows were taken
-  out, did. A make signoff of the release commit, in which the in-run verdict of every level is SIGNOFF PASS, has
-  not been run.
-- ``make signoff`` took 4 h 54 min on this machine, inside its five hours but with little room: the slice's stages
-  ran about 40% slower than in the run of commit 66777b7 (4 h 19 min) at the same thread counts, with the same
-  figures, and the top's detailed route and ECO route about 20% slower.
+- ``make signoff`` took 4 h 54 min for commit 0e7bf5a and 4 h 17 min for commit 99e39c5 on this machine, at the
+  same thread counts and with the same results; the difference is the machine's speed on the day (the build stages
+  of the first run took 20% to 40% longer). A slow day leaves little room within the five hours.
 - The top's output ports carry no slew limit in sign-off, which judges cell pins; a probe on top-23 found 12 output
   ports over 320 ps at SS on the flow's port loads (worst ``scan_out[106]`` at 401 ps).
 - The top's Liberty views give the slices' clock pins, not a register, as the ``core_clk`` minimum insertion delay,

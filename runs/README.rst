@@ -625,3 +625,26 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router), 0 (DRC deck)
      - 6298
      - `make signoff <make_signoff.rst>`_, `release runs <release.rst>`_
+   * - slice-17 rebuilt
+     - 7444f27, flow 0e7bf5a, built by ``make signoff`` of commit 99e39c5 (``v1.0``) from a clean checkout
+     - none: slice-17 and slice-17 ECO built again; netlist and DEF byte for byte slice-17's
+     - routed, whole sign-off run: SIGNOFF PASS, 27 checks (ECO revision 29 checks)
+     - +41.1 (ECO revision +9.4)
+     - 0
+     - +28.7 / +8.4 (ECO revision +29.5 / +7.2; sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6685
+     - `make signoff <make_signoff.rst>`_
+   * - top-25 rebuilt
+     - 7444f27, slice-17's views, flow 0e7bf5a, built by ``make signoff`` of commit 99e39c5 (``v1.0``) from a clean
+       checkout
+     - none: top-25 built again (the same ECO pass of 35 cells); netlist and DEF byte for byte top-25's
+     - routed, whole sign-off run: SIGNOFF PASS, 28 checks (29 with the ECO slice)
+     - +9.3 (sign-off)
+     - 0
+     - +31.4 / +4.8 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6298
+     - `make signoff <make_signoff.rst>`_

@@ -763,3 +763,82 @@ Both fixes hold: the class table's clock gates see at most 117.6 ps of clock sle
 158.4 ps on top-24, and the worst hold at FF is +4.8 ps on another class-table scan path; the ECO's wider slew margin
 took 15 nets within 10% of the limit, and no pin is over its limit after the ECO's route. The ECO added 35 cells in one
 pass and routed 925 nets, against 116 cells and 1,923 nets on top-24.
+
+Run of commit 99e39c5 (release 1.0): slice-17 and top-25 rebuilt
+-----------------------------------------------------------------
+
+Commit 99e39c5 is release 1.0 (tag ``v1.0``). Against commit 0e7bf5a it changes documents and records, a record
+script that no make target runs, and ``signoff/pending``, which holds no row. ``make signoff`` was run on a fresh clone
+of commit 99e39c5, with its build folder empty, from 08:22, as
+
+.. code-block:: text
+
+   make signoff TOP_THREADS=12 SIGNOFF_FLAGS=--record
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - slice synthesis to GDS and views
+     - 09:03 (40 min)
+     - slice-17 again (detailed route 1,749 s against 2,384 s in the run of 0e7bf5a, at the same thread counts; the
+       machine ran faster today)
+   * - top synthesis, floorplan, power grid, placement, clock tree
+     - 09:12 (clock tree 233 s)
+     - the figures of the run of 0e7bf5a
+   * - top global route and repair
+     - 09:25 (799 s)
+     - at the end setup +5.9 ps, hold -4.6 ps at FF (TNS -22.0 ps), as in the run of 0e7bf5a
+   * - top detailed route
+     - 10:39 (4,447 s, peak 30.3 GB)
+     - top-25 again, 0 router violations
+   * - ECO repair on the extracted parasitics
+     - 10:41 (81 s)
+     - hold -13.5 ps at FF before the ECO; 35 cells added (21 hold buffers and 14 slew buffers), none resized; 890
+       nets unrouted, 68 of them on the changed cells
+   * - ECO detailed route
+     - 11:16 (2,121 s)
+     - try 1
+   * - SLVT swap, final, GDS and views
+     - 11:22 (180 min)
+     - no pin over its slew limit before the swap
+   * - slice sign-off and slice ECO revision with its sign-off, beside the top
+     - 10:01
+     - ``cce_slice`` SIGNOFF PASS, 27 checks; ``cce_slice_eco`` SIGNOFF PASS, 29 checks (the ECO revision built
+       from 09:15 to 09:45)
+   * - sign-off of both top revisions, side by side
+     - 12:13 (230 min)
+     - ``pukeko_cce`` SIGNOFF PASS, 28 checks; ``pukeko_cce_eco`` SIGNOFF PASS, 29 checks
+   * - own checks
+     - 12:34 (252 min)
+     - every own check passes, with the figures of the run of 0e7bf5a: flat timing setup +9.3 ps (func) and +147.6
+       ps (shift) at SS, hold +2.4 ps at FF in both modes; cells as placed 357,583 (+0.4% of the plan); summed IR
+       drop 1.865% (VDD) and 1.721% (VSS); clock skew across the levels -3.8 to +16.7 ps; scan shift through all 16
+       slice chains and 124 top chains, base and ECO; the ECO top equals the base top
+   * - hand-off
+     - 12:39 (257 min)
+     - 80 files of 4 levels, 2.04 GB (`manifest of commit 99e39c5 <handoff_99e39c5.rst>`_)
+
+The run ended at 12:39 with make's exit status 0, 4 h 17 min after its start, inside the five hours. Its own sign-off
+runs gave SIGNOFF PASS at all four levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS cce_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cce_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   SIGNOFF PASS pukeko_cce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pukeko_cce_eco: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+``lock`` and ``record`` are not applicable inside the clone's run, whose checkout has no locked limits beside it; the
+release runs compare both (`release runs <release.rst>`_).
+
+The thread counts are pinned, and the run repeats the run of 0e7bf5a exactly. Compared on the two build folders, the
+final netlist and DEF of every level are byte for byte the same, the final SPEF differs only in its date line and the
+GDS only inside the date fields of its library and cell records; every figure in the four sign-off reports is the same
+but the bench's simulation time, and the ``runs/signoff.csv`` that the run's ``--record`` wrote equals the committed
+file, so the clone's tree stayed clean. The run therefore rebuilt slice-17, its ECO revision and top-25, and
+the figures in the README are this run's as well as that run's. The run took 257 minutes against 294 for the run
+of 0e7bf5a; every build stage took less time at the same thread counts (the top sign-off runs took 51 minutes against
+44), so the difference is the machine's speed on the day, not the flow.
