@@ -52,9 +52,10 @@ Signed off
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 31 checks
 
-The release runs were made from the repository's checkout at commit 3510db1 (the pending rows taken out, the run's
-``runs/signoff.csv`` recorded), with its build folder pointing at the run's, so that the command also compared the
-locked limits (``lock``) and the figures recorded by the run (``record``). The `release runs
+The release runs were made from the repository's checkout with its build folder pointing at the run's, so that the
+command also compared the locked limits (``lock``) and the figures recorded by the run (``record``): on the build of
+commit 0e7bf5a from commit 3510db1 (the pending rows taken out, the run's ``runs/signoff.csv`` recorded), and on the
+build of commit 99e39c5 from commit 0010341; both gave the verdicts in the table. The `release runs
 <../runs/release.rst>`_ give their output.
 
 Every own check of ``make signoff`` passed in the run (``check-fourstate``, ``check-fourstate-gates``, ``own-checks``

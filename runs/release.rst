@@ -6,6 +6,42 @@ on the pending list fails it instead of leaving it open. It is run from the repo
 command also compares the locked limits (``lock``), on the build folder of the make signoff whose figures it
 releases, each level with its own ``--out`` so that the make signoff's reports stay as they were.
 
+Build of commit 99e39c5, release 1.0 (slice-17 and top-25 rebuilt)
+-------------------------------------------------------------------
+
+The checkout was at commit 0010341, whose changes after 99e39c5 are documents and records only, with ``build``
+pointing at the build folder of the make signoff of commit 99e39c5. All four levels ran side by side from 12:43, after
+that run had ended, the slices at two cores each and the tops at six cores each (the fresh-clone CI test ran beside
+them from 12:47):
+
+.. code-block:: text
+
+   signoff run signoff/cce_slice.toml --release --out build/release/cce_slice -j 2
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/cce_slice_eco.toml --release --out build/release/cce_slice_eco -j 2
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cce_slice_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+   signoff run signoff/pukeko_cce.toml --release --out build/release/pukeko_cce -j 6
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3646 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pukeko_cce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/pukeko_cce_eco.toml --release --out build/release/pukeko_cce_eco -j 6
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3677 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pukeko_cce_eco: 31 passed; not applicable: frozen, antenna, rebuilt
+
+All four ended by 13:46 with exit status 0. Against the make signoff's own runs of the same levels, each adds
+``lock`` and ``record``. The checkout's ``runs/signoff.csv`` is the file that the run's ``--record`` wrote, equal to
+the one recorded from the run of 0e7bf5a.
+
 Build of commit 0e7bf5a (slice-17, top-25)
 ------------------------------------------
 
