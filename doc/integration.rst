@@ -8,9 +8,10 @@ in bands along the south and north edges. Both levels come in two revisions, the
 immediate decrease, and the chip takes one of them.
 
 Figures on this page name the run that made them, as the run table does. The latest are from the make signoff of
-commit 0e7bf5a, which release 1.0 comes from: slice-17 and its ECO revision slice-17 ECO, which is slice-17 patched
-on its routed database, inside top-25. The release notes give what is signed off. Older figures name slice-13 and top-21e, whose sign-off runs are those of commit 77bede1 for the slices and
-commit 8465ea0 for the top.
+commit 0e7bf5a, whose design, constraints and flow release 1.0 (commit 99e39c5) carries, and which the make signoff of
+commit 99e39c5 rebuilt with the same figures: slice-17 and its ECO revision slice-17 ECO, which is slice-17 patched on
+its routed database, inside top-25. The release notes give what is signed off. Older figures name slice-13 and
+top-21e, whose sign-off runs are those of commit 77bede1 for the slices and commit 8465ea0 for the top.
 
 Placement and pins
 ------------------
@@ -318,15 +319,17 @@ of the six slice copies. The top itself has no changed cell.
      - +9.4 ps
      - +7.2 ps
    * - top-25
-     - SIGNOFF PASS in its release run, 30 checks (in the make signoff, 26 pass and two fail on stale pending rows)
+     - SIGNOFF PASS, 28 checks in the make signoff of commit 99e39c5, 30 in its release run
      - +9.3 ps
      - +4.8 ps
    * - top-25 with slice-17 ECO
-     - SIGNOFF PASS in its release run, 31 checks (in the make signoff, 27 pass and the same two rows fail)
+     - SIGNOFF PASS, 29 checks in the make signoff of commit 99e39c5, 31 in its release run
      - +9.3 ps
      - +4.8 ps
 
-The verdicts are those of the make signoff of commit 0e7bf5a and of the release runs on its build (release notes).
+The figures are those of the make signoff of commit 0e7bf5a, which the make signoff of commit 99e39c5 (release 1.0)
+rebuilt byte for byte but for date stamps; the verdicts are those of the make signoff of commit 99e39c5 and of the
+release runs (release notes). In the run of 0e7bf5a the two top levels failed only on stale pending rows.
 
 Scan chains
 -----------
