@@ -230,7 +230,7 @@ Each reset is active low and asynchronous to every clock, and is synchronized in
 must run for at least 4 cycles while its reset is low. Counted from the first rising edge that samples the pin's new
 level, the domain's ports close at the third edge after the pin falls, its registers clear from the fourth, and
 after the pin rises its registers leave reset at the third edge and its ports open at the fourth at the earliest.
-No port takes a transfer while the logic behind it is in reset, and a transfer taken before the ports close is lost
+The slices' registers take the core reset two edges later than the top's. No port takes a transfer while the logic behind it is in reset, and a transfer taken before the ports close is lost
 in the reset like any other accepted transfer.
 
 .. list-table::
@@ -241,16 +241,22 @@ in the reset like any other accepted transfer.
    * - ``core_rst_n``
      - Every ready of the send and reply streams and both window-update valids are 0. After release the slices
        initialize their memories for 256 cycles, and the stream ports open about 270 cycles after release. A register
-       access that arrives meanwhile waits and completes afterwards. Flow state, class table, staging register and
-       counters return to their reset values.
+       access that arrives meanwhile waits and completes afterwards. An access in progress when the pin falls
+       completes before the reset or is done again after initialization, and which of the two is free. Flow state,
+       class table, staging register and counters return to their reset values.
    * - ``bus_rst_n``
-     - ``bus_out`` is 0 from the fourth edge after the pin falls until data reaches it again two edges after release.
-       Nothing else changes.
+     - ``bus_out`` is 0 from the fourth edge after the pin falls. It carries data again from the fifth edge after the
+       pin rises, starting with the ``bus_in`` of the cycle that ends at the fourth. Nothing else changes.
    * - ``csr_rst_n``
-     - ``csr_ack`` is 0 and an access in progress is abandoned, so the master must start it again. A class write
-       that the core domain had already taken stays done. Flow state, class table and counters are not touched.
+     - ``csr_ack`` is 0 and an access in progress is abandoned, so the master must start it again. A request still
+       up when the port opens is taken as a new access, so a write that the core had already done is done again. A
+       class write that the core domain had already taken stays done. Flow state, class table and counters are not
+       touched.
 
-In test mode (``test_mode`` = 1) the three resets come straight from their pins, past the synchronizers.
+In test mode (``test_mode`` = 1) the three resets come straight from their pins, past the synchronizers. Every
+register resets synchronously, so a reset pin then acts at the next rising edge of its clock, on the registers and on
+the port gate alike. The slices' registers take the core reset two edges later, since it is registered once in their
+row and once in the slice.
 
 Slice input slew
 ----------------

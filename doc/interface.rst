@@ -36,15 +36,17 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Each reset is synchronized on both edges inside its own domain by a
 three-stage chain, so a reset takes effect only on clock edges. A domain's clock must run while its reset is asserted
-for at least 4 cycles of that clock.
+for at least 4 cycles of that clock. Outside its reset, ``csr_clk`` may stop while ``csr_req`` and ``csr_ack`` are 0,
+and ``bus_clk`` at any time, ``bus_out`` then holding its value.
 
 The ports of a domain close one cycle before its logic enters reset and open after the logic has left it. In detail,
 counting from the first rising edge that samples the pin's new level, when a reset pin falls the domain's port gate
-falls at the third edge, every ready, every output valid and
-``csr_ack`` of the domain are 0 from then on, and the domain's registers are cleared from the fourth edge on. When the
-pin rises, the registers leave reset at the third edge and the ports open at the fourth edge at the earliest. A
-transfer that completes before the port gate falls is taken by the logic and then lost in the reset, exactly as if it
-had been accepted just before the reset.
+falls at the third edge, every ready, every output valid and ``csr_ack`` of the domain are 0 from then on, and the
+domain's registers are cleared from the fourth edge on. When the pin rises, the registers leave reset at the third
+edge and the ports open at the fourth edge at the earliest. The core reset reaches the slices' registers through two
+more registers, so they are cleared and leave reset two edges later than the top's. A transfer that completes before
+the port gate falls is taken by the logic and then lost in the reset, exactly as if it had been accepted just before
+the reset.
 
 What a reset of one domain alone does:
 
@@ -57,14 +59,19 @@ What a reset of one domain alone does:
      - Every flow record, send-time ring, queue, class entry, the class staging register and every counter returns to
        its reset value. Stream ports are closed. After release every slice initializes its memories (256 cycles), and
        the stream ports open once every slice has finished, about 270 cycles after release. A register access that
-       arrives while the core domain is in reset or initializing waits and completes afterwards.
+       arrives while the core domain is in reset or initializing waits and completes afterwards. An access in progress
+       when the pin falls completes before the reset or is done again after initialization, and which of the two is
+       free. A read then returns the value from before or after the reset, and a write of a class word 3 that is done
+       again commits the staging register's reset words with it.
    * - ``bus_rst_n``
-     - Both bus stages clear to 0, so ``bus_out`` is 0 from the fourth edge after the pin falls until data reaches it
-       again two edges after release. Nothing else changes.
+     - Both bus stages clear to 0, so ``bus_out`` is 0 from the fourth edge after the pin falls. It carries data
+       again from the fifth edge after the pin rises, starting with the ``bus_in`` of the cycle that ends at the
+       fourth. Nothing else changes.
    * - ``csr_rst_n``
      - The register port's handshake returns to idle and ``csr_ack`` is 0. An access in progress is abandoned, and
-       the master must start it again. A class write that the core domain had already taken stays done. Flow state,
-       class table and counters are not touched.
+       the master must start it again. A request still up when the port opens is taken as a new access, so a write
+       that the core had already done is done again. A class write that the core domain had already taken stays
+       done. Flow state, class table and counters are not touched.
 
 Stream ports
 ------------
@@ -283,9 +290,11 @@ of word 3 of class c writes the staging register's three words and the new word 
 use, never the staging register. Software writes words 0, 1, 2 and 3 of one class in that order. The staging register
 is cleared to the reset entry by a core reset.
 
-A reply uses the class entry as it stands when the reply leaves the top's input register for the dispatch register,
-the second cycle after its transfer. A class write completes on the register port a few ``core_clk`` cycles after it
-takes effect, so replies accepted within about 10 ``csr_clk`` cycles before ``csr_ack`` rises may see either entry.
+A reply uses the class entry as it stands when the reply leaves the top's input register for the dispatch register.
+That is the second cycle after its transfer, or later while its slice's reply queue is full or while the input stage
+holds it for the order of its flow. A class write completes on the register port a few ``core_clk`` cycles after it
+takes effect, so in a block without backpressure replies accepted within about 10 ``csr_clk`` cycles before
+``csr_ack`` rises may see either entry.
 
 .. list-table:: Slice counters
    :header-rows: 1
@@ -330,7 +339,10 @@ Test ports
      - in
      - 1
      - south
-     - 1 in test. Takes each reset from its pin and not from the synchronizer.
+     - 1 in test. Takes each reset from its pin and not from the synchronizer. Every register resets synchronously,
+       so a reset pin then acts at the next rising edge of its clock, on the registers and on the port gate alike.
+       The slices' registers take the core reset two edges later, since it is registered once in their row and once
+       in the slice.
    * - ``scan_in``
      - in
      - ``SCAN_CHAINS``
