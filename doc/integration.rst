@@ -228,10 +228,10 @@ Resets
 
 Each reset is active low and asynchronous to every clock, and is synchronized in its own domain. The domain's clock
 must run for at least 4 cycles while its reset is low. Counted from the first rising edge that samples the pin's new
-level, the domain's ports close at the third edge after the pin falls, its registers clear from the fourth, and
-after the pin rises its registers leave reset at the third edge and its ports open at the fourth at the earliest.
-The slices' registers take the core reset two edges later than the top's. No port takes a transfer while the logic behind it is in reset, and a transfer taken before the ports close is lost
-in the reset like any other accepted transfer.
+level, the domain's ports close at the third edge after the pin falls, its registers clear from the fourth, and after
+the pin rises its registers leave reset at the third edge and its ports open at the fourth at the earliest. The
+slices' registers take the core reset two edges later than the top's. No port takes a transfer while the logic behind
+it is in reset, and a transfer taken before the ports close is lost in the reset like any other accepted transfer.
 
 .. list-table::
    :header-rows: 1

@@ -143,8 +143,11 @@ may leave in any order and on either stream.
 
 Replies of one flow are processed in the order in which they were accepted. Two replies of one flow accepted in the
 same cycle are taken stream 0 first. Sends are written in the same order, so where two probes of a flow share a ring
-slot the later one is kept. A reply finds its probe when the probe's send was accepted at least 64 cycles before the
-reply. Within 64 cycles the outcome depends on queue occupancy, and the order is free.
+slot the later one is kept. Sends and replies of one flow also reach the rings in the order in which they were
+accepted, however long backpressure holds either of them, and a send and a reply of one flow accepted in the same
+cycle may be taken in either order. So a reply finds its probe when the probe's send was accepted in an earlier cycle
+and no later probe of that slot was accepted before the reply, and a send accepted after a reply of its flow never
+changes what that reply finds.
 
 Receive bus
 -----------

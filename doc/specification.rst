@@ -260,11 +260,15 @@ Top level
 ---------
 
 **Input stage.** Each of the four streams has a two-entry skid buffer whose ready comes from a register. The head of a
-stream moves to the dispatch register when its slice's queue has a credit and, for a flow in range, no other stream of
-the same kind holds an older reply or send of the same flow in its skid buffer. Entries accepted in the same cycle
-count stream 0 as older. Two sends to one slice in one cycle need two credits; with one, only the older moves. A flow
-out of range moves on, is counted as a drop and is not dispatched. The class entry is read from the table in the cycle
-that a reply moves, and the table can serve both reply streams in every cycle.
+stream moves to the dispatch register when its slice's queue has a credit and, for a flow in range, no other skid
+buffer holds an older entry of the same flow, whether reply or send. Of two entries of the same kind accepted in the
+same cycle, stream 0 counts as older. A send and a reply accepted in the same cycle are not ordered, and neither holds
+the other. An entry still counts in the cycle in which it moves, so the younger one follows a cycle later at the
+earliest, and since sends and replies take the same number of cycles to their slice, it also reaches the slice later.
+Two sends to one slice in one cycle need two credits. With one, only the older moves, and a head that waits for an
+older entry of its flow leaves the credit to the other. A flow out of range moves on, is counted as a drop and is not
+dispatched. The class entry is read from the table in the cycle that a reply moves, and the table can serve both reply
+streams in every cycle.
 
 **Dispatch trunk.** The dispatch registers drive a trunk up the spine with one register at mid-height and a tap
 register at each row that feeds both slices of the row. The trunk never stalls, since credits guarantee room.
@@ -297,7 +301,12 @@ Slice
 -----
 
 **Queues.** Each reply stream has its own queue of 8 entries, and both can be written in one cycle. Sends share one
-queue of 8 entries that takes two a cycle, stream 0 first, and gives one a cycle to the ring writer.
+queue of 8 entries that takes two a cycle, stream 0 first, and gives one a cycle to the ring writer. A send entering
+the queue at the end of cycle t records the replies of its flow that are then waiting in the reply queues, that is,
+those that entered before cycle t and did not issue in t. The send at the head is not offered to the ring writer until
+every reply it recorded has issued, and it holds the sends behind it meanwhile. Together with issue rule 6 below, this
+keeps sends and replies of one flow in their order of arrival at the ring. A send that arrives after a reply of its
+flow can therefore never overwrite the probe that the reply has still to read, however long the reply waits.
 
 **Issue.** A slice issues at most one reply a cycle, from the head of one reply queue. In cycle t a head may issue when
 all of these hold:
@@ -309,12 +318,14 @@ all of these hold:
    reply in flight has room for its update;
 #. either a reply of the same flow issued in cycle t-5, in which case this reply takes the whole record from the
    forwarding register and reads none, or no reply issued in cycle t-5 (whose write-back uses the record port in t)
-   and the previous issue was not in cycle t-3.
+   and the previous issue was not in cycle t-3;
+#. the send queue holds no send of the same flow that did not record this reply. Such a send arrived before the reply
+   or in the same cycle, and the reply reads the ring only after that send has been written.
 
 When both heads may issue, the older goes, and stream 0 on a tie. A blocked head lets the other head go, so order is
 kept per flow and not across flows.
 
-The last rule keeps a backlogged slice at one issue every two cycles. Issues at t and t+3 would put every later
+Rule 5 keeps a backlogged slice at one issue every two cycles. Issues at t and t+3 would put every later
 candidate cycle on a write-back and lock the slice at one issue every three cycles. A slice therefore serves up to half
 a reply a cycle, and the block's two replies a cycle need at least four busy slices.
 
@@ -322,10 +333,10 @@ a reply a cycle, and the block's two replies a cycle need at least four busy sli
 first one's record. The forwarding loop from the forwarding register through the record multiplexer and the match,
 filter and window arithmetic back to the forwarding register is therefore exactly five cycles, and it must stay five.
 
-**Ring writer.** In I1 a hit writes its clear into its ring (masked to the entry's half word). A send is written in
-cycle t when its ring is not being cleared in t, and its word is not the word read in t or read in t-1 (the word of a
-reply in I0 or I1). So a ring read never meets a write to its own word, and a send never lands ahead of a pending clear
-of its word.
+**Ring writer.** In I1 a hit writes its clear into its ring (masked to the entry's half word). The send at the head of
+the queue, once its recorded replies have issued, is written in cycle t when its ring is not being cleared in t, and
+its word is not the word read in t or read in t-1 (the word of a reply in I0 or I1). So a ring read never meets a
+write to its own word, and a send never lands ahead of a pending clear of its word.
 
 **Initialization.** After a core reset the slice writes every record with its reset value and clears every ring word,
 256 cycles, and only then returns its first credits.

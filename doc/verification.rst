@@ -72,8 +72,16 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
        flow on both streams, where stream 0 goes first. Last, ``rpl1`` backs up behind 30 replies to slice 2 while
        ``rpl0`` carries replies of other flows, which must pass its older entries without a cycle of delay. Then in
        every slice 64 triples of one flow on streams 0, 1 and 0, so that a reply enters queue 0 behind an older
-       reply of its flow at the head of queue 1 for every pair of slots of the two queues.
-     - 2,599
+       reply of its flow at the head of queue 1 for every pair of slots of the two queues. Then three stalls of
+       slice 4 with both ``wup`` ports held. In the first, 40 replies fill the update path and both reply queues,
+       and a send of flow 922 in the slot of its waiting reply is taken 100 cycles after that reply. The send must
+       wait in the send queue until the reply has issued, so the reply still gives its first sample (window 1).
+       In the second, with 48 replies, the last reply taken during the stall waits in the input stage, and a send
+       of its flow 109 cycles later must wait there too. In the third, seven sends queue behind a send that waits
+       for a stalled reply, and each must be written before its own reply, taken 74 cycles after it, issues. The
+       replies of two sends that wait in the input stage for a credit must wait there as well. Every late probe
+       is answered and must match, and the match and miss counters of slice 4 are read at the end.
+     - 5,423
      - all
    * - ``delay``
      - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
@@ -320,6 +328,11 @@ Model tests
    * - order
      - same-cycle replies go stream 0 first, the ``order`` case, per-flow order equal to port order in four cases, and
        that the ``order`` case changes when the input stage's order rule is removed
+   * - sends and replies
+     - a send and a reply of one flow taken in the same cycle, where the reply waits in the slice for the send, a
+       stalled reply in a reply queue and one in the input stage that still find their probes while a later send
+       of the flow waits for them, sends queued behind a held send that reach their rings before their replies
+       issue, and that each of these outcomes changes without the rules that order sends against replies
    * - rings and registers
      - the outcome of every ``ring`` scenario, class staging, a minimum written as 0, the register map, drops of flows
        out of range at 6 and 7 slices
@@ -470,10 +483,11 @@ of a drain by less than 40 cycles (the bench ends a drain only after the block h
 also check their own intent, for example that every latency is 16, that A1 really waits in the input stage, that
 the ``delay`` case reaches every window case, that every walk gives its planned windows, that every counter has
 moved before it is read in ``classes`` and before the reset in ``reset_core``, and that a pair of sends meets a
-single credit in ``backlog``, and that ``order`` pairs every slot of reply queue 0 with every slot of queue 1. The
-model keeps three records for this alone: the pairs of sends to one slice that find one credit and none arriving,
-the update queue slots that are written while the queue is full, and the slot pairs at which a reply enters queue 0
-behind an older reply of its flow in queue 1. The
+single credit in ``backlog``, that ``order`` pairs every slot of reply queue 0 with every slot of queue 1, and
+that the sends and replies of its stalls wait where they are meant to. The model keeps four records for this alone:
+the pairs of sends to one slice that find one credit and none arriving, the update queue slots that are written
+while the queue is full, the slot pairs at which a reply enters queue 0 behind an older reply of its flow in queue
+1, and the heads in the input stage that wait for an earlier entry of their flow of the other kind. The
 ``backpressure`` rounds fill the update queues of every slice from five to seven of their eight slots.
 
 Running the model
@@ -519,7 +533,8 @@ Where the specification leaves a choice, the model takes the reading below, and 
   the previous one, keep replies of a class away from its word 3 write, and read counters only on an idle block.
 * The specification's timing fixes whether the next probe of a slot lands before or after the read of a reply to the
   old probe when they are taken within a few cycles of each other. The interface document leaves that order free
-  within 64 cycles. The ``ring`` run follows the specification's timing there, because that is the hazard it tests.
+  only for a send and a reply taken in the same cycle. The ``ring`` run follows the specification's timing there,
+  where the send enters the slice with the reply and is written first, because that is the hazard it tests.
 * Two replies of paired flows cannot read their ring word in the very cycle of a clear, since issues are at least two
   cycles apart. The ``ring`` run reads it in the cycle right after the clear is written, which is the closest case.
 

@@ -241,6 +241,7 @@ class SliceSend:
     local: int
     seq: int
     time: int
+    recorded: list = field(default_factory=list)
 
 
 @dataclass
@@ -281,6 +282,7 @@ class Slice:
         self.merge_credits = MERGE_QUEUE_DEPTH
         self.counters = [0] * 7
         self.issue_log = []
+        self.write_log = []
         self.update_pushes = 0
         self.full_tails = set()
         self.reply_pushes = [0, 0]
@@ -308,6 +310,14 @@ class Slice:
         self.reply_pushes[stream] += 1
         assert len(queue) <= REPLY_QUEUE_DEPTH
 
+    def push_send(self, cycle, send):
+        # A send records the replies of its flow that entered before this cycle, which it must not pass.
+        # Replies pushed at the end of this same cycle are not ordered against it.
+        send.recorded = [reply for queue in self.reply_queues for (arrival, _), reply in queue
+                         if reply.local == send.local and arrival < cycle]
+        self.send_queue.append(send)
+        assert len(self.send_queue) <= SEND_QUEUE_DEPTH
+
     def step(self, cycle):
         """One cycle. Returns the freed reply queues, whether a send entry was freed and the output update."""
         freed_replies = []
@@ -326,10 +336,11 @@ class Slice:
             send = self.send_queue[0]
             ring = send.seq % 4
             read_words = {self.issued[c] >> 1 for c in (cycle, cycle - 1) if c in self.issued}
-            if (clear is None or clear[0] != ring) and (send.local >> 1) not in read_words:
+            if not self._held(send) and (clear is None or clear[0] != ring) and (send.local >> 1) not in read_words:
                 self.send_queue.popleft()
                 self.rings[ring][send.local] = ring_entry(send.seq, send.time)
                 self.counters[SENDS] += 1
+                self.write_log.append((cycle, send.local, send.seq))
                 freed_send = True
         if clear is not None:
             ring, local = clear
@@ -381,9 +392,20 @@ class Slice:
             return False
         if len(self.update_queue) + sum(local is not None for local in recent) >= UPDATE_QUEUE_DEPTH:
             return False
+        if self._send_ahead(reply):
+            return False
         if recent[0] is not None:
             return recent[0] == reply.local
         return cycle - 3 not in self.issued
+
+    def _held(self, send):
+        """A reply that the send recorded has not issued yet."""
+        return any(queued is reply for reply in send.recorded for queue in self.reply_queues for _, queued in queue)
+
+    def _send_ahead(self, reply):
+        """A queued send of the reply's flow that did not record it, so entered no later than the reply."""
+        return any(send.local == reply.local and not any(recorded is reply for recorded in send.recorded)
+                   for send in self.send_queue)
 
     def _issue(self, cycle, reply):
         forward = self.issued.get(cycle - 5) == reply.local
@@ -443,6 +465,9 @@ class Engine:
         self.class_conflicts = []
         self.single_credit_pairs = []
 
+        # Heads that wait for an earlier entry of their flow of the other kind, for the cases' coverage
+        self.kind_waits = []
+
     def ready(self, stream):
         return len(self.skid[stream]) < 2
 
@@ -489,8 +514,7 @@ class Engine:
             if kind == "reply":
                 slice_.push_reply(stream, (cycle, stream), item)
             else:
-                slice_.send_queue.append(item)
-                assert len(slice_.send_queue) <= SEND_QUEUE_DEPTH
+                slice_.push_send(cycle, item)
         for update in self.merge_arrivals.pop(cycle, []):
             self.merge_queues[update.slice_index].append(update)
             assert len(self.merge_queues[update.slice_index]) <= MERGE_QUEUE_DEPTH
@@ -519,6 +543,11 @@ class Engine:
         return any(entry.item.flow == head.item.flow and (entry.stamp, other & 1) < (head.stamp, rank)
                    for entry in self.skid[other])
 
+    def _earlier_of_kind(self, streams, head):
+        """An entry of the head's flow accepted in an earlier cycle on the given streams of the other kind."""
+        return any(entry.item.flow == head.item.flow and entry.stamp < head.stamp
+                   for stream in streams for entry in self.skid[stream])
+
     def _dispatch(self, cycle):
         moved = []
 
@@ -534,6 +563,9 @@ class Engine:
                 continue
             index, local = reply.flow % self.num_slices, reply.flow // self.num_slices
             if self.credits[index][queue] == 0 or self._older_elsewhere(stream, head):
+                continue
+            if self._earlier_of_kind((SND0, SND1), head):
+                self.kind_waits.append((cycle, stream, reply.flow))
                 continue
             self.credits[index][queue] -= 1
             window = self.watched_classes.get(reply.class_index)
@@ -556,6 +588,9 @@ class Engine:
                 continue
             index, local = send.flow % self.num_slices, send.flow // self.num_slices
             if self.credits[index][2] == 0 or self._older_elsewhere(stream, head):
+                continue
+            if self._earlier_of_kind((RPL0, RPL1), head):
+                self.kind_waits.append((cycle, stream, send.flow))
                 continue
             self.credits[index][2] -= 1
             item = SliceSend(local=local, seq=send.seq & 0x1FF, time=send.time)

@@ -687,8 +687,66 @@ def build_ring():
 
 # Order
 
+STALL_SLICE = 4
+
+
+def stall_flows(count, num_slices=DEFAULT_SLICES):
+    return [flow_of(STALL_SLICE, (5 * position + 3) % LOCAL_FLOWS, num_slices) for position in range(count)]
+
+
+def stalled_replies(case, start, flows, seq, hold=342):
+    """Probes of the flows in one ring slot, two a cycle from start on, and their replies two a cycle from
+    start + 123 while both wup ports are held from start + 111. The probes fill the send queue of slice 4
+    and are then taken one a cycle. The replies fill the update path and both reply queues of the slice,
+    16 replies each, and then back up into the input stage. Returns the indices of the replies."""
+    for position, flow in enumerate(flows):
+        case.send(start + position // 2, flow, stream=position & 1, seq=seq)
+    case.hold(start + 111, 0, hold)
+    case.hold(start + 111, 1, hold)
+    return [case.reply(start + 123 + position // 2, flow, seq, delay=0x700, dwell=0, stream=position & 1)
+            for position, flow in enumerate(flows)]
+
+
+def send_after_stalled_reply(case, start, count, position, late, seq):
+    """Stalled replies of count flows, a send of the flow at position in the same ring slot late cycles after
+    start, while its flow's reply is still stalled, and the reply to that send once the stall is over.
+    Returns the indices of the stalled replies, of the send and of its reply."""
+    flows = stall_flows(count, case.num_slices)
+    replies = stalled_replies(case, start, flows, seq)
+    case.send(start + late, flows[position], seq=seq + 4)
+    send = len(case.items) - 1
+    return replies, send, case.reply(start + 650, flows[position], seq + 4, delay=0x700, dwell=0)
+
+
+def sends_behind_held_send(case, start, seq):
+    """Stalled replies of 17 flows, so that the last one waits in a reply queue, and a send of its flow
+    that waits in the send queue for it. Seven sends to slice 4 queue behind that send, and one more send
+    to slice 4 and a send to slice 1 behind it wait in the input stage for a credit. Their replies are
+    taken 74 cycles after them, during the stall. Returns the indices of the stalled replies, of the seven
+    sends queued behind, of their replies, of the replies of the two waiting sends and of the reply to the
+    held send."""
+    flows = stall_flows(17, case.num_slices)
+    stalled = stalled_replies(case, start, flows, seq)
+    case.send(start + 150, flows[-1], seq=seq + 4)
+    queued_flows = [flow_of(STALL_SLICE, 240 + position, case.num_slices) for position in range(7)]
+    waiting_flows = [flow_of(STALL_SLICE, 247, case.num_slices), flow_of(1, 247, case.num_slices)]
+    queued = []
+    for position, flow in enumerate(queued_flows):
+        case.send(start + 151 + position // 2, flow, stream=position & 1)
+        queued.append(len(case.items) - 1)
+    for position, flow in enumerate(waiting_flows):
+        case.send(start + 156 + position, flow)
+    queued_replies = [case.reply(case.items[send].cycle + 74, flow, 0, delay=1500, stream=position & 1)
+                      for position, (send, flow) in enumerate(zip(queued, queued_flows))]
+    waiting_replies = [case.reply(start + 230 + position, flow, 0, delay=1500, stream=1 - position)
+                       for position, flow in enumerate(waiting_flows)]
+    late = case.reply(start + 700, flows[-1], seq + 4, delay=1500)
+    return stalled, queued, queued_replies, waiting_replies, late
+
+
 def build_order():
-    """Per-flow order across the two reply streams with one stream stalled, and inside one slice."""
+    """Per-flow order across the two reply streams with one stream stalled, and inside one slice, then the
+    order of sends and replies of one flow while replies are stalled."""
     case = Case("order", seed=6, timed=True)
     cycle = FIRST_CYCLE
     full_slice = 4
@@ -797,6 +855,33 @@ def build_order():
                 probed_reply(triple_start + 1, flow, 1, 2600 + 8 * position)
                 probed_reply(triple_start + 2, flow, 0, 1100)
     case.items += sorted_by_cycle(events)
+    cycle = max(event_cycle for event_cycle, _ in events) + 150
+    case.drain(cycle)
+    cycle += 50
+
+    # Replies of 40 flows of slice 4 stall behind the held wup ports. The reply of flow 922 waits in a
+    # reply queue of the slice when a send of its flow in the same slot is taken 100 cycles later, and
+    # that send must wait in the send queue until the reply has issued.
+    queued_stall = send_after_stalled_reply(case, cycle, 40, 30, 254, 8)
+    cycle += 750
+    case.drain(cycle)
+    cycle += 50
+
+    # The same with 48 flows, where the last reply that is taken during the stall waits in the input stage
+    # for a reply queue credit, and the later send of its flow must wait there too
+    skid_stall = send_after_stalled_reply(case, cycle, 48, 34, 271, 16)
+    cycle += 750
+    case.drain(cycle)
+    cycle += 50
+
+    # Sends queued behind a held send, and replies that wait in the input stage for a send of their flow
+    held_stall = sends_behind_held_send(case, cycle, 24)
+    cycle += 800
+    case.drain(cycle)
+
+    # Matches and misses of slice 4
+    case.read(cycle + 50, slice_counter_address(STALL_SLICE, 1))
+    case.read(0, slice_counter_address(STALL_SLICE, 2))
     case.finish()
 
     for slice_index, slice_ in enumerate(case.result.engines[0].slices):
@@ -811,7 +896,56 @@ def build_order():
     for flow in (a_flow, c_flow, d_flow):
         origins = [update.origin.index for update in case.result.updates if update.flow == flow]
         assert origins == sorted(origins, key=lambda index: (accepted[index], case.items[index].stream)), flow
+
+    # Every stalled reply finds its probe, and so does the reply to every probe sent after one
+    origins = {update.origin.index for update in case.result.updates}
+    stalled, queued, queued_replies, waiting_replies, late = held_stall
+    answered = queued_stall[0] + skid_stall[0] + stalled + queued_replies + waiting_replies
+    answered += [queued_stall[2], skid_stall[2], late]
+    assert all(index in origins for index in answered), "a reply missed its probe"
+    check_stalled_send(case, *queued_stall[:2], 30, in_slice=True)
+    check_stalled_send(case, *skid_stall[:2], 34, in_slice=False)
+    check_held_send(case, held_stall)
     return case
+
+
+def check_stalled_send(case, replies, send, position, in_slice):
+    """The send came 100 cycles after its flow's stalled reply and waited for it, in the slice's send queue
+    until the reply had issued, or else in the input stage."""
+    accepted = case.result.accepted
+    engine = case.result.engines[0]
+    reply = replies[position]
+    assert accepted[send] >= accepted[reply] + 100, "the send must follow its flow's reply by 100 cycles"
+    flow = case.items[send].data >> 37
+    local = flow // case.num_slices
+    slice_ = engine.slices[flow % case.num_slices]
+    issue = next(cycle for cycle, issued, _ in slice_.issue_log if issued == local and cycle > accepted[reply])
+    written = next(cycle for cycle, written, seq in slice_.write_log
+                   if written == local and seq == (case.items[send].data >> 24) & 0x1FF)
+    assert issue < written, "the send must be written after the reply has issued"
+    waited = any(stream < 2 and waiting == flow and accepted[send] < cycle < written
+                 for cycle, stream, waiting in engine.kind_waits)
+    assert waited != in_slice, "the send waited in the wrong place"
+    assert not in_slice or accepted[send] < issue, "the reply must still wait in the slice"
+
+
+def check_held_send(case, scenario):
+    """The sends behind the held send were written after it and before their replies issued, and the two
+    replies behind sends in the input stage waited there."""
+    stalled, queued, queued_replies, waiting_replies, late = scenario
+    accepted = case.result.accepted
+    engine = case.result.engines[0]
+    slice_ = engine.slices[STALL_SLICE]
+    held_local = (case.items[late].data >> 53) // case.num_slices
+    held_write = max(cycle for cycle, local, _ in slice_.write_log if local == held_local)
+    for send, reply in zip(queued, queued_replies):
+        local = (case.items[send].data >> 37) // case.num_slices
+        written = next(cycle for cycle, written, _ in slice_.write_log if written == local)
+        issue = next(cycle for cycle, issued, _ in slice_.issue_log if issued == local)
+        assert accepted[reply] >= accepted[send] + 64 and held_write < written < issue, local
+    for reply in waiting_replies:
+        flow = case.items[reply].data >> 53
+        assert any(stream >= 2 and waiting == flow for _, stream, waiting in engine.kind_waits), flow
 
 
 # Delay and window cases

@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cce_model as model
 import gen_cases
-from cce_model import (BARRIER, DECREASE, FIRST, GUARD, HOLD, INCREASE, OP_END, OP_REPLY, OP_SEND, RPL0, SND0,
-                       ClassEntry, Record, Stim, process_reply, reciprocal, reply_word, run_case,
+from cce_model import (BARRIER, DECREASE, FIRST, GUARD, HOLD, INCREASE, MATCHES, MISSES, OP_END, OP_REPLY, OP_SEND,
+                       RPL0, SND0, ClassEntry, Record, Stim, process_reply, reciprocal, reply_word, run_case,
                        send_word)
 from gen_cases import flow_of
 
@@ -180,12 +180,14 @@ def test_same_flow_forwarding_five_cycles():
 
 
 def test_send_reaches_ring_at_k_plus_6():
-    # A send taken in cycle k is in its ring from the end of k+6, so a reply that issues in k+7 finds it
+    # A send taken in cycle k is in its ring from the end of k+6, so a reply that issues in k+7 finds it. A
+    # reply taken one cycle before the send issues in k+5 and misses it.
     flow = flow_of(1, 5)
     hit = run_case([Stim(100, OP_SEND, 0, 0, send_word(flow, 0, 0x1000)),
                     Stim(101, OP_REPLY, 0, 0, reply_word(flow, 0, 0, 0x1800, 0))])
-    miss = run_case([Stim(100, OP_SEND, 0, 0, send_word(flow, 0, 0x1000)),
-                     Stim(100, OP_REPLY, 0, 0, reply_word(flow, 0, 0, 0x1800, 0))])
+    miss = run_case([Stim(100, OP_REPLY, 0, 0, reply_word(flow, 0, 0, 0x1800, 0)),
+                     Stim(101, OP_SEND, 0, 0, send_word(flow, 0, 0x1000))])
+    assert hit.engines[0].slices[1].write_log == [(106, 5, 0)]
     assert len(hit.updates) == 1 and not miss.updates
 
 
@@ -270,6 +272,124 @@ def test_per_flow_order_follows_the_ports_in_every_case():
             assert keys == sorted(keys), (name, flow)
 
 
+# Sends against replies
+
+def without_send_order(monkeypatch):
+    """The model as it was before sends and replies of one flow were kept in port order."""
+    monkeypatch.setattr(model.Engine, "_earlier_of_kind", lambda self, streams, head: False)
+    monkeypatch.setattr(model.Slice, "_held", lambda self, send: False)
+    monkeypatch.setattr(model.Slice, "_send_ahead", lambda self, reply: False)
+
+
+def stall_case(scenario, *arguments):
+    case = gen_cases.Case("stall", timed=True)
+    parts = scenario(case, gen_cases.FIRST_CYCLE, *arguments)
+    case.finish()
+    return case, parts
+
+
+@pytest.mark.parametrize("send_stream, reply_stream", [(0, 0), (1, 0), (0, 1)])
+def test_send_and_reply_in_one_cycle(send_stream, reply_stream):
+    # Neither waits for the other in the input stage. They enter the slice together, the send does not
+    # record the reply, and the reply waits until the send is written, so it finds the new probe.
+    flow = flow_of(3, 17)
+    items = [Stim(32, OP_SEND, 0, 0, send_word(flow, 0, 0x1000)),
+             Stim(200, OP_SEND, send_stream, 0, send_word(flow, 4, 0x2000)),
+             Stim(200, OP_REPLY, reply_stream, 0, reply_word(flow, 0, 0, 0x1800, 0)),
+             Stim(300, OP_REPLY, 0, 0, reply_word(flow, 0, 4, 0x2600, 0))]
+    result = run_case(items)
+    slice_ = result.engines[0].slices[3]
+    assert not result.engines[0].kind_waits
+    assert slice_.write_log == [(38, 17, 0), (206, 17, 4)]
+    assert [cycle for cycle, _, _ in slice_.issue_log] == [207, 306]
+    (update,) = result.updates
+    assert update.origin.seq == 4 and update.outcome == FIRST
+    assert slice_.counters[MISSES] == 1
+
+
+def test_stalled_reply_in_reply_queue_finds_its_probe(monkeypatch):
+    case, (replies, send, late) = stall_case(gen_cases.send_after_stalled_reply, 40, 30, 254, 8)
+    flow = flow_of(4, 153)
+    accepted = case.result.accepted
+    slice_ = case.result.engines[0].slices[4]
+
+    # Cycles from the transfer of the probe, which is item 30
+    start = accepted[30]
+    assert case.items[30].data >> 37 == flow == 922
+    assert accepted[replies[30]] - start == 123 and accepted[send] - start == 223
+    assert [cycle - start for cycle, local, _ in slice_.issue_log if local == 153] == [458, 625]
+    assert [(cycle - start, seq) for cycle, local, seq in slice_.write_log if local == 153] == [(8, 8), (460, 12)]
+    updates = windows_by_flow(case.result)[flow]
+    assert [(u.origin.index, u.window, u.outcome) for u in updates] == [(replies[30], 1, FIRST),
+                                                                       (late, 4081, INCREASE)]
+    assert slice_.counters[MATCHES] == 41 and slice_.counters[MISSES] == 0
+
+    # Without the order of sends and replies the send overwrites the probe, and the reply misses
+    without_send_order(monkeypatch)
+    result = run_case(case.items)
+    assert [u.origin.index for u in windows_by_flow(result)[flow]] == [late]
+    assert result.engines[0].slices[4].counters[MISSES] == 1
+
+
+def test_stalled_reply_in_input_stage_finds_its_probe(monkeypatch):
+    case, (replies, send, late) = stall_case(gen_cases.send_after_stalled_reply, 48, 34, 271, 8)
+    flow = flow_of(4, 173)
+    accepted = case.result.accepted
+    engine = case.result.engines[0]
+
+    # The reply is the last one taken during the stall, the send waits in the input stage until the
+    # reply moves on, and the rest of the replies are taken only after the stall
+    assert accepted[send] - accepted[replies[34]] >= 100
+    assert all(accepted[index] > accepted[send] for index in replies[35:])
+    waits = [cycle for cycle, stream, waiting in engine.kind_waits if (stream, waiting) == (SND0, flow)]
+    assert waits and waits == list(range(waits[0], waits[-1] + 1)) and waits[0] == accepted[send] + 1
+    updates = windows_by_flow(case.result)[flow]
+    assert [(u.origin.index, u.window, u.outcome) for u in updates] == [(replies[34], 1, FIRST),
+                                                                       (late, 4081, INCREASE)]
+    assert engine.slices[4].counters[MISSES] == 0
+
+    without_send_order(monkeypatch)
+    result = run_case(case.items)
+    assert [u.origin.index for u in windows_by_flow(result)[flow]] == [late]
+    assert result.engines[0].slices[4].counters[MISSES] == 1
+
+
+def test_sends_behind_a_held_send_reach_their_rings_first(monkeypatch):
+    # A send held for a stalled reply holds the sends queued behind it, and each of them is still written
+    # before a reply of its flow taken 64 or more cycles after it issues
+    case, parts = stall_case(gen_cases.sends_behind_held_send, 24)
+    stalled, queued, queued_replies, waiting_replies, late = parts
+    accepted = case.result.accepted
+    slice_ = case.result.engines[0].slices[4]
+    written = {local: cycle for cycle, local, _ in slice_.write_log}
+    issued = {local: cycle for cycle, local, _ in slice_.issue_log}
+    held = (case.items[late].data >> 53) // case.num_slices
+    for send, reply in zip(queued, queued_replies):
+        local = (case.items[send].data >> 37) // case.num_slices
+        assert accepted[reply] - accepted[send] >= 64
+        assert written[held] < written[local] < issued[local]
+    origins = {u.origin.index for u in case.result.updates}
+    assert origins >= set(stalled + queued_replies + waiting_replies + [late])
+    gen_cases.check_held_send(case, parts)
+
+    # The queued sends' replies rely on the issue rule, and the replies behind sends in the input stage on
+    # the input stage's rule
+    monkeypatch.setattr(model.Slice, "_send_ahead", lambda self, reply: False)
+    origins = {u.origin.index for u in run_case(case.items).updates}
+    assert not origins & set(queued_replies)
+    monkeypatch.undo()
+    monkeypatch.setattr(model.Engine, "_earlier_of_kind", lambda self, streams, head: False)
+    origins = {u.origin.index for u in run_case(case.items).updates}
+    assert not origins & set(waiting_replies)
+
+
+def test_order_case_reads_matches_and_misses():
+    # The one miss is the first reply of flow A, whose slot a later probe of the flow takes before it
+    case = gen_cases.build_order()
+    reads = [case.items[position] for position in sorted(case.result.reads)]
+    assert [(item.field, item.data) for item in reads] == [(0x100 + 8 * 4 + 1, 342), (0x100 + 8 * 4 + 2, 1)]
+
+
 # Rings
 
 def test_ring_cases():
@@ -283,7 +403,8 @@ def test_ring_cases():
     assert [u.origin.seq for u in flows[flow(12)]] == [4]
     assert [u.origin.seq for u in flows[flow(14)]] == [0]
     assert [u.origin.seq for u in flows[flow(20)]] == [4]
-    assert [u.origin.seq for u in flows[flow(22)]] == [0, 4]
+    # The send taken in the same cycle as the reply enters the slice with it and is written first
+    assert [u.origin.seq for u in flows[flow(22)]] == [4]
     assert [u.origin.seq for u in flows[flow(24)]] == [0, 4]
     for gap in (1, 2, 3):
         assert [u.origin.seq for u in flows[flow(40 + 4 * gap)]] == [1, 5]

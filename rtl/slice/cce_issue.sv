@@ -1,7 +1,8 @@
 // Issue logic. Every cycle we check both reply queue heads against the issue rules, using the
 // last five issues and an age matrix that orders every entry of queue 0 against every entry of
 // queue 1. The older head that may issue goes, stream 0 on a tie, and a blocked head lets the
-// other one go. A head whose flow issued exactly five cycles ago is forwarded and reads no record.
+// other one go. A head whose flow issued exactly five cycles ago is forwarded and reads no record,
+// and a head waits while the send queue holds an older send of its flow.
 module cce_issue
   import cce_pkg::*;
 #(
@@ -16,6 +17,7 @@ module cce_issue
   input  logic [1:0][RPL_QUEUE_DEPTH-1:0][LOCAL_W-1:0] entry_local,
   input  logic [1:0] head_valid,
   input  logic [1:0][LOCAL_W-1:0] head_local,
+  input  logic [1:0] send_waits,
   input  logic [$clog2(UPDATE_QUEUE_DEPTH+1)-1:0] update_occupancy,
   output logic issue_valid,
   output logic issue_stream,
@@ -157,7 +159,7 @@ module cce_issue
 
     assign flow_busy[stream] = |recent;
     assign forward[stream] = history_valid[5] && history_local[5] == head_local[stream];
-    assign may_issue[stream] = head_valid[stream] && !history_valid[1] && !flow_busy[stream] && !waits_for_other[stream] && update_room && (forward[stream] || record_port_free);
+    assign may_issue[stream] = head_valid[stream] && !history_valid[1] && !flow_busy[stream] && !waits_for_other[stream] && !send_waits[stream] && update_room && (forward[stream] || record_port_free);
   end
 
   // oldest head first

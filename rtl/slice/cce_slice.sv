@@ -151,6 +151,7 @@ module cce_slice
   end
 
   // issue
+  logic [1:0] reply_waits_for_send;
   logic [$clog2(UPDATE_QUEUE_DEPTH+1)-1:0] update_occupancy;
   logic issue_valid;
   logic issue_stream;
@@ -172,6 +173,7 @@ module cce_slice
     .entry_local(entry_local),
     .head_valid(head_valid),
     .head_local(head_local),
+    .send_waits(reply_waits_for_send),
     .update_occupancy(update_occupancy),
     .issue_valid(issue_valid),
     .issue_stream(issue_stream),
@@ -286,6 +288,8 @@ module cce_slice
 
   // send queue
   logic send_head_valid;
+  logic send_head_held;
+  logic send_head_free;
   logic [SLICE_SND_W-1:0] send_head_data;
   logic send_written;
 
@@ -296,9 +300,18 @@ module cce_slice
     .push(send_valid),
     .push_data(send_data),
     .pop(send_written),
+    .reply_valid(entry_valid),
+    .reply_local(entry_local),
+    .reply_pop(reply_pop),
+    .reply_head_slot(head_slot),
+    .reply_head_local(head_local),
     .head_valid(send_head_valid),
-    .head_data(send_head_data)
+    .head_held(send_head_held),
+    .head_data(send_head_data),
+    .reply_waits(reply_waits_for_send)
   );
+
+  assign send_head_free = send_head_valid && !send_head_held;
 
   // ring writer and rings
   logic [3:0] ring_write;
@@ -313,7 +326,7 @@ module cce_slice
     .clear_ring(clear_ring),
     .clear_word(clear_word),
     .clear_high_half(clear_high_half),
-    .send_valid(send_head_valid),
+    .send_valid(send_head_free),
     .send_data(send_head_data),
     .head_read(reply_pop),
     .head_word({head_local[1][LOCAL_W-1:1], head_local[0][LOCAL_W-1:1]}),

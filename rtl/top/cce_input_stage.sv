@@ -1,7 +1,8 @@
 // South-band input stage for the two send and two reply streams. Each stream lands in its own skid
 // buffer, and the head moves to the stream's dispatch register once its slice has a queue credit and
-// the other stream of its kind holds no older entry of the same flow. The dispatch register carries
-// the slice as a one-hot valid, the local index, and for replies the class entry read in that cycle.
+// no other skid buffer holds an older entry of the same flow, of either kind. The dispatch register
+// carries the slice as a one-hot valid, the local index, and for replies the class entry read in that
+// cycle.
 module cce_input_stage
   import cce_pkg::*;
 #(
@@ -74,12 +75,14 @@ module cce_input_stage
   logic [1:0] snd_pop;
   logic [1:0][1:0] snd_count;
   logic [1:0][1:0] snd_head_older;
+  logic [1:0][1:0][1:0] snd_head_reply_older;
   logic [1:0][SND_W-1:0] snd_head;
   logic [1:0][SND_W-1:0] snd_next;
   logic [1:0] rpl_push;
   logic [1:0] rpl_pop;
   logic [1:0][1:0] rpl_count;
   logic [1:0][1:0] rpl_head_older;
+  logic [1:0][1:0][1:0] rpl_head_send_older;
   logic [1:0][RPL_W-1:0] rpl_head;
   logic [1:0][RPL_W-1:0] rpl_next;
   logic [1:0] snd_in_valid;
@@ -117,11 +120,15 @@ module cce_input_stage
       .other_count(snd_count[1-stream]),
       .other_push(snd_push[1-stream]),
       .other_pop(snd_pop[1-stream]),
+      .cross_count(rpl_count),
+      .cross_push(rpl_push),
+      .cross_pop(rpl_pop),
       .push(snd_push[stream]),
       .count(snd_count[stream]),
       .head_data(snd_head[stream]),
       .next_data(snd_next[stream]),
-      .head_older(snd_head_older[stream])
+      .head_older(snd_head_older[stream]),
+      .head_cross_older(snd_head_reply_older[stream])
     );
 
     cce_skid_buffer #(
@@ -138,17 +145,23 @@ module cce_input_stage
       .other_count(rpl_count[1-stream]),
       .other_push(rpl_push[1-stream]),
       .other_pop(rpl_pop[1-stream]),
+      .cross_count(snd_count),
+      .cross_push(snd_push),
+      .cross_pop(snd_pop),
       .push(rpl_push[stream]),
       .count(rpl_count[stream]),
       .head_data(rpl_head[stream]),
       .next_data(rpl_next[stream]),
-      .head_older(rpl_head_older[stream])
+      .head_older(rpl_head_older[stream]),
+      .head_cross_older(rpl_head_send_older[stream])
     );
   end
 
   // head decode and order rule
-  // A head waits while one of the other stream's older entries has its flow. Those are the first
-  // head_older entries of the other buffer.
+  // A head waits while one of the other buffers' older entries has its flow. Those are the first
+  // head_older entries of the other stream of its kind, and the first head_cross_older entries of
+  // each stream of the other kind. A send that overtook an older reply of its flow could overwrite
+  // the probe that the reply is still owed, and a reply that overtook an older send would miss it.
   logic [1:0][FLOW_W-1:0] snd_flow;
   logic [1:0][FLOW_W-1:0] rpl_flow;
   logic [1:0] snd_in_range;
@@ -159,6 +172,8 @@ module cce_input_stage
   logic [1:0][FLOW_W-1:0] rpl_quotient;
   logic [1:0] snd_blocked;
   logic [1:0] rpl_blocked;
+  logic [1:0][1:0] snd_reply_blocks;
+  logic [1:0][1:0] rpl_send_blocks;
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_head
     localparam int OTHER = 1 - stream;
@@ -173,9 +188,20 @@ module cce_input_stage
     assign rpl_slice[stream] = flow_slice(rpl_flow[stream], rpl_quotient[stream]);
 
     assign snd_blocked[stream] = (snd_head_older[stream] != 2'd0 && snd_flow[OTHER] == snd_flow[stream])
-                               || (snd_head_older[stream] == 2'd2 && snd_next[OTHER][SND_W-1 -: FLOW_W] == snd_flow[stream]);
+                               || (snd_head_older[stream] == 2'd2 && snd_next[OTHER][SND_W-1 -: FLOW_W] == snd_flow[stream])
+                               || (|snd_reply_blocks[stream]);
     assign rpl_blocked[stream] = (rpl_head_older[stream] != 2'd0 && rpl_flow[OTHER] == rpl_flow[stream])
-                               || (rpl_head_older[stream] == 2'd2 && rpl_next[OTHER][RPL_W-1 -: FLOW_W] == rpl_flow[stream]);
+                               || (rpl_head_older[stream] == 2'd2 && rpl_next[OTHER][RPL_W-1 -: FLOW_W] == rpl_flow[stream])
+                               || (|rpl_send_blocks[stream]);
+
+    for (genvar other_kind = 0; other_kind < 2; other_kind++) begin : g_cross
+      assign snd_reply_blocks[stream][other_kind] =
+          (snd_head_reply_older[stream][other_kind] != 2'd0 && rpl_flow[other_kind] == snd_flow[stream])
+          || (snd_head_reply_older[stream][other_kind] == 2'd2 && rpl_next[other_kind][RPL_W-1 -: FLOW_W] == snd_flow[stream]);
+      assign rpl_send_blocks[stream][other_kind] =
+          (rpl_head_send_older[stream][other_kind] != 2'd0 && snd_flow[other_kind] == rpl_flow[stream])
+          || (rpl_head_send_older[stream][other_kind] == 2'd2 && snd_next[other_kind][SND_W-1 -: FLOW_W] == rpl_flow[stream]);
+    end
 
     assign class_index[stream] = rpl_head[stream][RPL_CLASS_LSB +: CLASS_W];
   end

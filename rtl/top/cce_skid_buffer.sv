@@ -1,6 +1,7 @@
 // Two-entry input buffer of one stream. Ready comes from a register, so the second entry catches
 // the beat that arrives while the head is held. Every entry also counts how many entries of the
-// other stream of its kind are older than itself, which the input stage needs for per-flow order.
+// other stream of its kind, and of each stream of the other kind, are older than itself, which the
+// input stage needs for per-flow order.
 module cce_skid_buffer #(
   parameter int WIDTH = 64,
   parameter bit TIE_OLDER = 1'b0
@@ -15,17 +16,22 @@ module cce_skid_buffer #(
   input  logic [1:0] other_count,
   input  logic other_push,
   input  logic other_pop,
+  input  logic [1:0][1:0] cross_count,
+  input  logic [1:0] cross_push,
+  input  logic [1:0] cross_pop,
   output logic push,
   output logic [1:0] count,
   output logic [WIDTH-1:0] head_data,
   output logic [WIDTH-1:0] next_data,
-  output logic [1:0] head_older
+  output logic [1:0] head_older,
+  output logic [1:0][1:0] head_cross_older
 );
 
   logic [1:0] count_q;
   logic ready_q;
   logic [1:0][WIDTH-1:0] data_q;
   logic [1:0][1:0] older_q;
+  logic [1:0][1:0][1:0] cross_q;
 
   assign in_ready = ready_q & port_open;
   assign push = in_valid & in_ready;
@@ -33,6 +39,7 @@ module cce_skid_buffer #(
   assign head_data = data_q[0];
   assign next_data = data_q[1];
   assign head_older = older_q[0];
+  assign head_cross_older = cross_q[0];
 
   // occupancy and ready
   logic [1:0] count_after_pop;
@@ -81,6 +88,38 @@ module cce_skid_buffer #(
       older_q[1] <= new_older;
     end else begin
       older_q[1] <= aged[1];
+    end
+  end
+
+  // age against both streams of the other kind
+  // A send and a reply taken in the same cycle are not ordered, so an entry of the other kind taken
+  // in the same cycle never counts as older.
+  logic [1:0][1:0] cross_left;
+  logic [1:0][1:0][1:0] cross_aged;
+
+  for (genvar stream = 0; stream < 2; stream++) begin : g_cross
+    assign cross_left[stream] = cross_count[stream] - {1'b0, cross_pop[stream]};
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      assign cross_aged[entry][stream] = (cross_pop[stream] && cross_q[entry][stream] != 2'd0)
+                                       ? cross_q[entry][stream] - 2'd1
+                                       : cross_q[entry][stream];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && count_after_pop == 2'd0) begin
+      cross_q[0] <= cross_left;
+    end else if (pop) begin
+      cross_q[0] <= cross_aged[1];
+    end else begin
+      cross_q[0] <= cross_aged[0];
+    end
+
+    if (push && count_after_pop == 2'd1) begin
+      cross_q[1] <= cross_left;
+    end else begin
+      cross_q[1] <= cross_aged[1];
     end
   end
 
