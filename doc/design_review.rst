@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by engineers who had no part in it, working concrete cases through it step
 by step. A second review of the plan followed once the specification was written. Every fault that held is listed
-here with its fix and the test or run that covers it. Bench runs are named as in the verification plan.
+here with its fix and the test or run that covers it. Bench runs are named as in the verification plan. The change
+that orders sends against replies of one flow came after the first layout and was reviewed the same way. Its rows
+come last.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +77,32 @@ here with its fix and the test or run that covers it. Bench runs are named as in
      - medium
      - Words 0 to 2 go to a staging register, and the write of word 3 commits the whole entry in one core cycle.
      - Bench run ``classes``.
+   * - The window-update outputs stall, 40 replies of one slice fill its update path and reply queues, and a send of
+       flow 922 in the slot of its waiting reply, taken 100 cycles after that reply, is written while the reply still
+       waits. The reply then misses, and its window update is lost. A reply waiting in the input stage for a credit
+       is overtaken the same way.
+     - high
+     - Sends and replies of one flow reach the rings in arrival order. The input stage orders heads across kinds, a
+       send entering the send queue records the waiting replies of its flow and is held until they have issued, and
+       a reply head waits for an older or same-cycle send of its flow (issue rule 6).
+     - Bench run ``order``, its three stalls; model tests of sends against replies.
+   * - This order makes sends wait on window-update backpressure. A reply of flow 10 waits at the ``rpl0`` head for a
+       credit while the updates stall, a send of flow 10 waits behind it, and every later send on ``snd0`` queues
+       behind that send.
+     - medium
+     - None in the design, since holding the send is what keeps the reply's probe. The interface and the integration
+       notes state that the send streams can stall while the window-update streams do, and that the scheduler must
+       not make ``wup`` ready wait for a send.
+     - Bench run ``order``, second and third stalls, where sends wait in the input stage.
+   * - A send of the reply's flow that reaches the slice in the same cycle is written first, so the reply issues a
+       cycle later (latency 17), and older sends of the flow in the input stage hold the reply longer (worked by hand,
+       19 cycles after five sends of one flow in three cycles).
+     - low
+     - Kept, since the latency limit holds without contention and a send of the same flow is contention. The
+       specification's cycle timing states both delays.
+     - Bench run ``latency`` (idle, 16 cycles). The same-cycle case of ``ring`` checks the order, not the latency.
+   * - The first wording of the new promise said a reply finds a probe sent in an earlier cycle even when a later
+       probe of the slot is accepted in the reply's own cycle, or an earlier reply with the same tag has cleared it.
+     - low
+     - The interface names both exceptions.
+     - Bench run ``ring``.

@@ -80,6 +80,11 @@ The full port list is in the interface document. The groups are:
      - ``scan_in`` west, ``scan_out`` east
      - the chain's own clock
 
+The send streams wait on the window-update streams. While the scheduler holds ``wup0_ready`` and ``wup1_ready`` at
+0, a send whose flow still has a reply waiting in the block is held, and with it every send behind it, so
+``snd0_ready`` and ``snd1_ready`` can stay 0 until the updates move again. The scheduler must therefore take window
+updates without waiting for the transmit path's sends to be accepted.
+
 Clocks
 ------
 

@@ -145,9 +145,15 @@ Replies of one flow are processed in the order in which they were accepted. Two 
 same cycle are taken stream 0 first. Sends are written in the same order, so where two probes of a flow share a ring
 slot the later one is kept. Sends and replies of one flow also reach the rings in the order in which they were
 accepted, however long backpressure holds either of them, and a send and a reply of one flow accepted in the same
-cycle may be taken in either order. So a reply finds its probe when the probe's send was accepted in an earlier cycle
-and no later probe of that slot was accepted before the reply, and a send accepted after a reply of its flow never
-changes what that reply finds.
+cycle may be taken in either order. So a send accepted after a reply of its flow never changes what that reply finds.
+A reply finds its probe when the probe's send was accepted in an earlier cycle, no later probe of that ring slot was
+accepted before the reply or in its cycle, and no earlier reply with the same sequence bits 8 to 0 has hit it and so
+cleared it (the specification's Reply processing gives the slot and tag of a probe).
+
+While ``wup0_ready`` and ``wup1_ready`` are 0, replies collect in the block. A send whose flow has an older reply
+still waiting is then held until that reply has been processed, and so are the sends behind it on its stream and in
+its slice. ``snd0_ready`` and ``snd1_ready`` can therefore stay 0 for as long as the window-update outputs stall, and
+the scheduler must never make ``wup0_ready`` or ``wup1_ready`` wait for a send to be accepted.
 
 Receive bus
 -----------
@@ -293,10 +299,10 @@ of word 3 of class c writes the staging register's three words and the new word 
 use, never the staging register. Software writes words 0, 1, 2 and 3 of one class in that order. The staging register
 is cleared to the reset entry by a core reset.
 
-A reply uses the class entry as it stands when the reply leaves the top's input register for the dispatch register.
-That is the second cycle after its transfer, or later while its slice's reply queue is full or while the input stage
-holds it for the order of its flow. A class write completes on the register port a few ``core_clk`` cycles after it
-takes effect, so in a block without backpressure replies accepted within about 10 ``csr_clk`` cycles before
+A reply uses the class entry as it stands in the cycle in which it moves from the top's input register to the dispatch
+register. That is the cycle after its transfer, or later while its slice's reply queue is full or while the input
+stage holds it for the order of its flow. A class write completes on the register port a few ``core_clk`` cycles after
+it takes effect, so in a block without backpressure replies accepted within about 10 ``csr_clk`` cycles before
 ``csr_ack`` rises may see either entry.
 
 .. list-table:: Slice counters

@@ -254,7 +254,9 @@ moves through these registers, each loaded at the rising edge that ends the list
      - north band
 
 So ``wup`` valid rises in cycle k+16, and the idle latency is 16 cycles, against a limit of 18. A send moves the same
-way to its slice's send queue at the end of k+5 and is written to its ring at the end of k+6 at the earliest.
+way to its slice's send queue at the end of k+5 and is written to its ring at the end of k+6 at the earliest. A send
+of the reply's flow that reaches the slice in the same cycle is written first, so the reply issues a cycle later, and
+older sends of its flow still in the input stage hold it there until they have moved.
 
 Top level
 ---------
