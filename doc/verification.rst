@@ -80,8 +80,13 @@ the model's, in ``core_clk`` cycles, including the time after the last input unt
        of its flow 109 cycles later must wait there too. In the third, seven sends queue behind a send that waits
        for a stalled reply, and each must be written before its own reply, taken 74 cycles after it, issues. The
        replies of two sends that wait in the input stage for a credit must wait there as well. Every late probe
-       is answered and must match, and the match and miss counters of slice 4 are read at the end.
-     - 5,423
+       is answered and must match, and the match and miss counters of slice 4 are read. Last, in every slice,
+       chains of a reply and the next probe of its ring slot taken in one cycle, eight cycles apart, eight on
+       each of eight flows for each reply queue. The reply waits at the head of its queue until the send is
+       written, so it misses, and the probe that starts each flow moves the send queue on by one slot more than
+       the reply queue. The 64 chains of a reply queue thus hold its head in every slot behind a send in every
+       slot of the send queue. The reply to the last probe of each flow must match.
+     - 6,840
      - all
    * - ``delay``
      - Delays of -16, 0 and 2^23 across the timestamp wrap (all misses), the largest positive delay, a class written
@@ -260,6 +265,12 @@ At the slice level one mutant of the full-decrease digits was proved equivalent 
      - 18 of 20
      - 14
 
+Once the send queue recorded the replies that each send must wait for, the top's draw also left a bit of those
+records stuck at 1 in the issue rule's select (slice 3, head of reply queue 0 in slot 6, send in slot 0). The
+chained replies at the end of ``order`` catch it. They hold a reply behind a send in every pair of slots of
+either reply queue and the send queue in every slice, so the same fault in another pair is caught as well, and
+the figures above hold for this RTL.
+
 These survivors remain, and no short test can catch them:
 
 .. list-table::
@@ -307,7 +318,7 @@ of ``delay``, its range walks and its band floor decreases were added for them. 
 Model tests
 -----------
 
-``model/test_model.py`` runs with ``python3 -m pytest -q model`` in about ten seconds. It covers:
+``model/test_model.py`` runs with ``python3 -m pytest -q model`` in about 13 seconds. It covers:
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +343,10 @@ Model tests
      - a send and a reply of one flow taken in the same cycle, where the reply waits in the slice for the send, a
        stalled reply in a reply queue and one in the input stage that still find their probes while a later send
        of the flow waits for them, sends queued behind a held send that reach their rings before their replies
-       issue, and that each of these outcomes changes without the rules that order sends against replies
+       issue, and that each of these outcomes changes without the rules that order sends against replies. With
+       the issue rule broken for one pair of a reply-queue slot and a send-queue slot, as a recorded-reply bit
+       stuck at 1 would break it, one chained reply of the ``order`` case in every slice passes its send and
+       matches (four pairs, among them slot 6 of queue 0 behind send slot 0)
    * - rings and registers
      - the outcome of every ``ring`` scenario, class staging, a minimum written as 0, the register map, drops of flows
        out of range at 6 and 7 slices
@@ -483,11 +497,13 @@ of a drain by less than 40 cycles (the bench ends a drain only after the block h
 also check their own intent, for example that every latency is 16, that A1 really waits in the input stage, that
 the ``delay`` case reaches every window case, that every walk gives its planned windows, that every counter has
 moved before it is read in ``classes`` and before the reset in ``reset_core``, and that a pair of sends meets a
-single credit in ``backlog``, that ``order`` pairs every slot of reply queue 0 with every slot of queue 1, and
-that the sends and replies of its stalls wait where they are meant to. The model keeps four records for this alone:
-the pairs of sends to one slice that find one credit and none arriving, the update queue slots that are written
-while the queue is full, the slot pairs at which a reply enters queue 0 behind an older reply of its flow in queue
-1, and the heads in the input stage that wait for an earlier entry of their flow of the other kind. The
+single credit in ``backlog``, that ``order`` pairs every slot of reply queue 0 with every slot of queue 1, that
+the sends and replies of its stalls wait where they are meant to, and that its chained replies wait for a send in
+every pair of reply-queue and send-queue slots of every slice and then miss. The model keeps five records for this
+alone: the pairs of sends to one slice that find one credit and none arriving, the update queue slots that are
+written while the queue is full, the slot pairs at which a reply enters queue 0 behind an older reply of its flow in
+queue 1, the heads in the input stage that wait for an earlier entry of their flow of the other kind, and the slots
+of a reply head that could issue but waits for exactly one send of its flow, with that send's slot. The
 ``backpressure`` rounds fill the update queues of every slice from five to seven of their eight slots.
 
 Running the model

@@ -287,6 +287,8 @@ class Slice:
         self.full_tails = set()
         self.reply_pushes = [0, 0]
         self.crossed_slots = set()
+        self.send_pushes = 0
+        self.ahead_slots = set()
 
     def idle(self):
         return not (self.reply_queues[0] or self.reply_queues[1] or self.send_queue or self.results
@@ -316,7 +318,16 @@ class Slice:
         send.recorded = [reply for queue in self.reply_queues for (arrival, _), reply in queue
                          if reply.local == send.local and arrival < cycle]
         self.send_queue.append(send)
+        self.send_pushes += 1
         assert len(self.send_queue) <= SEND_QUEUE_DEPTH
+
+    def reply_slot(self, queue, position=0):
+        """Slot of the reply queue that holds the entry at this position, counted from the head."""
+        return (self.reply_pushes[queue] - len(self.reply_queues[queue]) + position) % REPLY_QUEUE_DEPTH
+
+    def send_slot(self, position=0):
+        """Slot of the send queue that holds the entry at this position, counted from the head."""
+        return (self.send_pushes - len(self.send_queue) + position) % SEND_QUEUE_DEPTH
 
     def step(self, cycle):
         """One cycle. Returns the freed reply queues, whether a send entry was freed and the output update."""
@@ -392,11 +403,23 @@ class Slice:
             return False
         if len(self.update_queue) + sum(local is not None for local in recent) >= UPDATE_QUEUE_DEPTH:
             return False
-        if self._send_ahead(reply):
-            return False
         if recent[0] is not None:
-            return recent[0] == reply.local
-        return cycle - 3 not in self.issued
+            spaced = recent[0] == reply.local
+        else:
+            spaced = cycle - 3 not in self.issued
+        if self._send_ahead(reply):
+            if spaced:
+                self._note_send_ahead(queue, reply)
+            return False
+        return spaced
+
+    def _note_send_ahead(self, queue, reply):
+        """Slots at which a head that could issue waits for exactly one send of its flow, for the cases'
+        coverage. A fault in that pair of slots lets the reply pass the send."""
+        ahead = [position for position, send in enumerate(self.send_queue)
+                 if send.local == reply.local and not any(recorded is reply for recorded in send.recorded)]
+        if len(ahead) == 1:
+            self.ahead_slots.add((queue, self.reply_slot(queue), self.send_slot(ahead[0])))
 
     def _held(self, send):
         """A reply that the send recorded has not issued yet."""

@@ -744,9 +744,48 @@ def sends_behind_held_send(case, start, seq):
     return stalled, queued, queued_replies, waiting_replies, late
 
 
+# Cycles between the chained replies of one slice
+CHAIN_SPACING = 8
+
+
+def chained_replies(case, start):
+    """In every slice, chains of a reply and the next probe of its ring slot taken in one cycle. Both enter
+    the slice together, the send has not recorded the reply, so the reply waits at the head of its reply
+    queue until the send is written and then misses. A slice runs 64 of them on each reply queue, eight
+    on each of eight flows. The probe that starts a flow moves the send queue on by one slot more than the
+    reply queue, so the 64 meet every pair of reply-queue and send-queue slots. Returns the indices of the
+    chained replies and of the replies to the last probe of every flow."""
+    events = []
+    for slice_index in range(case.num_slices):
+        for queue in (0, 1):
+            for chain in range(8):
+                flow = flow_of(slice_index, 64 + 8 * queue + chain)
+                first = start + slice_index + CHAIN_SPACING * (64 * queue + 8 * chain)
+                seq = case.next_seq.get(flow, 0)
+                events.append((first - 4, ("probe", flow, seq, 1)))
+                for link in range(8):
+                    cycle = first + CHAIN_SPACING * link
+                    events.append((cycle, ("probe", flow, seq + 4, 0)))
+                    events.append((cycle, ("chained", flow, seq, queue)))
+                    seq += 4
+
+                # Reply to the last probe, which must match
+                cycle = start + CHAIN_SPACING * 128 + 50 + slice_index + CHAIN_SPACING * (8 * queue + chain)
+                events.append((cycle, ("answer", flow, seq, chain & 1)))
+
+    indices = {"chained": [], "answer": []}
+    for cycle, (kind, flow, seq, stream) in sorted(events, key=lambda event: event[0]):
+        if kind == "probe":
+            case.send(cycle, flow, stream=stream, seq=seq)
+        else:
+            indices[kind].append(case.reply(cycle, flow, seq, delay=1500 if kind == "chained" else 1700,
+                                            stream=stream))
+    return indices["chained"], indices["answer"]
+
+
 def build_order():
     """Per-flow order across the two reply streams with one stream stalled, and inside one slice, then the
-    order of sends and replies of one flow while replies are stalled."""
+    order of sends and replies of one flow while replies are stalled and when both arrive in one cycle."""
     case = Case("order", seed=6, timed=True)
     cycle = FIRST_CYCLE
     full_slice = 4
@@ -882,6 +921,13 @@ def build_order():
     # Matches and misses of slice 4
     case.read(cycle + 50, slice_counter_address(STALL_SLICE, 1))
     case.read(0, slice_counter_address(STALL_SLICE, 2))
+
+    # Replies that wait at the head of a reply queue for a send of their flow taken in the same cycle,
+    # after both counter reads are done
+    cycle += 400
+    case.drain(cycle)
+    cycle += 50
+    chained, answers = chained_replies(case, cycle)
     case.finish()
 
     for slice_index, slice_ in enumerate(case.result.engines[0].slices):
@@ -906,7 +952,21 @@ def build_order():
     check_stalled_send(case, *queued_stall[:2], 30, in_slice=True)
     check_stalled_send(case, *skid_stall[:2], 34, in_slice=False)
     check_held_send(case, held_stall)
+    check_chained_replies(case, chained, answers)
     return case
+
+
+def check_chained_replies(case, chained, answers):
+    """In every slice a chained reply waited for its send in each pair of reply-queue and send-queue slots.
+    Every chained reply missed, and every reply to a last probe matched."""
+    every_pair = {(queue, reply_slot, send_slot) for queue in (0, 1) for reply_slot in range(8)
+                  for send_slot in range(8)}
+    for slice_index, slice_ in enumerate(case.result.engines[0].slices):
+        missing = every_pair - slice_.ahead_slots
+        assert not missing, f"slice {slice_index} never holds a reply for a send at {sorted(missing)}"
+    origins = {update.origin.index for update in case.result.updates}
+    assert not origins & set(chained), "a chained reply found the probe that its send replaces"
+    assert set(answers) <= origins, "a reply to a last probe missed"
 
 
 def check_stalled_send(case, replies, send, position, in_slice):

@@ -383,6 +383,31 @@ def test_sends_behind_a_held_send_reach_their_rings_first(monkeypatch):
     assert not origins & set(waiting_replies)
 
 
+def send_ahead_except(queue, reply_slot, send_slot):
+    """The issue rule with one recorded-reply bit stuck at 1: a send in send_slot never holds the head of
+    reply queue queue in reply_slot."""
+    def send_ahead(self, reply):
+        ahead = [position for position, send in enumerate(self.send_queue)
+                 if send.local == reply.local and not any(recorded is reply for recorded in send.recorded)]
+        waiting = self.reply_queues[queue]
+        if waiting and waiting[0][1] is reply and self.reply_slot(queue) == reply_slot:
+            ahead = [position for position in ahead if self.send_slot(position) != send_slot]
+        return bool(ahead)
+    return send_ahead
+
+
+@pytest.mark.parametrize("queue, reply_slot, send_slot", [(0, 6, 0), (0, 0, 7), (1, 3, 5), (1, 7, 0)])
+def test_order_case_sees_each_slot_pair_of_the_send_rule(monkeypatch, queue, reply_slot, send_slot):
+    # With the rule broken in one pair of slots, a chained reply of every slice passes its send and finds
+    # the old probe
+    case = gen_cases.build_order()
+    before = {update.origin.index for update in case.result.updates}
+    monkeypatch.setattr(model.Slice, "_send_ahead", send_ahead_except(queue, reply_slot, send_slot))
+    result = run_case(case.items)
+    passed = [update.slice_index for update in result.updates if update.origin.index not in before]
+    assert sorted(passed) == list(range(case.num_slices))
+
+
 def test_order_case_reads_matches_and_misses():
     # The one miss is the first reply of flow A, whose slot a later probe of the flow takes before it
     case = gen_cases.build_order()
