@@ -66,9 +66,10 @@ sign-off: only its SIGNOFF PASS signs a level off.
    * - command
      - what it does
    * - ``make ci``
-     - the test command: lock, model tests, bench, coverage and mutants of both levels, the slice through placement with its
-       flow and floorplan checks, and the early constraint runs of both levels (``.ci/run`` installs what it needs and
-       calls it)
+     - the test command (``.ci/run`` installs what it needs and calls it): lock, the model tests of the frozen and the
+       ECO sources, bench, coverage and mutants of both levels in both revisions, with the planted fault of each ECO
+       revision, the slice through placement with its flow and floorplan checks, the ECO slice's synthesis, and the
+       early constraint runs of both levels in both revisions
    * - ``make place-cce_slice``, ``make place-pukeko_cce``
      - a level from RTL to its placed database, each stage kept in ``build/LEVEL/``
    * - ``make final-views-cce_slice``
