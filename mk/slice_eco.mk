@@ -41,8 +41,26 @@ $(ECO_BUILD)/7_eco_placed.odb: $(ECO_BUILD)/eco.sha
 $(ECO_BUILD)/route.sha: $(ECO_BUILD)/7_eco_placed.odb flow/cce_slice_eco/route.tcl $(ECO_BACKEND) FORCE
 	$(update_hash)
 
+# A try that stops on a pin without an access point adds the pin to the list that the next try
+# takes up (flow/cce_slice_eco/route.tcl), and the last try takes up every signal net.
+SLICE_ECO_ROUTE_TRIES ?= 4
 $(ECO_BUILD)/7_route.odb: $(ECO_BUILD)/route.sha
-	$(call run_eco_stage,flow/cce_slice_eco/route.tcl,7_route)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	rm -f $@ $(ECO_BUILD)/7_route_unroute.txt; \
+	for try in $$(seq $(SLICE_ECO_ROUTE_TRIES)); do \
+	  log=$(ECO_BUILD)/logs/7_route_$$try.log; \
+	  if [ $$try -eq $(SLICE_ECO_ROUTE_TRIES) ]; then echo ALL >> $(ECO_BUILD)/7_route_unroute.txt; fi; \
+	  start=$$SECONDS; \
+	  if ECO_UNROUTE=$(ECO_BUILD)/7_route_unroute.txt $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    flow/cce_slice_eco/route.tcl > $$log 2>&1 && [ -f $@ ]; then \
+	    echo "elapsed $$((SECONDS - start)) s" >> $$log; cp $$log $(ECO_BUILD)/logs/7_route.log; exit 0; \
+	  fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "try $$try: no access point on $$pins"; \
+	  echo "$$pins" >> $(ECO_BUILD)/7_route_unroute.txt; \
+	done; \
+	exit 1
 
 $(ECO_BUILD)/7_route.spef: $(ECO_BUILD)/7_route.odb flow/cce_slice_eco/extract.tcl
 	$(call run_eco_stage,flow/cce_slice_eco/extract.tcl,7_extract)

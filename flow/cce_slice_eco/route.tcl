@@ -1,8 +1,45 @@
 # Detailed route of the nets that the ECO touched
+#
+# As in the top's ECO route, the router can stop on DRT-1231 at an unchanged pin whose net kept its
+# wires: the access points are worked out again once the ECO's cells join, and a pin at the edge of
+# a worker's box can be left with none inside it. On slice-18 this struck a reply queue flop's D
+# pin 11 um from the nearest ECO cell. A try that stops leaves the pin's name in ECO_UNROUTE, and
+# the next try takes up the wires of every net on that pin's cell as well. A line ALL takes up
+# every signal net, which then routes from its guides.
 
 source flow/cce_slice/backend_settings.tcl
 set_thread_count $thread_count
 read_db build/cce_slice_eco/7_eco_placed.odb
+set block [ord::get_db_block]
+
+set unrouted 0
+if {[info exists ::env(ECO_UNROUTE)] && [file exists $::env(ECO_UNROUTE)]} {
+  set names [open $::env(ECO_UNROUTE) r]
+  foreach pin [split [string trim [read $names]] \n] {
+    if {$pin eq "ALL"} {
+      foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr unrouted
+        }
+      }
+      continue
+    }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 45 "ECO route: no instance for pin $pin."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+  }
+  close $names
+}
+puts "eco route: $unrouted more nets unrouted"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 detailed_route -output_drc build/cce_slice_eco/reports/7_route_drc.rpt \
