@@ -42,8 +42,10 @@ $(ECO_BUILD)/route.sha: $(ECO_BUILD)/7_eco_placed.odb flow/cce_slice_eco/route.t
 	$(update_hash)
 
 # A try that stops on a pin without an access point adds the pin to the list that the next try
-# takes up (flow/cce_slice_eco/route.tcl), and the last try takes up every signal net.
-SLICE_ECO_ROUTE_TRIES ?= 4
+# takes up (flow/cce_slice_eco/route.tcl), and the last try takes up every signal net. On slice-18
+# the tries that took up the stopping pins' cells met another such pin in a later iteration each
+# time (20 minutes a try), so the second try already routes every signal net from its guides.
+SLICE_ECO_ROUTE_TRIES ?= 2
 $(ECO_BUILD)/7_route.odb: $(ECO_BUILD)/route.sha
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	rm -f $@ $(ECO_BUILD)/7_route_unroute.txt; \

@@ -842,3 +842,42 @@ file, so the clone's tree stayed clean. The run therefore rebuilt slice-17, its 
 the figures in the README are this run's as well as that run's. The run took 257 minutes against 294 for the run
 of 0e7bf5a; every build stage took less time at the same thread counts (the top sign-off runs took 51 minutes against
 44), so the difference is the machine's speed on the day, not the flow.
+
+Run of commit 2cabd08: slice-18 and top-26, sends ordered against replies
+------------------------------------------------------------------------
+
+Commit 2cabd08 changes the RTL of both levels: the input stage orders sends against replies of one flow, and the
+slice's send queue records the replies that each send must wait for (specification, sections Top level and Slice).
+Its flow and constraints are those of release 1.0. ``make signoff`` was run on a fresh clone of commit 2cabd08, with
+its build folder empty, from 03:52, as
+
+.. code-block:: text
+
+   make signoff TOP_THREADS=12 SIGNOFF_FLAGS=--record
+
+Until the slice's views were written, a CI run of 14 threads and a bench and mutant run of 4 threads went beside it,
+so the slice's stages took longer than in earlier runs (detailed route 3,094 s against 1,749 s for slice-17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended at
+     - result
+   * - slice synthesis to GDS and views
+     - 05:13 (80 min)
+     - slice-18: 46,081 cells from synthesis (43,935 for slice-17), 54,730 as placed, 0 router violations; setup
+       +37.4 ps at SS, hold +21.5 ps at SS and +8.3 ps at FF on the final database
+   * - slice sign-off
+     - 05:40
+     - ``cce_slice`` SIGNOFF PASS, 27 checks: setup +34.6 ps (SS), hold +21.5 ps (SS) and +8.7 ps (FF)
+   * - slice ECO revision
+     - 05:52
+     - the patch added 128 cells, as on slice-17, none moved or resized; its detailed route stopped in the first
+       iteration on DRT-1231, so neither the ECO slice nor the top's ECO revision was built or signed off by the run
+   * - top synthesis, floorplan, power grid, placement, clock tree
+     - 05:33 (clock tree 484 s)
+     - after the clock tree's repair setup +1.0 ps at SS, hold +25.9 ps at SS and +14.3 ps at FF
+   * - top global route and repair
+     - 06:03
+     - setup +6.3 ps at SS, hold +33.8 ps at SS and +1.6 ps at FF (top-25: +5.9, and -4.6 ps at FF)
