@@ -881,3 +881,17 @@ so the slice's stages took longer than in earlier runs (detailed route 3,094 s a
    * - top global route and repair
      - 06:03
      - setup +6.3 ps at SS, hold +33.8 ps at SS and +1.6 ps at FF (top-25: +5.9, and -4.6 ps at FF)
+
+The slice's ECO route stopped in its first iteration with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_reply_queue\[0\].u_queue/g_entry\[5\].data\[95\]$_DFF_P_/D does not have access point
+
+on a flop that the ECO did not touch, whose nets kept their wires, 11 um from the nearest ECO cell (read from
+``7_eco_placed.odb``). The top's ECO route met the same case on top-15 and top-21 and retries with the stopping pin's
+cell taken up. Commit 3383e31 gave the slice's ECO route that retry. On this run's build a second try, with the
+flop's four nets taken up, stopped in its second iteration on ``u_recurrence/u_window/limit_high_i3[19]``'s SE pin,
+and a third was stopped at 06:58, when the top's detailed route (28.7 GB) and the slice's (17.3 GB) left 2 GB of the
+machine's 47 GB. Commit 592b859 therefore takes up every signal net in the second try, which then routes from its
+guides, and the ECO slice was built again on the run's build from 06:59 with that flow.
