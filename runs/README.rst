@@ -648,3 +648,15 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router), 0 (DRC deck)
      - 6298
      - `make signoff <make_signoff.rst>`_
+   * - slice-18
+     - 2cabd08 (sends ordered against replies), flow 0e7bf5a, built by ``make signoff`` from a clean checkout
+     - send queue records the waiting replies of each send's flow (128 flops), issue rule 6; 46,081 cells from
+       synthesis against 43,935
+     - routed, whole sign-off run: SIGNOFF PASS, 27 checks
+     - +34.6 (sign-off)
+     - 0
+     - +21.5 / +8.7 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 7006
+     - `make signoff <make_signoff.rst>`_
