@@ -895,3 +895,8 @@ flop's four nets taken up, stopped in its second iteration on ``u_recurrence/u_w
 and a third was stopped at 06:58, when the top's detailed route (28.7 GB) and the slice's (17.3 GB) left 2 GB of the
 machine's 47 GB. Commit 592b859 therefore takes up every signal net in the second try, which then routes from its
 guides, and the ECO slice was built again on the run's build from 06:59 with that flow.
+
+The machine was replaced at about 08:00, which ended every run on it: the top's detailed route, which had three
+violations left after its last logged iteration, and the slice's ECO route of the second try. The run left no top-26
+database past global route, no ECO slice and no sign-off verdict of ``pukeko_cce`` or either ECO level, and its build
+folder is gone. Its figures above are those of the logs read while it ran.
