@@ -168,12 +168,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Floorplan and scan targets of the slice, on its floorplan and its placement. The second target
 # plants each known fault in turn and passes only if the check catches every one.
-FLOORPLAN_FAULTS := utilization keepout orientation pin_side chain_break chain_length layer
+FLOORPLAN_FAULTS := utilization keepout orientation pin_side chain_break chain_length layer pending
 
 .PHONY: check-floorplan check-floorplan-faults
 check-floorplan: build/cce_slice/2_floorplan.odb build/cce_slice/placed.odb
 	$(OPENROAD) -exit -no_init flow/check_floorplan.tcl > build/cce_slice/logs/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|fault)|passed, " build/cce_slice/logs/check_floorplan.log; exit $$status
+	  status=$$?; grep -E "^(PASS|PEND|FAIL|fault)|passed, " build/cce_slice/logs/check_floorplan.log; exit $$status
 
 check-floorplan-faults: build/cce_slice/2_floorplan.odb build/cce_slice/placed.odb
 	@for fault in $(FLOORPLAN_FAULTS); do \

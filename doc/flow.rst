@@ -115,4 +115,11 @@ sign-off: only its SIGNOFF PASS signs a level off.
    * - ``signoff run signoff/LEVEL.toml``
      - the sign-off run of a level
 
+The floorplan check of ``make ci`` (``make check-floorplan``, ``flow/check_floorplan.tcl``) holds the placed slice
+and the flow's settings to the floorplan and scan targets, and ``make check-floorplan-faults`` plants one fault for
+each of its items. An item listed in ``signoff/pending`` under the key ``check-floorplan``, as "ITEM FIGURE cause",
+is printed as PEND and does not fail the check while it fails with exactly the listed figure; a listed item that
+passes, fails with another figure or does not exist fails the check, and the planted fault ``pending`` lists a
+passing item to show it.
+
 ``build/`` may be a link to a cache folder. Every stage rebuilds when the content of its inputs changes.

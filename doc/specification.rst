@@ -352,10 +352,11 @@ Floorplan and clocking
 The die is 321.408 x 466.560 um. It holds the six slices in two columns of three on either side of a spine 70.416 um wide, with a south band and a north band of 21.600 um each.
 
 The slice is 121.392 x 133.920 um. This outline was sized from the synthesized netlist of the frozen RTL, so that
-standard cells and SRAMs fill 53% of its core at the floorplan, and it is fixed from then on. The record SRAM sits flush with the outer
-and south edges, and the four rings stand along the north edge as two face-to-face pairs whose pins open south onto
-the match unit. The data, clock and reset pins face the spine, and the scan pins are on the outer edge. The west
-column holds the slices as drawn and the east column mirrors them (MY), so that every copy's pins face the spine.
+standard cells and SRAMs fill 53% of its core at the floorplan, and it is fixed from then on. The order of sends
+against waiting replies, added after RTL freeze (sections Top level and Slice), brings the fill to 54.54%, over the
+target. The record SRAM sits flush with the outer and south edges, and the four rings stand along the north edge as
+two face-to-face pairs whose pins open south onto the match unit. The data, clock and reset pins face the spine, and
+the scan pins are on the outer edge. The west column holds the slices as drawn and the east column mirrors them (MY), so that every copy's pins face the spine.
 Rows of slices are 10.800 um apart, which keeps the plain channels under their 12 um limit, and the channels hold no
 cells. The top's cells sit in the spine, the two bands and two narrow strips of rows between the die's west and east
 edges and the slices' outer edges (2.376 and 3.672 um). The strips hold the buffers of the scan ports, which meet the

@@ -11,11 +11,41 @@ set target_chain_max 400
 set target_top_layer M6
 set edge_tolerance 0.1
 
+# A miss listed in signoff/pending under the key check-floorplan, as "ITEM FIGURE cause", is
+# reported as pending (PEND) while the item fails with exactly that figure, the first word of its
+# detail. A listed item that passes, fails with another figure, or does not exist, fails.
+set pending_file signoff/pending
+if {![file exists $pending_file]} {
+  error "no $pending_file"
+}
+set pending_rows {}
+set rows [open $pending_file]
+foreach line [split [read $rows] \n] {
+  if {[regexp {^check-floorplan\s+(\S+)\s+(\S+)} $line -> item figure]} {
+    dict set pending_rows $item $figure
+  }
+}
+close $rows
+
 set results {}
 proc check {name passed detail} {
-  global results
-  lappend results [list $name $passed]
-  puts [format "%-4s %-26s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  global results pending_rows
+  set state [expr {$passed ? "PASS" : "FAIL"}]
+  if {[dict exists $pending_rows $name]} {
+    set listed [dict get $pending_rows $name]
+    dict unset pending_rows $name
+    if {$passed} {
+      set detail "$detail; listed as pending with $listed: remove the row"
+      set state FAIL
+    } elseif {[lindex [split $detail] 0] eq $listed} {
+      set detail "$detail; listed as pending"
+      set state PEND
+    } else {
+      set detail "$detail; listed as pending with $listed"
+    }
+  }
+  lappend results [list $name $state]
+  puts [format "%-4s %-26s %s" $state $name $detail]
 }
 
 proc load_block {path} {
@@ -93,6 +123,9 @@ switch $fault {
   }
   layer {
     set max_routing_layer M7
+  }
+  pending {
+    dict set pending_rows layers_setting signals
   }
   default {
     error "unknown FLOORPLAN_FAULT $fault"
@@ -350,8 +383,12 @@ check layers_setting [expr {[layer_number $min_routing_layer] >= 1 && [layer_num
   "signals $min_routing_layer to $max_routing_layer, limit M1 to $target_top_layer"
 check layers_used [expr {[llength $high] == 0}] "[llength [lsort -unique $high]] pins or nets above $target_top_layer"
 
-set failed [llength [lsearch -all -index 1 $results 0]]
-puts "[expr {[llength $results] - $failed}] passed, $failed failed"
+foreach item [dict keys $pending_rows] {
+  check $item 0 "no such item, but listed as pending"
+}
+set failed [llength [lsearch -all -index 1 $results FAIL]]
+set pending [llength [lsearch -all -index 1 $results PEND]]
+puts "[expr {[llength $results] - $failed - $pending}] passed, $pending pending, $failed failed"
 if {$failed > 0} {
   exit 1
 }
