@@ -660,3 +660,26 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router), 0 (DRC deck)
      - 7006
      - `make signoff <make_signoff.rst>`_
+   * - slice-18 rebuilt
+     - 2cabd08, flow 50e53a8 (the ECO route's retry), built by ``make signoff`` of commit 50e53a8 from a clean
+       checkout
+     - none: slice-18 built again, with the same figures
+     - routed, whole sign-off run: SIGNOFF PASS, 27 checks
+     - +34.6 (sign-off)
+     - 0
+     - +21.5 / +8.7 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 7006
+     - `make signoff <make_signoff.rst>`_
+   * - top-26
+     - 2cabd08, slice-18's views, flow 50e53a8, built by ``make signoff`` of commit 50e53a8 from a clean checkout
+     - the input stage orders sends against replies of one flow; 43,775 cells placed at global route
+     - global route; the run was stopped 28 minutes into detailed route, for want of time
+     - +6.3 (global route, SS)
+     - 0
+     - +33.8 / +1.6 (global route, SS / FF)
+     - 0
+     - not reached
+     - not read
+     - `make signoff <make_signoff.rst>`_
