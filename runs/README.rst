@@ -683,3 +683,16 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - not reached
      - not read
      - `make signoff <make_signoff.rst>`_
+   * - slice-18 ECO
+     - 2cabd08 with the ECO patch, flow 50e53a8, built by ``make signoff`` of commit 50e53a8 from a clean checkout
+     - the immediate decrease patched on slice-18's routed database (128 cells added, 28 resized); the ECO route's
+       second try routed every signal net from its guides
+     - routed, whole sign-off run: SIGNOFF FAIL, 28 checks pass; ``electrical`` fails on slew (31 scan-enable pins at
+       FF, worst 357 ps)
+     - +37.9 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 7020
+     - `make signoff <make_signoff.rst>`_
