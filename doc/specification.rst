@@ -349,18 +349,19 @@ register while the slice has merge credits. An empty queue passes the update str
 Floorplan and clocking
 ----------------------
 
-The die is 321.408 x 466.560 um. It holds the six slices in two columns of three on either side of a spine 70.416 um wide, with a south band and a north band of 21.600 um each.
+The die is 326.592 x 466.560 um. It holds the six slices in two columns of three on either side of a spine 70.848
+um wide, with a south band of 21.600 um and a north band of 21.060 um.
 
-The slice is 121.392 x 133.920 um. This outline was sized from the synthesized netlist of the frozen RTL, so that
-standard cells and SRAMs fill 53% of its core at the floorplan, and it is fixed from then on. The order of sends
-against waiting replies, added after RTL freeze (sections Top level and Slice), brings the fill to 54.54%, over the
-target. The record SRAM sits flush with the outer and south edges, and the four rings stand along the north edge as
-two face-to-face pairs whose pins open south onto the match unit. The data, clock and reset pins face the spine, and
-the scan pins are on the outer edge. The west column holds the slices as drawn and the east column mirrors them (MY), so that every copy's pins face the spine.
-Rows of slices are 10.800 um apart, which keeps the plain channels under their 12 um limit, and the channels hold no
-cells. The top's cells sit in the spine, the two bands and two narrow strips of rows between the die's west and east
-edges and the slices' outer edges (2.376 and 3.672 um). The strips hold the buffers of the scan ports, which meet the
-slices' scan pins there, and the first buffer of each chain that crosses the die through a channel.
+The slice is 124.416 x 134.460 um. This outline is sized from the synthesized netlist of the current RTL, so that
+standard cells and SRAMs fill 53% of its core at the floorplan (6,204.1 um2 of cells after the scan swap and 2,528.1
+um2 of SRAMs over a core of 123.552 x 133.380 um, 52.99%), and the top's outline follows from it. The record SRAM sits
+flush with the outer and south edges, and the four rings stand along the north edge as two face-to-face pairs whose
+pins open south onto the match unit. The data, clock and reset pins face the spine, and the scan pins are on the outer
+edge. The west column holds the slices as drawn and the east column mirrors them (MY), so that every copy's pins face
+the spine. Rows of slices are 10.260 um apart, which keeps the plain channels under their 12 um limit, and the
+channels hold no cells. The top's cells sit in the spine, the two bands and two narrow strips of rows between the
+die's west and east edges and the slices' outer edges (2.376 um each). The strips hold the buffers of the scan ports,
+which meet the slices' scan pins there, and the first buffer of each chain that crosses the die through a channel.
 
 The spine width is set by its wires, not its cells. About 1,600 wires run north and south in it: the 528-bit bus,
 the dispatch trunk, the update spine, counter data, credits, resets, test controls and the top's scan chains. Taking

@@ -42,16 +42,17 @@ $(ECO_BUILD)/route.sha: $(ECO_BUILD)/7_eco_placed.odb flow/cce_slice_eco/route.t
 	$(update_hash)
 
 # A try that stops on a pin without an access point adds the pin to the list that the next try
-# takes up (flow/cce_slice_eco/route.tcl), and the last try takes up every signal net. On slice-18
-# the tries that took up the stopping pins' cells met another such pin in a later iteration each
-# time (20 minutes a try), so the second try already routes every signal net from its guides.
-SLICE_ECO_ROUTE_TRIES ?= 2
+# takes up (flow/cce_slice_eco/route.tcl). On slice-18 the tries that took up the stopping pins'
+# cells met another such pin in a later iteration each time (20 minutes a try), so the second try
+# takes up every signal net but the wide ones, which keep their wires, and a third try adds the
+# cells of any pin that the second stopped on.
+SLICE_ECO_ROUTE_TRIES ?= 3
 $(ECO_BUILD)/7_route.odb: $(ECO_BUILD)/route.sha
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	rm -f $@ $(ECO_BUILD)/7_route_unroute.txt; \
 	for try in $$(seq $(SLICE_ECO_ROUTE_TRIES)); do \
 	  log=$(ECO_BUILD)/logs/7_route_$$try.log; \
-	  if [ $$try -eq $(SLICE_ECO_ROUTE_TRIES) ]; then echo ALL >> $(ECO_BUILD)/7_route_unroute.txt; fi; \
+	  if [ $$try -eq 2 ]; then echo ALL >> $(ECO_BUILD)/7_route_unroute.txt; fi; \
 	  start=$$SECONDS; \
 	  if ECO_UNROUTE=$(ECO_BUILD)/7_route_unroute.txt $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    flow/cce_slice_eco/route.tcl > $$log 2>&1 && [ -f $@ ]; then \

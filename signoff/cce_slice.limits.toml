@@ -26,7 +26,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# Slice outline at 53% starting utilization with its five SRAMs (121.392 x 133.920 um), fixed at RTL freeze
+# Slice outline at 53% starting utilization with its five SRAMs, sized from the RTL that orders sends against
+# waiting replies of their flow (about 16,730 um2; the bound leaves half a point of utilization)
 [[goal]]
 figure = "die_area_um2"
-max = 16260
+max = 16900

@@ -51,11 +51,10 @@ if {[llength $record_srams] != 1 || [llength $ring_srams] != 4} {
   error "floorplan: expected 1 record SRAM and 4 rings, found [llength $record_srams] and [llength $ring_srams]"
 }
 
-# Outline. It was sized at RTL freeze for 53% of the core, and it stays fixed from then on, so
-# that the top's die does not move with the synthesized area. The margins of 0.432 um and one
-# row keep the outer rails inside the die, the width stays on the 0.432 um grid of sites and
-# M3 and M5 tracks, and the height on two rows, so that a mirrored copy lands on the same
-# tracks and rails.
+# Outline. It is sized from the synthesized netlist of the current RTL so that cells and SRAMs
+# fill 53% of the core (flow/cce_slice/settings.tcl). The margins of 0.432 um and one row keep the
+# outer rails inside the die, the width stays on the 0.432 um grid of sites and M3 and M5 tracks,
+# and the height on two rows, so that a mirrored copy lands on the same tracks and rails.
 set width $die_width
 set height $die_height
 set core_width [expr {$width - 2 * $core_margin_x}]

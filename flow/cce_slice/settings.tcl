@@ -4,8 +4,10 @@
 set thread_count 8
 
 # Floorplan
-set die_width 121.392
-set die_height 133.920
+# Outline for 53% starting utilization: 6,204.1 um2 of cells (after the scan swap) and 2,528.1 um2
+# of SRAMs from the synthesized netlist, over a core of 123.552 x 133.380 um (52.99%)
+set die_width 124.416
+set die_height 134.460
 set core_margin_x 0.432
 set core_margin_y 0.54
 set macro_halo 2.0

@@ -5,7 +5,13 @@
 # a worker's box can be left with none inside it. On slice-18 this struck a reply queue flop's D
 # pin 11 um from the nearest ECO cell. A try that stops leaves the pin's name in ECO_UNROUTE, and
 # the next try takes up the wires of every net on that pin's cell as well. A line ALL takes up
-# every signal net, which then routes from its guides.
+# every signal net of at most eco_keep_pins pins, which then routes from its guides, and keeps the
+# wires of the wider nets as the base slice's route drew them. On slice-18 the second try took up
+# every signal net, and the scan enable of the reply input registers (100 pins), redrawn as a
+# chain on M3, went from 173 to 357 ps of slew at its far pins (FF), where the base slice's
+# route of the same net and load passes. The wide nets are the ones whose slew depends on the
+# shape of their route, and keeping it keeps their sign-off figures.
+set eco_keep_pins 32
 
 source flow/cce_slice/backend_settings.tcl
 set_thread_count $thread_count
@@ -17,12 +23,19 @@ if {[info exists ::env(ECO_UNROUTE)] && [file exists $::env(ECO_UNROUTE)]} {
   set names [open $::env(ECO_UNROUTE) r]
   foreach pin [split [string trim [read $names]] \n] {
     if {$pin eq "ALL"} {
+      set kept 0
       foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr unrouted
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+          continue
         }
+        if {[$net getITermCount] + [$net getBTermCount] > $eco_keep_pins} {
+          incr kept
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
       }
+      puts "eco route: wires of $kept nets of more than $eco_keep_pins pins kept"
       continue
     }
     set inst [$block findInst [file dirname $pin]]
