@@ -1,11 +1,12 @@
 Integration notes
 =================
 
-Pukeko-CCE is delivered as one hard macro, ``pukeko_cce``, of 321.408 x 466.560 um. It holds six copies of the
-hardened flow-state slice ``cce_slice`` (121.392 x 133.920 um) in two columns beside a north-south spine. The
-dispatch, the class table, the merge, the register port and the two stages of the receive bus sit in the spine and
-in bands along the south and north edges. Both levels come in two revisions, the base and the ECO revision with the
-immediate decrease, and the chip takes one of them.
+Pukeko-CCE is delivered as one hard macro, ``pukeko_cce``, of 326.592 x 466.560 um at this commit (321.408 x 466.560
+um in release 1.0). It holds six copies of the hardened flow-state slice ``cce_slice`` (124.416 x 134.460 um at this
+commit, 121.392 x 133.920 um in release 1.0) in two columns beside a north-south spine. The dispatch, the class table,
+the merge, the register port and the two stages of the receive bus sit in the spine and in bands along the south and
+north edges. Both levels come in two revisions, the base and the ECO revision with the immediate decrease, and the
+chip takes one of them.
 
 Figures on this page name the run that made them, as the run table does. The latest are from the make signoff of
 commit 0e7bf5a, whose design, constraints and flow release 1.0 (commit 99e39c5) carries, and which the make signoff of
