@@ -16,8 +16,10 @@ read_sdc constraints/cce_slice.flow.sdc
 source flow/cce_slice/flow_timing.tcl
 set_propagated_clock [all_clocks]
 
-# Swaps on the failing paths, a round at a time, until the slow corner has the margin
+# Swaps on the paths under the margin, a round at a time, until the slow corner has it. The
+# worst slack comes in seconds and find_timing_paths takes the library's unit (ps).
 set margin 5e-12
+set margin_ui [sta::time_sta_ui $margin]
 set db [ord::get_db]
 set swapped 0
 for {set round 1} {$round <= 6} {incr round} {
@@ -28,7 +30,7 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
   set candidates [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin_ui] {
     foreach pin [[$path_end path] pins] {
       if {[$pin is_driver] && ![$pin is_top_level_port]} {
         dict set candidates [sta::sta_to_db_inst [$pin instance]] 1
