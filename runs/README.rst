@@ -696,3 +696,38 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 0 (router), 0 (DRC deck)
      - 7020
      - `make signoff <make_signoff.rst>`_
+   * - slice-19
+     - 2cabd08, flow 249a455 (outline for 53%), built by ``make signoff`` of commit 249a455 from a clean checkout
+     - slice outline 124.416 x 134.460 um (52.99% starting utilization) for the RTL of 2cabd08
+     - routed, whole sign-off run: SIGNOFF PASS, 27 checks
+     - +43.0 (sign-off)
+     - 0
+     - +21.7 / +9.0 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6991
+     - `make signoff <make_signoff.rst>`_
+   * - slice-19 ECO
+     - 2cabd08 with the ECO patch, flow 249a455, built by ``make signoff`` of commit 249a455 from a clean checkout
+     - the immediate decrease patched on slice-19's routed database (128 cells added, none resized or moved); the
+       ECO route's first try routed the touched nets with every other wire kept; the timing stage swapped nothing
+       (its margin was given in the wrong unit, corrected in commit 3e73be2)
+     - routed, whole sign-off run: SIGNOFF PASS, 29 checks
+     - +4.1 (sign-off)
+     - 0
+     - +22.2 / +9.7 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 7004
+     - `make signoff <make_signoff.rst>`_
+   * - top-27
+     - 2cabd08, slice-19's views, flow 249a455, built by ``make signoff`` of commit 249a455 from a clean checkout
+     - die 326.592 x 466.560 um around the slice-19 outline; 42,571 cells placed after the clock tree
+     - global route; detailed route under way when these figures were taken
+     - +0.5 (global route, SS)
+     - 0
+     - +27.6 / +4.8 (global route, SS / FF)
+     - 0
+     - not reached
+     - not read
+     - `make signoff <make_signoff.rst>`_

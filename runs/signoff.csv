@@ -2,34 +2,34 @@ name,figure,value
 cce_slice,bench_idle_reply_latency_cycles,16
 cce_slice,bench_replies_per_cycle,2
 cce_slice,bench_sends_per_cycle,2
-cce_slice,cell_area_um2,7006.35
-cce_slice,core_area_um2,16010.9
-cce_slice,die_area_um2,16256.8
+cce_slice,cell_area_um2,6990.85
+cce_slice,core_area_um2,16479.4
+cce_slice,die_area_um2,16729
 cce_slice,excepted_endpoints,0
 cce_slice,exceptions,4
-cce_slice,hold_slack_ns,0.008688
+cce_slice,hold_slack_ns,0.009026
 cce_slice,period_ns,1.111
-cce_slice,power_mw,35.9427
-cce_slice,setup_slack_ns,0.034565
+cce_slice,power_mw,35.9563
+cce_slice,setup_slack_ns,0.043007
 cce_slice,synth_cells,46081
 cce_slice,timed_endpoints,25666
-cce_slice,wire_length_um,240355
+cce_slice,wire_length_um,238043
 cce_slice_eco,bench_idle_reply_latency_cycles,16
 cce_slice_eco,bench_replies_per_cycle,2
 cce_slice_eco,bench_sends_per_cycle,2
-cce_slice_eco,cell_area_um2,7019.56
-cce_slice_eco,core_area_um2,16010.9
-cce_slice_eco,die_area_um2,16256.8
+cce_slice_eco,cell_area_um2,7004.06
+cce_slice_eco,core_area_um2,16479.4
+cce_slice_eco,die_area_um2,16729
 cce_slice_eco,eco_cells_changed,128
 cce_slice_eco,excepted_endpoints,0
 cce_slice_eco,exceptions,4
-cce_slice_eco,hold_slack_ns,0.009572
+cce_slice_eco,hold_slack_ns,0.009683
 cce_slice_eco,period_ns,1.111
-cce_slice_eco,power_mw,35.951
-cce_slice_eco,setup_slack_ns,0.037923
+cce_slice_eco,power_mw,35.9681
+cce_slice_eco,setup_slack_ns,0.004122
 cce_slice_eco,synth_cells,46186
 cce_slice_eco,timed_endpoints,25674
-cce_slice_eco,wire_length_um,242389
+cce_slice_eco,wire_length_um,240059
 pukeko_cce,bench_idle_reply_latency_cycles,16
 pukeko_cce,bench_replies_per_cycle,2
 pukeko_cce,bench_sends_per_cycle,2
