@@ -13,7 +13,8 @@ commit 0e7bf5a, whose design, constraints and flow release 1.0 (commit 99e39c5) 
 commit 99e39c5 rebuilt with the same figures: slice-17 and its ECO revision slice-17 ECO, which is slice-17 patched on
 its routed database, inside top-25. The release notes give what is signed off. The RTL at this commit orders sends
 against waiting replies of their flow (commit 2cabd08, after release 1.0), which the views of release 1.0 do not
-carry: the new slice, slice-18, is signed off, and the top with it is not yet laid out to its end (README, Status).
+carry: the new slice, slice-19 at the outline of this commit, and its ECO revision are signed off, and the top with
+them is not yet laid out to its end (README, Status).
 Older figures name slice-13 and top-21e, whose sign-off runs are those of commit 77bede1 for the slices and commit
 8465ea0 for the top.
 

@@ -6,11 +6,13 @@ Since release 1.0 (not released)
 
 Commit 2cabd08 orders sends against replies of one flow at the top's input stage and in the slice's send queue, so
 that a send accepted after a reply never replaces the probe that this reply is owed, however long the window-update
-outputs stall (specification, sections Top level and Slice; interface, Stream ports). The slice built from it
-(slice-18) gives SIGNOFF PASS, and its ECO revision fails on slew at 31 scan-enable pins; its starting utilization is
-54.54% inside the outline fixed at RTL freeze, over the 53% target, and the top built on it has not yet been laid out
-to its end (README, Status). No release carries the change yet. The interface document states six behaviours at the
-ports more fully (commit a33cc7f), and ``make ci`` builds and checks the ECO revision as well (commit 1375f4f).
+outputs stall (specification, sections Top level and Slice; interface, Stream ports). It adds about 250 um2 of cells
+to the slice, so commit 249a455 sizes the slice outline again for 53% starting utilization, 124.416 x 134.460 um
+(52.99%), and the top's die follows, 326.592 x 466.560 um (release 1.0: 121.392 x 133.920 um and 321.408 x 466.560
+um). The slice built at that outline (slice-19) and its ECO revision give SIGNOFF PASS; the top built on it has not
+yet been laid out to its end (README, Status). No release carries the change yet. The interface document states six
+behaviours at the ports more fully (commit a33cc7f), and ``make ci`` builds and checks the ECO revision as well
+(commit 1375f4f).
 
 Release 1.0
 -----------
