@@ -9,12 +9,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# Rows exist only in the spine, the bands and the outer strips, so the followpin rails stay
-# there. They are strapped straight up to M7 by stacked vias. Every via array up to M7 gets a cut pitch of
-# 0.078 um, since the default V6 array puts cuts 34 nm apart and the rules ask for 45. The M7
-# straps are 0.544 um wide and alternate between VDD and VSS every 5.44 um (85 M7 tracks),
-# which takes about a tenth of M7 and leaves the rest to the top's north-south wires over
-# the slices and in the spine.
+# Rows exist only in the spine, the bands and the outer strips, so the followpin rails stay there.
+# They are strapped straight up to M7 by stacked vias. Every via array up to M7 gets a cut pitch of
+# 0.078 um, since the default V6 array puts cuts 34 nm apart and the rules ask for 45. Each array
+# has at most two cuts across the strap, so that the stack leaves a pad of about 0.12 um on M3 to M5
+# at each rail, as wide as the slice's M5 straps that its rails meet through the same kind of stack.
+# The seven cuts that fit under a strap would leave a 0.50 um pad, which closes 14 M3 tracks under
+# each strap at every rail of its net, and the detailed route then ends with M3 shorts and spacing
+# misses against the pads. The V5 level of the stack has one cut either way. The M7 straps are 0.544
+# um wide and alternate between VDD and VSS every 5.44 um (85 M7 tracks), which takes about a tenth
+# of M7 and leaves the rest to the top's north-south wires over the slices and in the spine.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -40,7 +44,7 @@ foreach {low high} [list 0 [expr {$west_edge - $halo}] [expr {$east_edge + $halo
     -number_of_straps 1 -extend_to_boundary -snap_to_grid
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 
 # Slices
 # Each slice's supply pins are its M6 straps, and the M7 straps that pass over it land on
