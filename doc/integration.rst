@@ -392,7 +392,7 @@ clock gate.
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS`` on the top's M7 straps, 0.544 um wide and alternating every 5.44 um over the
+The supply pins are ``VDD`` and ``VSS`` on the top's M7 straps, 0.288 um wide and alternating every 2.72 um over the
 whole die. Inside, the M7 straps land on each slice's M6 straps, which are the slice's own supply pins. The static
 IR-drop limit of 3% of the supply per rail is shared out as 1.5% inside the slice and 1.5% in the top grid, since
 the two drops add. Both are analysed with an ideal supply at the top's M7 pins, so the chip's own grid down to those

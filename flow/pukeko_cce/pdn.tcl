@@ -11,18 +11,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # Rows exist only in the spine, the bands and the outer strips, so the followpin rails stay there.
 # They are strapped straight up to M7 by stacked vias. Every via array up to M7 gets a cut pitch of
-# 0.078 um, since the default V6 array puts cuts 34 nm apart and the rules ask for 45. Each array
-# has at most two cuts across the strap, so that the stack leaves a pad of about 0.12 um on M3 to M5
-# at each rail, as wide as the slice's M5 straps that its rails meet through the same kind of stack.
-# The seven cuts that fit under a strap would leave a 0.50 um pad, which closes 14 M3 tracks under
-# each strap at every rail of its net, and the detailed route then ends with M3 shorts and spacing
-# misses against the pads. The V5 level of the stack has one cut either way. The M7 straps are 0.544
-# um wide and alternate between VDD and VSS every 5.44 um (85 M7 tracks), which takes about a tenth
-# of M7 and leaves the rest to the top's north-south wires over the slices and in the spine.
+# 0.078 um, since the default V6 array puts cuts 34 nm apart and the rules ask for 45. The M7 straps
+# are 0.288 um wide and alternate between VDD and VSS every 2.72 um, which takes about a tenth of M7
+# and leaves the rest to the top's north-south wires over the slices and in the spine. Each stack
+# has at most two cuts across its strap, so that it leaves a pad of about 0.12 um on M3 to M5 at
+# each rail, as wide as the slice's M5 straps that its rails meet through the same kind of stack.
+# Wide straps with full via arrays close the M3 tracks under them at every rail (14 tracks under a
+# 0.544 um strap), and the detailed route in the spine then ends with M3 shorts and spacing misses
+# against the pads. Narrow straps at half the pitch keep the cuts on each rail and halve its length
+# between feeds, so the static drop of the spine's cells is lower than with the wide straps.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 6.176 \
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.432 -pitch 5.44 -offset 6.304 \
   -extend_to_boundary -snap_to_grid
 
 # The strips beside the columns' outer edges are narrower than the strap pitch, so each gets
@@ -39,8 +40,8 @@ foreach inst [$block getInsts] {
 }
 foreach {low high} [list 0 [expr {$west_edge - $halo}] [expr {$east_edge + $halo}] \
     [[$block getDieArea] xMax]] {
-  set first [expr {[ord::dbu_to_microns [expr {($low + $high) / 2}]] - 0.544}]
-  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset $first \
+  set first [expr {[ord::dbu_to_microns [expr {($low + $high) / 2}]] - 0.288}]
+  add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.288 -pitch 10.88 -offset $first \
     -number_of_straps 1 -extend_to_boundary -snap_to_grid
 }
 add_pdn_connect -grid top -layers {M1 M2}
