@@ -18,8 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # each rail, as wide as the slice's M5 straps that its rails meet through the same kind of stack.
 # Wide straps with full via arrays close the M3 tracks under them at every rail (14 tracks under a
 # 0.544 um strap), and the detailed route in the spine then ends with M3 shorts and spacing misses
-# against the pads. Narrow straps at half the pitch keep the cuts on each rail and halve its length
-# between feeds, so the static drop of the spine's cells is lower than with the wide straps.
+# against the pads. Narrow straps at half the pitch halve each rail's length between feeds, which
+# more than makes up for its fewer cuts, so the static drop of the spine's cells is lower than with
+# wide straps and full arrays.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
