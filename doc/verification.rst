@@ -619,7 +619,8 @@ only if its check fails on the line that the fault aims at.
        35%. Cells are counted as sign-off counts placed cells, without macros, fillers, decaps and taps.
      - Every LVT inverter, buffer and simple gate of the slice is swapped to SLVT.
    * - ``check-cell-count``
-     - Top cells plus slice cells times the number of copies, against about 208,000, which we take as within 10%.
+     - Top cells plus slice cells times the number of copies, against the specification's planned size of about
+       356,000 cells at six slices (section Planned size), which we take as within 10%.
      - The slice database is cut short after 1 MB.
    * - ``check-die-outline``
      - The top's die against the outline that the specification states, both outlines rectangular, every slice

@@ -744,3 +744,29 @@ clocks at SS, core_clk's unless the row says otherwise, with bus_clk's in parent
      - 39 (router), all on M3 against the pads of the power vias under the M7 straps; DRC deck not run
      - not read
      - `make signoff <make_signoff.rst>`_
+   * - slice-19 again
+     - 2cabd08, flow fe0188c (the slice's flow unchanged since 3e73be2), built by ``make signoff`` of commit 6a2edef
+       from a clean checkout and signed off in the same command's run of fe0188c
+     - none; the same outline, netlist and route as slice-19, and the same ECO revision
+     - routed, whole sign-off runs: SIGNOFF PASS, 27 checks (ECO revision 29 checks, 128 cells added, 16 swapped to
+       SLVT)
+     - +43.0 (sign-off; ECO revision +42.5)
+     - 0
+     - +21.7 / +9.0 (sign-off; ECO revision +22.2 / +9.7)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 6991 (ECO revision 7004)
+     - `make signoff <make_signoff.rst>`_
+   * - top-28
+     - 2cabd08, slice-19's views, flow fe0188c, built by ``make signoff`` of commit fe0188c on the build folder of the
+       run of 6a2edef
+     - top M7 straps 0.288 um wide every 2.72 um, at most two cuts across each strap in the stacks from the M2 rails;
+       ECO stage 123 cells added and 12 resized, its route's second try clean
+     - routed, whole sign-off run: SIGNOFF PASS, 28 checks (with the ECO slice: SIGNOFF PASS, 29 checks)
+     - +24.8 (sign-off)
+     - 0
+     - +22.8 / +3.8 (sign-off)
+     - 0
+     - 0 (router, first route and ECO route), 0 (DRC deck)
+     - 6429
+     - `make signoff <make_signoff.rst>`_
