@@ -9,12 +9,9 @@ north edges. Both levels come in two revisions, the base and the ECO revision wi
 chip takes one of them.
 
 Figures on this page name the run that made them, as the run table does. The latest are from the make signoff of
-commit 0e7bf5a, whose design, constraints and flow release 1.0 (commit 99e39c5) carries, and which the make signoff of
-commit 99e39c5 rebuilt with the same figures: slice-17 and its ECO revision slice-17 ECO, which is slice-17 patched on
-its routed database, inside top-25. The release notes give what is signed off. The RTL at this commit orders sends
-against waiting replies of their flow (commit 2cabd08, after release 1.0), which the views of release 1.0 do not
-carry: the new slice, slice-19 at the outline of this commit, and its ECO revision are signed off, and the top with
-them is not yet laid out to its end (README, Status).
+commit fe0188c: slice-19 and its ECO revision slice-19 ECO, which is slice-19 patched on its routed database, inside
+top-28. This layout carries the RTL of commit 2cabd08, which orders sends against waiting replies of their flow;
+the views of release 1.0 (commit 99e39c5, slice-17 inside top-25) do not. The release notes give what is signed off.
 Older figures name slice-13 and top-21e, whose sign-off runs are those of commit 77bede1 for the slices and commit
 8465ea0 for the top.
 
@@ -127,9 +124,9 @@ other clocks. In scan shift every clock runs at 100 MHz.
 Each clock's insertion delay from its pin to the registers is in the Liberty views as the pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's tree balances against the top's figures. The slice's
 figures are what the top's own tree was balanced against, and ``make check-clock-skew`` found the slices' registers
--3.8 to +16.7 ps from the top's port-side registers in top-25 at SS, against a limit of 55.6 ps. Rising edges, in ps,
-printed by
-``flow/common/insertion_delays.py`` from the views of the make signoff of commit 0e7bf5a (slice-17 and top-25):
++29.2 to +37.1 ps from the top's port-side registers in top-28 at SS, against a limit of 55.6 ps. Rising edges, in
+ps, printed by ``flow/common/insertion_delays.py`` from the hand-off views of the make signoff of commit fe0188c
+(slice-19 and top-28):
 
 .. list-table::
    :header-rows: 1
@@ -139,42 +136,43 @@ printed by
      - SS min, max
      - TT min, max
      - FF min, max
-   * - ``pukeko_cce_*.lib`` of top-25
+   * - ``pukeko_cce_*.lib`` of top-28
      - ``core_clk``
-     - 243.7, 554.1
-     - 193.8, 437.1
-     - 165.9, 373.4
-   * - ``pukeko_cce_*.lib`` of top-25
+     - 435.5, 551.9
+     - 337.4, 435.2
+     - 283.1, 371.8
+   * - ``pukeko_cce_*.lib`` of top-28
      - ``bus_clk``
-     - 145.8, 191.0
-     - 117.9, 160.6
-     - 103.1, 145.1
-   * - ``pukeko_cce_*.lib`` of top-25
+     - 149.5, 189.7
+     - 120.5, 158.1
+     - 104.1, 141.9
+   * - ``pukeko_cce_*.lib`` of top-28
      - ``csr_clk``
-     - 71.4, 79.6
-     - 58.8, 65.1
-     - 51.2, 56.5
-   * - ``cce_slice_*.lib`` of slice-17
+     - 64.2, 72.1
+     - 52.5, 58.3
+     - 45.4, 50.1
+   * - ``cce_slice_*.lib`` of slice-19
      - ``core_clk``
-     - 185.5, 263.4
-     - 140.9, 198.0
-     - 115.6, 162.3
-   * - ``cce_slice_*.lib`` of slice-17 ECO
+     - 184.6, 258.9
+     - 140.1, 194.4
+     - 115.0, 160.4
+   * - ``cce_slice_*.lib`` of slice-19 ECO
      - ``core_clk``
-     - 186.2, 264.7
-     - 141.4, 199.5
-     - 116.0, 164.0
+     - 185.1, 259.5
+     - 140.5, 194.7
+     - 115.3, 160.8
 
-The top's views of the ECO revision, written with the ECO slice's views, give the same ``core_clk`` figures as
-top-25's.
+The top's views of the ECO revision, written with the ECO slice's views, give the same figures as top-28's.
 
 The top's ``core_clk`` minimum is not a register. The timing-model writer takes the six slices' clock pins as sinks
 and does not add the slice's own insertion delay behind them, so the minimum is the arrival at the earliest slice
 clock pin. A probe on top-23's final database (extracted parasitics, midpoint of the early and late arrivals at SS)
 found the slices' clock pins at 248 to 278 ps and the top's earliest register at 465 ps, with the slices' own
 registers a further 186 to 263 ps behind their pins. A chip tree that balances against the view's minimum would
-therefore see the block's registers about 200 ps later than that figure at SS. The maximum is a register. This
-stands open: the view should carry the registers' minimum.
+therefore see the block's registers about 200 ps later than that figure at SS. The maximum is a register. In top-28's
+views the minimum at SS is 435.5 ps, between the slices' clock pins (309 to 321 ps in the flow's final report) and the
+top's earliest register (478.6 ps); which sink the writer took there was not traced. This stands open: the view
+should carry the registers' minimum.
 
 Port budgets
 ------------
@@ -315,9 +313,9 @@ folders of each level. Both revisions have the same outline, pins and abstract, 
 layout byte for byte (``make check-top-eco-frozen``), so only the slices' contents and the timing views differ. The
 registers read the same in both revisions, so software cannot tell them apart.
 
-The ECO was made as a script on slice-17's routed database with every base cell locked. Its list of cells
-(``eco_cells.txt``) gives 128 cells added, with none resized, moved or taken out, and the same list holds in each
-of the six slice copies. The top itself has no changed cell.
+The ECO was made as a script on slice-19's routed database with every base cell locked. Its list of cells
+(``eco_cells.txt``) gives 128 cells added and 16 resized, the ECO's timing stage swapping them to SLVT in place, with
+none moved or taken out; the same list holds in each of the six slice copies. The top itself has no changed cell.
 
 .. list-table::
    :header-rows: 1
@@ -326,26 +324,25 @@ of the six slice copies. The top itself has no changed cell.
      - sign-off verdict
      - setup WNS at SS, func
      - hold WNS at FF, func
-   * - slice-17
+   * - slice-19
      - SIGNOFF PASS, 27 checks
-     - +41.1 ps
-     - +8.4 ps
-   * - slice-17 ECO
+     - +43.0 ps
+     - +9.0 ps
+   * - slice-19 ECO
      - SIGNOFF PASS, 29 checks
-     - +9.4 ps
-     - +7.2 ps
-   * - top-25
-     - SIGNOFF PASS, 28 checks in the make signoff of commit 99e39c5, 30 in its release run
-     - +9.3 ps
-     - +4.8 ps
-   * - top-25 with slice-17 ECO
-     - SIGNOFF PASS, 29 checks in the make signoff of commit 99e39c5, 31 in its release run
-     - +9.3 ps
-     - +4.8 ps
+     - +42.5 ps
+     - +9.7 ps
+   * - top-28
+     - SIGNOFF PASS, 28 checks
+     - +24.8 ps
+     - +3.8 ps
+   * - top-28 with slice-19 ECO
+     - SIGNOFF PASS, 29 checks
+     - +24.8 ps
+     - +3.8 ps
 
-The figures are those of the make signoff of commit 0e7bf5a, which the make signoff of commit 99e39c5 (release 1.0)
-rebuilt byte for byte but for date stamps; the verdicts are those of the make signoff of commit 99e39c5 and of the
-release runs (release notes). In the run of 0e7bf5a the two top levels failed only on stale pending rows.
+The figures and verdicts are those of the make signoff of commit fe0188c; the release runs of that build are given in
+the release notes.
 
 Scan chains
 -----------
@@ -353,7 +350,7 @@ Scan chains
 Every flop except the reset synchronizers is on a scan chain of at most 400 flops, and no chain mixes clock domains.
 The chain inputs are on the west edge and the outputs on the east edge. ``make check-scan-shift`` traces the chain
 map from the final netlists and flushes every chain in simulation, and ``make check-scan-shift-eco`` does the same
-with the ECO slice. On slice-17, slice-17 ECO and top-25 they found:
+with the ECO slice. On slice-19, slice-19 ECO and top-28 they found:
 
 .. list-table::
    :header-rows: 1
@@ -366,13 +363,13 @@ with the ECO slice. On slice-17, slice-17 ECO and top-25 they found:
    * - 16s to 16s + 15, for slice s from 0 to 5
      - ``core_clk``, through slice s
      - 96
-     - 366 to 367
-     - 366 to 369
+     - 374 to 375
+     - 374 to 376
    * - 96 to 119
      - ``core_clk``, top
      - 24
-     - 277 to 278
-     - 277 to 278
+     - 278 to 279
+     - 278 to 279
    * - 120 to 122
      - ``bus_clk``
      - 3
@@ -408,22 +405,22 @@ pins is not in the figures.
      - run
    * - slice
      - 1.5%
-     - 0.79%
-     - 0.75%
-     - slice-17 sign-off
+     - 0.97%
+     - 1.06%
+     - slice-19 sign-off
    * - top
      - 1.5%
-     - 1.08%
-     - 0.97%
-     - top-25 sign-off
+     - 0.48%
+     - 0.47%
+     - top-28 sign-off
    * - sum
      - 3%
-     - 1.87%
-     - 1.72%
+     - 1.45%
+     - 1.53%
      - ``make check-ir-drop``
 
-The sign-off's power on the bench's sustained workload at TT is 35.6 mW for a slice (slice-17) and 234.9 mW for the
-whole macro with its six slices (top-25).
+The sign-off's power on the bench's sustained workload at TT is 36.0 mW for a slice (slice-19) and 237.4 mW for the
+whole macro with its six slices (top-28).
 
 Estimates
 ---------
@@ -437,10 +434,9 @@ Some figures rest on models rather than characterized data, and we mark them as 
   values, beside what their Liberty models state.
 - The activity for power comes from a simulation without cell delays, so glitch power is left out.
 - The top's sign-off times the slices through their Liberty views. ``make check-flat-timing`` times both levels flat
-  on slice-17 and top-25, with setup +9.3 ps (func) and +147.6 ps (shift) at SS and hold +2.4 ps at FF in both
-  modes. The worst hold paths flat cross the slice boundary, from slice 2's window-update outputs to the merge's row
-  registers, and have 2.4 ps less than the sign-off's +4.8 ps through the slice views; the worst setup path across
-  the boundary keeps +62.6 ps (func).
+  on slice-19 and top-28, with setup +24.8 ps (func) and +124.6 ps (shift) at SS and hold +3.8 ps (func) and +4.6
+  ps (shift) at FF, the same worst setup and hold as the top's sign-off. Across the slice boundary the worst hold
+  path keeps +8.8 ps (the merge's credit return into slice 3) and the worst setup path +93.4 ps (func).
 
 Software
 --------
