@@ -621,7 +621,7 @@ only if its check fails on the line that the fault aims at.
    * - ``check-cell-count``
      - Top cells plus slice cells times the number of copies, against the specification's planned size of about
        356,000 cells at six slices (section Planned size), which we take as within 10%.
-     - The slice database is cut short after 1 MB.
+     - Eight slice copies are counted in place of six.
    * - ``check-die-outline``
      - The top's die against the outline that the specification states, both outlines rectangular, every slice
        inside the die, in two columns of equal count and opposite orientation.
@@ -637,96 +637,72 @@ Faults are planted in memory or in a copy under ``build/checks``, never in the i
 Results
 ~~~~~~~
 
-The inputs were the signed-off slice of f65d19a (``final.odb``, ``final.v``, ``final.spef``, the floorplan database
-of the same build and its sign-off report) and the top of the same commit after its clock tree (``5_cts.odb`` and its
-netlist written by ``flow/checks/write_netlist.tcl``), since the top was not routed when these runs were made. The
-flat setup and hold of the slice alone agree with its sign-off run (+32.0 ps at SS and +10.4 ps at FF).
+These are the own checks of the ``make signoff`` of commit fe0188c, on the final databases, netlists and SPEF of
+slice-19, slice-19 ECO and top-28 and on their sign-off reports. Every check passed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 12 18
+   :widths: 22 62 16
 
    * - check
      - figure
      - result
-     - top input
+   * - four-state, slice and top
+     - no control output unknown in 600 core cycles after reset, on the RTL and on the routed netlists of both levels
+     - pass
    * - scan shift, slice
-     - 16 chains of 366 and 367 flops, 5,871 of 5,871 scan flops, every compared bit of 495 shift cycles as expected
+     - 16 chains of 374 and 375 flops, 5,999 of 5,999 scan flops, every compared bit of 503 shift cycles as expected
      - pass
-     -
    * - scan shift, top
-     - 124 chains of 79 to 367 flops, 96 through the six slice copies and 28 of the top's own (7,797 scan flops), every
-       compared bit as expected
+     - 124 chains of 79 to 375 flops, 96 through the six slice copies and 28 of the top's own (7,829 scan flops),
+       every compared bit as expected
      - pass
-     - clock tree
-   * - flat timing, slice alone
-     - func setup SS +32.0 ps, func hold FF +10.4 ps, shift setup SS +5,677.9 ps, shift hold FF +14.7 ps, TNS 0,
-       every loaded net annotated
+   * - scan shift, ECO revision
+     - the same chains with the ECO slice (374 to 376 flops through the slices), 504 shift cycles
      - pass
-     -
    * - slice utilization
-     - 52.98% (5,954.3 um2 of cells and 2,528.1 um2 of SRAMs in a 120.528 x 132.840 um core)
+     - 52.99% at the floorplan
      - pass
-     -
    * - channels
-     - 10.800 um in both columns, no cell in them
+     - widest 10.260 um, no cell in them
      - pass
-     - clock tree
    * - SLVT share
-     - slice 15.1% (7,831 of 51,787), top 14.9% (6,033 of 40,461), block 15.1%
+     - slice 15.9% (8,755 of 55,015), top 15.0% (6,609 of 43,976), block 15.8%
      - pass
-     - clock tree
    * - cells as placed
-     - 351,183 (40,461 + 6 x 51,787), 143,183 (68.8%) over 208,000
-     - fail
-     - clock tree
-   * - die outline
-     - die 321.408 x 466.560 um, rectangular, six slices of 121.392 x 133.920 um inside in two columns of three (R0
-       and MY), but the specification states no outline to compare with
-     - fail
-     - clock tree
-   * - IR drop, slice
-     - VDD 0.788%, VSS 0.753%, both worst at a ring SRAM, from the slice's sign-off report
+     - 374,066 (43,976 + 6 x 55,015), +5.1% against about 356,000
      - pass
-     -
+   * - die outline
+     - die 326.592 x 466.560 um as the specification states, rectangular, six slices of 124.416 x 134.460 um inside
+       in two columns of three (R0 and MY)
+     - pass
+   * - IR drop
+     - VDD 0.969% + 0.480% = 1.448%, VSS 1.058% + 0.469% = 1.527% (slice + top), each level within 1.5%
+     - pass
+   * - flat timing
+     - func setup SS +24.8 ps, func hold FF +3.8 ps, shift setup SS +124.6 ps, shift hold FF +4.6 ps, TNS 0, every
+       loaded net annotated
+     - pass
+   * - clock skew
+     - slice registers +29.2 to +37.1 ps from the top's port-side registers, limit 55.6 ps
+     - pass
+   * - top ECO revision frozen
+     - database, DEF and abstract of the top's ECO revision equal the base top's
+     - pass
 
-The top-level flat timing, the clock skew across the boundary and the summed IR drop need the routed top's netlist,
-SPEF and sign-off report, which did not exist yet, so those checks fail on their missing inputs. The clock skew script
-and its fault were tried in a session with the slice of 9dbe97f and its SPEF and an earlier top after its clock tree
-without parasitics, before the parasitics check was shared with it. There the slice registers stood between 12.4 ps before
-and 37.9 ps after the top's port-side registers, the slice clock pins spread over 59.7 ps, and the planted fault
-moved the last copy to +158.1 ps and failed. These figures have no top parasitics and are not a result.
-
-Every other fault target was run on the inputs of the table, and each check failed on its fault:
+``make own-checks-faults`` was run afterwards on the same build folder, and each check failed on its fault:
 
 .. code-block:: text
 
-   FAIL chain scan_in[8] -> scan_out[8]: 367 flops, inverted, 65 of 128 bits, first miss at cycle 367
-   FAIL parasitics: 52611 drivers without parasitics
-   FAIL slice_utilization: 42.57%, target 53% within 1 point
-   FAIL channel_width: widest 15.800 um, limit 12 um
-   FAIL SLVT share cce_slice: 21784 of 51787 cells, 42.1%, limit 35%
-   FAIL cannot read build/checks/truncated_slice.odb: odb file build/checks/truncated_slice.odb is invalid: ...
+   FAIL chain scan_in[8] -> scan_out[8]: 375 flops, inverted, 61 of 128 bits, first miss at cycle 375
+   FAIL slice_utilization: 42.64%, target 53% within 1 point
+   FAIL channel_width: widest 15.260 um, limit 12 um
+   FAIL SLVT share cce_slice: 22440 of 55015 cells, 40.8%, limit 35%
+   FAIL cells_placed: 484096 cells, +128096 (+36.0%) against about 356000 (within 10%)
    FAIL slices_inside: 6 slices, 1 outside the die {g_slice\[5\].u_slice}
-   FAIL ir_drop cce_slice VDD: 2.000%, limit 1.5% (planted)
+   FAIL ir_drop cce_slice VSS: 2.000%, limit 1.5% (planted)
+   FAIL parasitics: 57957 drivers without parasitics
+   FAIL clock skew g_slice[5].u_slice: slice registers +295.8 ps from the top's port-side registers, limit 55.6 ps
 
-The flat timing fault was run on the slice alone, which it reads without SPEF.
-
-The first runs, on the routed slice of 9f6799b, caught a fault of the netlist. Synthesis ties the scan outputs low
-through a ``TIELO`` and sixteen ``BUFx2`` cells (``_1947_`` to ``_1962_``). Stitching moved each port onto its
-chain's last net but left those buffers on the old nets, which kept the ports' names, so ``write_verilog`` wrote both
-the buffer and an ``assign`` onto every ``scan_out`` port:
-
-.. code-block:: text
-
-   FAIL scan_shift: final.v: chain from scan_in[15] runs on scan_out[15], which has 2 drivers (_1962_.Y, assign from \scan_out[15]1743)
-   FAIL parasitics: 0 loaded nets without parasitics , 16 partly annotated _1947_/Y _1948_/Y _1949_/Y
-
-In the same netlist the sign-off command's workload run failed with wrong windows (``seen 0x000ff1``), so its IR check
-measured no rail. The flow now gives each scan output a buffer of its own and removes the tie net (079e289), and the
-slices since then pass both checks. On the older netlist with the sixteen buffers deleted in a copy, all 16 chains
-had already flushed.
-
-What is open: the top-level flat timing and clock skew, the top's scan shift on its routed netlist, and the summed IR
-drop wait for the routed top and its sign-off report. The die outline fails until the specification states the
-outline, and the cell count stays a known miss.
+The four-state checks have faults of their own (``make check-fourstate-fault`` and ``check-fourstate-gates-fault``,
+which skip the core reset); they were not run on this build.
