@@ -6,6 +6,44 @@ on the pending list fails it instead of leaving it open. It is run from the repo
 command also compares the locked limits (``lock``), on the build folder of the make signoff whose figures it
 releases, each level with its own ``--out`` so that the make signoff's reports stay as they were.
 
+Build of commit fe0188c, release 1.1 (slice-19 and top-28)
+----------------------------------------------------------
+
+The checkout was at commit 83f093f, whose changes after fe0188c are documents, records and one comment of the top's
+power-grid script, with ``build`` pointing at the build folder of the make signoff of commit fe0188c and the run's
+``runs/signoff.csv`` committed. The commits made while the runs went on change documents and records only. All four
+levels ran side by side from 12:03, after that run's hand-off, the slices at two cores each and the tops at five cores
+each (``make own-checks-faults`` ran beside them from 12:06 to 12:22):
+
+.. code-block:: text
+
+   signoff run signoff/cce_slice.toml --release --out build/release/cce_slice -j 2
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2240 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/cce_slice_eco.toml --release --out build/release/cce_slice_eco -j 2
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2275 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cce_slice_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+   signoff run signoff/pukeko_cce.toml --release --out build/release/pukeko_cce -j 5
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 4311 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pukeko_cce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/pukeko_cce_eco.toml --release --out build/release/pukeko_cce_eco -j 5
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 4358 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pukeko_cce_eco: 31 passed; not applicable: frozen, antenna, rebuilt
+
+All four ended by 13:16 with SIGNOFF PASS. Against the make signoff's own runs of the same levels, each adds ``lock``
+and ``record``; the record check compared the figures that the run's ``--record`` wrote into ``runs/signoff.csv``.
+
 Build of commit 99e39c5, release 1.0 (slice-17 and top-25 rebuilt)
 -------------------------------------------------------------------
 
